@@ -1,0 +1,34 @@
+// ============================================================================
+// sdt_pkg.sv  Olomao-SDT sizes and shared constants
+// ============================================================================
+
+package sdt_pkg;
+
+  // ==========================================================================
+  // Sizing
+  // ==========================================================================
+  localparam int N_TERMS        = 4;
+  localparam int LANES          = 16;
+  localparam int GROUP_LANES    = 4;
+  localparam int PARTITIONS     = 4;
+  localparam int SAMPLES        = 40;
+  localparam int STAGES         = 8;
+  localparam int DESKEW_DEPTH   = 16;
+  localparam int TIME_BITS      = 48;
+
+  // ==========================================================================
+  // Lane configuration
+  // ==========================================================================
+  localparam int PERIOD_BITS    = 13;
+  localparam int PERIOD_FRAC    = 10;
+  localparam logic [PERIOD_BITS-1:0] PERIOD_RESET = 13'h1400;
+  localparam logic [PERIOD_BITS-1:0] PERIOD_MIN   = 13'h1000;
+  localparam logic [PERIOD_BITS-1:0] PERIOD_MAX   = 13'h1680;
+
+  // ==========================================================================
+  // Sequence engine
+  // ==========================================================================
+  localparam int HOLDOFF_CYCLES = 32;
+  localparam int HITS           = LANES * N_TERMS;
+
+endpackage
