@@ -1,0 +1,188 @@
+.. ============================================================================
+.. spec.rst  Olomao-SDT specification
+.. ============================================================================
+
+========================
+Olomao-SDT specification
+========================
+
+Olomao-SDT is the serial trigger of a mixed-signal oscilloscope's acquisition ASIC on IHP SG13G2. It
+decodes up to 16 logic channels that carry 8b/10b links at 1.0 to 1.3 Gb/s (Fibre Channel, 1000BASE-X,
+CPRI and JESD204B), compares each lane's decoded field against programmable terms, aligns the lanes of a
+link and runs an eight-stage ordered sequence over the term hits to raise a time-stamped trigger. The
+ports, registers and behaviour are specified in the interface specification. This document gives the
+structure, the clocking, the budgets, the sizes and the floorplan from which the implementation is built.
+
+1. Structure
+============
+
+The block is built on two levels. The partition ``sdt_lane_group`` decodes four lanes and is hardened
+once and placed four times. The top ``sdt_top`` holds the four partitions and the logic that spans lanes.
+The names below are used by the sign-off configuration and must not change.
+
+===============================  ==================================================================
+Item                             Name
+===============================  ==================================================================
+Top level                        ``sdt_top``
+Partition                        ``sdt_lane_group``, instances ``u_lane_group0`` (north) to
+                                 ``u_lane_group3`` (south)
+Clocks                           ``clk`` 137.5 MHz, ``aclk`` 68.75 MHz (top only)
+Modes                            ``func``, ``shift``
+Resets                           ``rst_n`` (core), ``aresetn`` (AXI4-Lite)
+Sizing parameter                 ``N_TERMS`` in package ``sdt_pkg``
+Partition SRAM                   ``RM_IHPSG13_2P_256x32_c2_bm_bist``, two per partition
+Event SRAM                       ``RM_IHPSG13_1P_256x64_c2_bm_bist``, one at the top
+===============================  ==================================================================
+
+The units are listed below. Each is one module in one file under ``rtl/``.
+
+=========================  =========  ===============================================================
+Unit                       Level      Function
+=========================  =========  ===============================================================
+``sdt_lane``               partition  capture, edge detection, phase select, gearbox, comma search,
+                                      align, 8b/10b decode, field match
+``sdt_history``            partition  symbol history in two SRAMs, readout on port B
+``sdt_lane_regs``          partition  lane and term registers on the configuration bus
+``sdt_lane_group``         partition  four lanes, history and registers
+``sdt_axi_slave``          top        AXI4-Lite slave and the ``aclk`` half of the register bridge
+``sdt_reg_bridge``         top        core half of the bridge, address decode, configuration bus master
+``sdt_group_port``         top        input registers and configuration bus stage of one partition
+``sdt_deskew``             top        per-lane symbol buffers and group release
+``sdt_sequencer``          top        eight ordered stages with counters and timeouts
+``sdt_timestamp``          top        48-bit time in core cycles
+``sdt_event_log``          top        trigger log in the event SRAM
+``sdt_sram_2p256x32``      both       SRAM wrapper, delay inputs tied to 1, BIST tied off
+``sdt_sram_1p256x64``      top        SRAM wrapper, delay input tied to 1, BIST tied off
+``sdt_clock_gate``         both       wrapper of ``sg13g2_slgcp_1``
+``sdt_reset_sync``         top        reset synchronizer with ``test_mode`` bypass
+=========================  =========  ===============================================================
+
+2. Clocking and resets
+======================
+
+``clk`` is derived from the sample clock and enters on the west edge at mid-height, in the channel
+between ``u_lane_group1`` and ``u_lane_group2``. ``aclk`` is made outside the block by dividing the same
+clock by two and enters on the north edge. The two are defined on their own ports and timed together as
+related clocks, so every path between them is a normal timed path with a period of 7.2727 ns. The clock
+tree of ``aclk`` is matched to that of ``clk`` at the register bridge, with at most 150 ps between the
+two trees there at the slow corner.
+
+Only the AXI4-Lite slave and its half of the bridge run on ``aclk``. Transfers between the two halves use
+a four-phase request and acknowledge handshake on levels, so neither side depends on which ``clk`` edge
+coincides with an ``aclk`` edge. No multicycle path is used.
+
+Each reset is sampled as data by a two-stage synchronizer in its own domain, so it asserts and releases on
+a clock edge. The core synchronizer raises a core-in-reset flag to the AXI4-Lite side two ``clk`` cycles
+(one ``aclk`` edge) before the core logic enters reset, so the slave closes its ready outputs first. The
+minimum lengths follow from this chain. ``rst_n`` must be seen low at two ``clk`` edges by the
+synchronizer and then held until the flag has reached the AXI4-Lite side and the core has entered reset,
+which takes 4 ``clk`` cycles, so 8 ``clk`` cycles (4 ``aclk`` cycles) are required. ``aresetn`` needs
+two ``aclk`` edges for its synchronizer and two more to clear the handshake, so 4 ``aclk`` cycles are
+required. The top's synchronized core reset drives ``rst_n`` of each partition directly and is timed as a
+recovery and removal path. In ``shift`` mode ``test_mode`` bypasses both synchronizers.
+
+3. Lane pipeline and latency
+============================
+
+Each lane runs the stages below with one register stage each and never stalls. The latency bound is 18
+core cycles from the sample word that holds a symbol's last bit at the west pins to ``trig_out`` at the
+east pins, beyond the programmed deskew. For a lane group it is counted from the lane whose symbol of
+that slot arrived last. The pipeline uses 14 cycles.
+
+=====  =========  ==============================================================================
+Cycle  Level      Stage
+=====  =========  ==============================================================================
+1      partition  sample capture, 40 samples and the previous word's last sample
+2      partition  edge detection over the 40 sample pairs
+3      partition  phase select, bit-centre phase and pick of 7 to 10 bits
+4      partition  gearbox, picked bits appended to the symbol window
+5      partition  comma search at all ten bit offsets
+6      partition  align, one 10-bit code group emitted
+7      partition  8b/10b decode with running disparity and error flags
+8      partition  field shift and term compare, registered at the partition outputs
+9      top        input register beside each partition
+10     top        deskew buffer write
+11     top        group release
+12     top        stage condition over the released hits and flags
+13     top        stage state, counter, timeout and trigger decision
+14     top        output registers of ``trig_out``, ``ts_out`` and ``evt_*``
+=====  =========  ==============================================================================
+
+The phase-select loop is the hardest path. The bit period is held as registered multiples k x period
+(k = 0 to 10), so the loop is one adder, one compare against 40 and one select. The edge-based phase
+correction is computed from the previous cycle's edges and applied one cycle late, outside the loop, and
+is bounded to 1/8 sample per cycle so the pick count stays within 7 to 10 over the whole rate range (4.23
+to 5.50 samples per bit). The gearbox pointer loop uses the registered pick count.
+
+4. Deskew
+=========
+
+Lanes of one link are aligned on symbols, not cycles, because a lane delivers 10 symbols in about 11
+cycles and two lanes of a link drop their empty cycle at different places. Each lane has a buffer of 16
+symbols. A lane is either ungrouped, and releases each symbol in the cycle after it is written, or a
+member of one of four groups. A group aligns on a programmed marker symbol that the link sends on all its
+lanes at once, then releases one symbol slot from every member in the same cycle. A symbol count alone
+cannot align lanes whose skew includes a fraction of a symbol, since the pairing then depends on where
+the first symbol falls in its word. The buffers absorb up to 15 symbols of skew between the markers.
+
+Only locked lanes are members, so a lane that is disabled or loses lock leaves its group instead of
+stalling it, and the group realigns. An overflow empties the group and realigns it. Arming empties every
+buffer, so no hit of a partly written term survives into an armed sequence.
+
+5. Sizes
+========
+
+The first estimates below come from register counts. They are replaced by the counts of the first
+synthesis in section 5.1.
+
+==================  ==========  ===========  =====================================================
+Level               Cells       Flip-flops   Largest register groups
+==================  ==========  ===========  =====================================================
+Partition           17,000      3,000        term registers (1,024 bits at four terms), sample and
+                                             edge registers, period multiples, pipeline
+Top (own logic)     13,000      3,700        deskew buffers, boundary registers, stage registers
+==================  ==========  ===========  =====================================================
+
+5.1 First synthesis
+-------------------
+
+The counts of the first synthesis are recorded here together with the choice of ``N_TERMS``.
+
+6. Floorplan
+============
+
+The partitions are stacked north to south along the west edge, each 1.3 times wider than tall at 54%
+utilization, with channels of at most 25 um between them. The sample pins are on the west edge, the
+trigger, time and event outputs on the east edge and the AXI4-Lite pins on the north edge.
+
+Inside a partition the four lanes run west to east in four bands. The two SRAMs stand in the north-east
+and south-east corners with their pins facing the lanes, the southern one mirrored about the x axis. The
+lane front ends, which carry the widest fan-out, are in the west half next to the sample pins. The
+decoders, field matchers, term registers and the history writer are in the east half near the SRAMs and
+the east pins.
+
+The top area is split into a north band, which holds the event SRAM at the west with its pins facing
+south and the AXI4-Lite slave, bridge and top registers at the east under the AXI4-Lite pins, and an
+east strip beside the partitions. The east strip holds each partition's group port beside it, the
+deskew, sequence engine and time at mid-height, and the output registers under the east pins. A column
+15 um wide along the west edge holds one buffer per sample bit.
+
+The partition routes signals on Metal1 to Metal5 and has its power grid on Metal5 and TopMetal1 with its
+supply pins on TopMetal1. The SRAMs block Metal1 to Metal4, so the Metal5 straps over them are spaced to
+leave tracks for the west-to-east wires. The top routes signals up to TopMetal1 and uses TopMetal2 for
+power only.
+
+7. Power
+========
+
+There is one supply pair, ``VDD`` and ``VSS``. The 3% static IR-drop limit is shared as 1.5% for each
+partition, fed at its TopMetal1 pins, and 1.5% for the top, fed at both ends of every TopMetal2 strap at
+the west and east die edges.
+
+8. Test
+=======
+
+The design is fully scanned. Each partition has four chains, and the top has three chains of ``clk``
+flip-flops and one of ``aclk`` flip-flops. Every clock gate is the ``sdt_clock_gate`` wrapper, whose
+test enable is ``scan_en``. ``test_mode`` bypasses the reset synchronizers and holds the history SRAMs
+disabled, so that shifting does not write them.
