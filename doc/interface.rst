@@ -60,10 +60,11 @@ not cleared by either reset.
 
 A core reset alone (``rst_n`` low, ``aresetn`` high) has the effects below.
 
-- The AXI4-Lite slave deasserts ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at least one
-  ``aclk`` edge before the core logic enters reset, and keeps them low until the core has left reset.
-- A transfer that was accepted before the ready outputs closed and has not completed is answered with
-  SLVERR (read data zero) and has no effect on the core.
+- The AXI4-Lite slave raises no ready output from the first ``aclk`` edge after the core-in-reset flag
+  rises, which is no later than the edge at which the core logic enters reset, and keeps them low until
+  the core has left reset.
+- A transfer accepted at or after that edge, or accepted earlier and not yet passed to the core, is
+  answered with SLVERR (read data zero) and has no effect on the core.
 - Every configuration register returns to its reset value, the time restarts at zero and the event log is
   empty. ``trig_out``, ``evt_valid``, ``evt_stage`` and ``ts_out`` are zero from the first cycle of reset.
 
@@ -112,7 +113,7 @@ Port                        Dir    Width  Edge        Function
 ``s_axi_rdata``             out    32     north       read data
 ``s_axi_rresp``             out    2      north       read response
 ``scan_en``                 in     1      north       scan shift enable
-``test_mode``               in     1      north       test mode, bypasses the reset synchronizers
+``test_mode``               in     1      north       test mode, bypasses the reset synchronizers, SRAMs off
 ``scan_in``                 in     20     north       scan chain inputs
 ``scan_out``                out    20     north       scan chain outputs
 ``trig_out``                out    1      east        trigger, one cycle per trigger
@@ -242,7 +243,8 @@ written, within the listed fields.
 A transfer is answered with SLVERR, with read data zero and no effect, in the cases below. Every other
 transfer is answered with OKAY.
 
-- The address is not mapped.
+- The address is not mapped. Offsets inside a range of the address map that hold no register are not
+  mapped.
 - A write with ``s_axi_wstrb`` other than 0xF.
 - A write to a read-only register.
 - A write to a register marked "locked while armed" while ``STATUS.ARMED`` is 1.
@@ -293,6 +295,14 @@ Offset   Name              Access  Fields
 ``CTRL`` reads as zero. ARM and DISARM written together act as DISARM. Reset values are zero apart from
 ``ID``.
 
+Where two requests meet in one cycle the outcome is fixed as follows.
+
+- A trigger's freeze of the history wins over HIST_RELEASE in the same cycle.
+- EVT_CLEAR in the cycle of a log write lets the entry be written at the old pointer, and then sets the
+  pointer, WRAPPED and ``TRIG_COUNT`` to zero.
+- DISARM in the cycle in which a stage would complete suppresses the completion.
+- A new FLUSHED event wins over its write-1-to-clear in the same cycle.
+
 5.4 Sequence engine stages
 --------------------------
 
@@ -312,8 +322,9 @@ Offset   Name              Fields
 +0x18    ``MODE``          0 ALL
 =======  ================  ===============================================================
 
-The registers of ``HIT_MASK1`` and ``HIT_MASK2`` exist only where hits above 31 and 63 exist. Their bits
-that are not hits read zero and a write to them is accepted.
+``HIT_MASK1`` and ``HIT_MASK2`` are mapped only where hits above 31 and 63 exist, so at ``N_TERMS`` = 4
+``HIT_MASK2`` is not mapped. Bits of a mapped mask that are not hits read zero and a write to them is
+accepted.
 
 5.5 Deskew and lane groups
 --------------------------
@@ -383,8 +394,11 @@ Each lane has a buffer of 16 symbols. A lane that is not locked writes nothing a
 - A write into a full buffer empties the buffers of every member, sets ``GROUP_STATUS.FLUSHED`` for the
   group and starts a new alignment. Symbols in the buffers are then lost.
 
-A write to ``LANE_GROUP`` or ``GROUP_CTRL`` restarts the alignment of every group that it touches. A
-released symbol carries its lane's term hits and error flags to the stage conditions.
+A write to ``LANE_GROUP[L]`` empties lane L's buffer and restarts the alignment of the group that the lane
+leaves and of the one that it joins. A write to ``GROUP_CTRL[G]`` restarts group G. A symbol that arrives
+in the cycle of a restart is dropped, even if it is the marker. An ungrouped lane that loses lock still
+releases the symbol that it wrote in its last locked cycle. A released symbol carries its lane's term
+hits and error flags to the stage conditions.
 
 6.2 Stages
 ----------
@@ -415,7 +429,8 @@ condition in the cycle after the trigger and resumes in stage 0 in the following
 6.3 Outputs
 -----------
 
-A completed stage s pulses ``evt_valid`` for one cycle with ``evt_stage`` = s, the trigger included. A
+A completed stage s pulses ``evt_valid`` for one cycle with ``evt_stage`` = s, the trigger included.
+``evt_stage`` is zero while ``evt_valid`` is low. A
 trigger also pulses ``trig_out`` in the same cycle and sets ``ts_out`` to the time of that cycle, which it
 then holds. The time is a 48-bit count of ``clk`` cycles that starts at zero when the core leaves reset
 and wraps.
@@ -439,6 +454,6 @@ SRAM as it is. A readout that meets a write waits one cycle, since the write tak
 Each partition writes one history word per lane pair in every cycle while ``hist_freeze`` is low, at
 ``HIST_STATUS.WRITE_PTR``, which then advances by one and wraps. The word holds the symbol outputs of that
 cycle. The top raises ``hist_freeze`` on a trigger when ``SEQ_CFG.FREEZE_ON_TRIG`` is set, and lowers
-it on HIST_RELEASE or ARM. The history then holds the 256 cycles up to and including the one after the
+it on HIST_RELEASE or on an ARM write that arms the engine. The history then holds the 256 cycles up to and including the one after the
 freeze took effect. A history read of the word being written in the same cycle is delayed by one cycle and
 returns the newly written word.

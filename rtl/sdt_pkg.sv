@@ -30,5 +30,22 @@ package sdt_pkg;
   // ==========================================================================
   localparam int HOLDOFF_CYCLES = 32;
   localparam int HITS           = LANES * N_TERMS;
+  localparam int HIT_WORDS      = (HITS + 31) / 32;
+  localparam int ERRORS         = 2 * LANES;
+  localparam int COUNT_BITS     = 16;
+  localparam int TIMEOUT_BITS   = 24;
+
+  // ==========================================================================
+  // Deskew
+  // ==========================================================================
+  localparam int GROUPS         = 4;
+  localparam int ENTRY_BITS     = N_TERMS + 2;
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+  localparam int CFG_ADDR_BITS  = 10;
+  localparam logic [15:0] ID_CODE    = 16'h5D70;
+  localparam logic [7:0]  ID_VERSION = 8'h01;
 
 endpackage

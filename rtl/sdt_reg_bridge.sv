@@ -1,0 +1,647 @@
+// ============================================================================
+// sdt_reg_bridge.sv  Core half of the register bridge and top registers
+// ============================================================================
+
+module sdt_reg_bridge
+  import sdt_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+
+  // AXI4-Lite half
+  input  logic                                request,
+  input  logic                                request_write,
+  input  logic [15:2]                         request_address,
+  input  logic [31:0]                         request_data,
+  output logic                                core_busy,
+  output logic                                core_ack,
+  output logic                                core_error,
+  output logic [31:0]                         core_read_data,
+
+  // Configuration bus
+  output logic [PARTITIONS-1:0]               cfg_req,
+  output logic                                cfg_we,
+  output logic [CFG_ADDR_BITS-1:0]            cfg_addr,
+  output logic [31:0]                         cfg_wdata,
+  input  logic [PARTITIONS-1:0]               cfg_ack,
+  input  logic [PARTITIONS-1:0]               cfg_err,
+  input  logic [PARTITIONS-1:0][31:0]         cfg_rdata,
+
+  // Sequence engine
+  output logic [STAGES-1:0][HITS-1:0]         stage_hit_mask,
+  output logic [STAGES-1:0][ERRORS-1:0]       stage_error_mask,
+  output logic [STAGES-1:0][COUNT_BITS-1:0]   stage_count,
+  output logic [STAGES-1:0][TIMEOUT_BITS-1:0] stage_timeout,
+  output logic [STAGES-1:0]                   stage_all,
+  output logic [2:0]                          last_stage,
+  output logic                                rearm,
+  output logic                                freeze_on_trigger,
+  output logic                                arm,
+  output logic                                disarm,
+  output logic                                hist_release,
+  input  logic                                armed,
+  input  logic                                holdoff,
+  input  logic [2:0]                          stage,
+  input  logic                                hist_frozen,
+
+  // Deskew
+  output logic [LANES-1:0]                    lane_grouped,
+  output logic [LANES-1:0][1:0]               lane_group,
+  output logic [GROUPS-1:0][7:0]              group_marker,
+  output logic [GROUPS-1:0]                   group_marker_k,
+  output logic [LANES-1:0]                    lane_restart,
+  output logic [GROUPS-1:0]                   group_restart,
+  output logic [GROUPS-1:0]                   flushed_clear,
+  input  logic [GROUPS-1:0]                   group_aligned,
+  input  logic [GROUPS-1:0]                   group_flushed,
+  input  logic [LANES-1:0][4:0]               lane_depth,
+  input  logic [LANES-1:0]                    lane_lock,
+
+  // Time and event log
+  input  logic [TIME_BITS-1:0]                time_now,
+  output logic                                evt_clear,
+  output logic                                evt_read,
+  output logic [7:0]                          evt_read_index,
+  output logic                                evt_read_upper,
+  input  logic                                evt_read_ack,
+  input  logic [31:0]                         evt_read_data,
+  input  logic [7:0]                          evt_write_ptr,
+  input  logic                                evt_wrapped,
+  input  logic [31:0]                         trig_count
+);
+
+  // ==========================================================================
+  // Register offsets
+  // ==========================================================================
+  localparam logic [5:0] REG_ID           = 6'h00;
+  localparam logic [5:0] REG_CTRL         = 6'h01;
+  localparam logic [5:0] REG_STATUS       = 6'h02;
+  localparam logic [5:0] REG_LANE_LOCK    = 6'h03;
+  localparam logic [5:0] REG_TRIG_COUNT   = 6'h04;
+  localparam logic [5:0] REG_SEQ_CFG      = 6'h05;
+  localparam logic [5:0] REG_TIME_LO      = 6'h06;
+  localparam logic [5:0] REG_TIME_HI      = 6'h07;
+  localparam logic [5:0] REG_EVT_STATUS   = 6'h08;
+  localparam logic [5:0] REG_GROUP_STATUS = 6'h18;
+
+  localparam logic [2:0] FIELD_ERR_MASK   = 3'd3;
+  localparam logic [2:0] FIELD_COUNT      = 3'd4;
+  localparam logic [2:0] FIELD_TIMEOUT    = 3'd5;
+  localparam logic [2:0] FIELD_MODE       = 3'd6;
+
+  localparam int         TERM_FIRST       = 4;
+  localparam int         TERM_END         = 4 + 4 * N_TERMS;
+
+  logic [15:2]                access_address;
+  logic                       access_write;
+  logic [31:0]                access_data;
+  logic                       access_clk;
+  logic                       start;
+  logic                       decode;
+  logic                       waiting;
+  logic                       complete;
+
+  logic                       top_region;
+  logic                       stage_region;
+  logic                       deskew_region;
+  logic                       event_region;
+  logic                       partition_region;
+  logic [1:0]                 partition;
+  logic [5:0]                 word;
+  logic [3:0]                 lane_index;
+  logic [1:0]                 group_index;
+  logic                       lane_word;
+  logic                       group_word;
+  logic                       depth_word;
+  logic                       term_word;
+  logic [31:0]                time_low;
+  logic                       new_grouped;
+  logic [1:0]                 new_group;
+  logic [2:0]                 stage_index;
+  logic [2:0]                 field;
+  logic                       mapped;
+  logic                       read_only;
+  logic                       lockable;
+  logic                       refused;
+  logic                       needs_wait;
+  logic                       write_now;
+  logic [31:0]                read_value;
+  logic                       sub_ack;
+  logic                       sub_error;
+  logic                       complete_error;
+  logic [31:0]                complete_data;
+  logic                       response_clk;
+
+  logic [HIT_WORDS*32-1:0]    hit_words;
+  logic [STAGES-1:0]          stage_write;
+  logic [LANES-1:0]           lane_group_write;
+  logic [GROUPS-1:0]          group_ctrl_write;
+  logic [GROUPS-1:0]          group_touched;
+  logic                       seq_cfg_write;
+  logic                       seq_cfg_clk;
+  logic                       time_capture;
+  logic                       time_high_clk;
+  logic [15:0]                time_high;
+
+  // ==========================================================================
+  // Transfer sequencing
+  // ==========================================================================
+  assign start    = request & ~core_busy;
+  assign complete = (decode & ~needs_wait) | (waiting & sub_ack);
+
+  sdt_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_address <= '0;
+      access_write   <= 1'b0;
+      access_data    <= '0;
+    end else begin
+      access_address <= request_address;
+      access_write   <= request_write;
+      access_data    <= request_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode  <= 1'b0;
+      waiting <= 1'b0;
+    end else begin
+      decode  <= start;
+      waiting <= (decode & needs_wait) | (waiting & ~sub_ack);
+    end
+  end
+
+  // Busy, acknowledge and response are read by aclk, so they are reset
+  // synchronously and change only on a clk edge. An aborted request still
+  // completes and is acknowledged once before the bridge goes idle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_busy <= 1'b0;
+      core_ack  <= 1'b0;
+    end else begin
+      core_busy <= start | (core_busy & ~(core_ack & ~request));
+      core_ack  <= complete | (core_ack & request);
+    end
+  end
+
+  sdt_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (complete | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
+      core_error     <= 1'b0;
+      core_read_data <= '0;
+    end else begin
+      core_error     <= complete_error;
+      core_read_data <= complete_data;
+    end
+  end
+
+  assign sub_ack        = event_region ? evt_read_ack : cfg_ack[partition];
+  assign sub_error      = ~event_region & cfg_err[partition];
+  assign complete_error = decode ? refused : sub_error;
+
+  always_comb begin
+    if (complete_error) begin
+      complete_data = '0;
+    end else if (decode) begin
+      complete_data = read_value;
+    end else if (event_region) begin
+      complete_data = evt_read_data;
+    end else begin
+      complete_data = cfg_rdata[partition];
+    end
+  end
+
+  // ==========================================================================
+  // Address decode
+  // ==========================================================================
+  assign top_region       = (access_address[15:8] == 8'h00);
+  assign stage_region     = (access_address[15:8] == 8'h01);
+  assign deskew_region    = (access_address[15:8] == 8'h02);
+  assign event_region     = (access_address[15:11] == 5'b00001);
+  assign partition_region = (access_address[15:12] >= 4'd1) & (access_address[15:12] <= 4'(PARTITIONS));
+  assign partition        = 2'(access_address[15:12] - 4'd1);
+  assign word             = access_address[7:2];
+  assign lane_index       = access_address[5:2];
+  assign group_index      = access_address[3:2];
+  assign lane_word        = (access_address[7:6] == 2'b00);
+  assign group_word       = (access_address[7:4] == 4'b0100);
+  assign depth_word       = (access_address[7:6] == 2'b10);
+  assign term_word        = (access_address[11:10] == 2'b00) & (32'(word) >= TERM_FIRST) & (32'(word) < TERM_END);
+  assign time_low         = time_now[31:0];
+  assign new_grouped      = access_data[4];
+  assign new_group        = access_data[1:0];
+  assign stage_index      = access_address[7:5];
+  assign field            = access_address[4:2];
+  assign hit_words        = (HIT_WORDS*32)'(stage_hit_mask[stage_index]);
+
+  always_comb begin
+    mapped     = 1'b0;
+    read_only  = 1'b0;
+    lockable   = 1'b0;
+    read_value = '0;
+
+    // Top control and status
+    if (top_region) begin
+      mapped = 1'b1;
+      case (word)
+        REG_ID: begin
+          read_only  = 1'b1;
+          read_value = {ID_CODE, 8'(N_TERMS), ID_VERSION};
+        end
+        REG_CTRL: begin
+          read_value = '0;
+        end
+        REG_STATUS: begin
+          read_only  = 1'b1;
+          read_value = {22'd0, evt_wrapped, hist_frozen, 1'b0, stage, 2'b00, holdoff, armed};
+        end
+        REG_LANE_LOCK: begin
+          read_only  = 1'b1;
+          read_value = {16'd0, lane_lock};
+        end
+        REG_TRIG_COUNT: begin
+          read_only  = 1'b1;
+          read_value = trig_count;
+        end
+        REG_SEQ_CFG: begin
+          lockable   = 1'b1;
+          read_value = {26'd0, freeze_on_trigger, rearm, 1'b0, last_stage};
+        end
+        REG_TIME_LO: begin
+          read_only  = 1'b1;
+          read_value = time_low;
+        end
+        REG_TIME_HI: begin
+          read_only  = 1'b1;
+          read_value = {16'd0, time_high};
+        end
+        REG_EVT_STATUS: begin
+          read_only  = 1'b1;
+          read_value = {23'd0, evt_wrapped, evt_write_ptr};
+        end
+        default: begin
+          mapped = 1'b0;
+        end
+      endcase
+    end
+
+    // Sequence engine stages
+    if (stage_region) begin
+      mapped   = 1'b1;
+      lockable = 1'b1;
+      if (32'(field) < HIT_WORDS) begin
+        read_value = hit_words[32*field +: 32];
+      end else begin
+        case (field)
+          FIELD_ERR_MASK: begin
+            read_value = stage_error_mask[stage_index];
+          end
+          FIELD_COUNT: begin
+            read_value = 32'(stage_count[stage_index]);
+          end
+          FIELD_TIMEOUT: begin
+            read_value = 32'(stage_timeout[stage_index]);
+          end
+          FIELD_MODE: begin
+            read_value = 32'(stage_all[stage_index]);
+          end
+          default: begin
+            mapped   = 1'b0;
+            lockable = 1'b0;
+          end
+        endcase
+      end
+    end
+
+    // Deskew and lane groups
+    if (deskew_region) begin
+      if (lane_word) begin
+        mapped     = 1'b1;
+        lockable   = 1'b1;
+        read_value = {27'd0, lane_grouped[lane_index], 2'b00, lane_group[lane_index]};
+      end else if (group_word) begin
+        mapped     = 1'b1;
+        lockable   = 1'b1;
+        read_value = {23'd0, group_marker_k[group_index], group_marker[group_index]};
+      end else if (word == REG_GROUP_STATUS) begin
+        mapped     = 1'b1;
+        read_value = {20'd0, group_flushed, 4'd0, group_aligned};
+      end else if (depth_word) begin
+        mapped     = 1'b1;
+        read_only  = 1'b1;
+        read_value = {27'd0, lane_depth[lane_index]};
+      end
+    end
+
+    // Event log window
+    if (event_region) begin
+      mapped    = 1'b1;
+      read_only = 1'b1;
+    end
+
+    // Partition windows, where the partition refuses its own unmapped
+    // addresses and read-only registers
+    if (partition_region) begin
+      mapped   = 1'b1;
+      lockable = term_word;
+    end
+  end
+
+  assign refused    = ~mapped | (access_write & read_only) | (access_write & lockable & armed);
+  assign needs_wait = ~refused & (event_region | partition_region);
+  assign write_now  = decode & access_write & ~refused;
+
+  // ==========================================================================
+  // Requests to partitions and event log
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_req  <= '0;
+      evt_read <= 1'b0;
+    end else begin
+      for (int g = 0; g < PARTITIONS; g++) begin
+        cfg_req[g] <= decode & needs_wait & partition_region & (partition == 2'(g));
+      end
+      evt_read <= decode & needs_wait & event_region;
+    end
+  end
+
+  assign cfg_we         = access_write;
+  assign cfg_addr       = access_address[11:2];
+  assign cfg_wdata      = access_data;
+  assign evt_read_index = access_address[10:3];
+  assign evt_read_upper = access_address[2];
+
+  logic arm_start;
+
+  // ==========================================================================
+  // Control pulses
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm           <= 1'b0;
+      disarm        <= 1'b0;
+      hist_release  <= 1'b0;
+      evt_clear     <= 1'b0;
+      flushed_clear <= '0;
+      lane_restart  <= '0;
+      group_restart <= '0;
+    end else begin
+      arm           <= write_now & top_region & (word == REG_CTRL) & access_data[0] & ~access_data[1];
+      disarm        <= write_now & top_region & (word == REG_CTRL) & access_data[1];
+      hist_release  <= write_now & top_region & (word == REG_CTRL) & access_data[2];
+      evt_clear     <= write_now & top_region & (word == REG_CTRL) & access_data[3];
+      flushed_clear <= {GROUPS{write_now & deskew_region & (word == REG_GROUP_STATUS)}} & access_data[11:8];
+      lane_restart  <= lane_group_write | {LANES{arm_start}};
+      group_restart <= group_touched | {GROUPS{arm_start}};
+    end
+  end
+
+  // Arming empties every deskew buffer, since a symbol can wait in an
+  // aligning group for any time and would carry hits of a half-written term.
+  assign arm_start = write_now & top_region & (word == REG_CTRL) & access_data[0] & ~access_data[1] & ~armed;
+
+  // A lane group write restarts the group that the lane leaves and the one
+  // that it joins.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_touched[g] = group_ctrl_write[g];
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_group_write[l]) begin
+          if (lane_grouped[l] && (lane_group[l] == 2'(g))) begin
+            group_touched[g] = 1'b1;
+          end
+          if (new_grouped && (new_group == 2'(g))) begin
+            group_touched[g] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sequencer configuration
+  // ==========================================================================
+  assign seq_cfg_write = write_now & top_region & (word == REG_SEQ_CFG);
+
+  sdt_clock_gate u_seq_cfg_gate (
+    .clk       (clk),
+    .enable    (seq_cfg_write),
+    .scan_en   (scan_en),
+    .gated_clk (seq_cfg_clk)
+  );
+
+  always_ff @(posedge seq_cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_stage        <= '0;
+      rearm             <= 1'b0;
+      freeze_on_trigger <= 1'b0;
+    end else begin
+      last_stage        <= access_data[2:0];
+      rearm             <= access_data[4];
+      freeze_on_trigger <= access_data[5];
+    end
+  end
+
+  // TIME_LO read captures the upper time bits
+  assign time_capture = decode & ~access_write & top_region & (word == REG_TIME_LO);
+
+  sdt_clock_gate u_time_high_gate (
+    .clk       (clk),
+    .enable    (time_capture),
+    .scan_en   (scan_en),
+    .gated_clk (time_high_clk)
+  );
+
+  always_ff @(posedge time_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_high <= '0;
+    end else begin
+      time_high <= time_now[47:32];
+    end
+  end
+
+  // ==========================================================================
+  // Stage registers
+  // ==========================================================================
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic                    error_mask_clk;
+    logic                    count_clk;
+    logic                    timeout_clk;
+    logic                    mode_clk;
+    logic [ERRORS-1:0]       error_mask;
+    logic [COUNT_BITS-1:0]   count;
+    logic [TIMEOUT_BITS-1:0] timeout;
+    logic                    mode_all;
+
+    assign stage_write[s] = write_now & stage_region & (stage_index == 3'(s));
+
+    for (genvar w = 0; w < HIT_WORDS; w++) begin : g_hit_word
+      localparam int LOW   = 32 * w;
+      localparam int WIDTH = (HITS - LOW < 32) ? HITS - LOW : 32;
+
+      logic             hit_clk;
+      logic [WIDTH-1:0] hit_mask;
+
+      sdt_clock_gate u_hit_gate (
+        .clk       (clk),
+        .enable    (stage_write[s] & (field == 3'(w))),
+        .scan_en   (scan_en),
+        .gated_clk (hit_clk)
+      );
+
+      always_ff @(posedge hit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          hit_mask <= '0;
+        end else begin
+          hit_mask <= access_data[WIDTH-1:0];
+        end
+      end
+
+      assign stage_hit_mask[s][LOW +: WIDTH] = hit_mask;
+    end
+
+    // Error mask
+    sdt_clock_gate u_error_mask_gate (
+      .clk       (clk),
+      .enable    (stage_write[s] & (field == FIELD_ERR_MASK)),
+      .scan_en   (scan_en),
+      .gated_clk (error_mask_clk)
+    );
+
+    always_ff @(posedge error_mask_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        error_mask <= '0;
+      end else begin
+        error_mask <= access_data[ERRORS-1:0];
+      end
+    end
+
+    // Occurrence count
+    sdt_clock_gate u_count_gate (
+      .clk       (clk),
+      .enable    (stage_write[s] & (field == FIELD_COUNT)),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= access_data[COUNT_BITS-1:0];
+      end
+    end
+
+    // Timeout
+    sdt_clock_gate u_timeout_gate (
+      .clk       (clk),
+      .enable    (stage_write[s] & (field == FIELD_TIMEOUT)),
+      .scan_en   (scan_en),
+      .gated_clk (timeout_clk)
+    );
+
+    always_ff @(posedge timeout_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        timeout <= '0;
+      end else begin
+        timeout <= access_data[TIMEOUT_BITS-1:0];
+      end
+    end
+
+    // Mode
+    sdt_clock_gate u_mode_gate (
+      .clk       (clk),
+      .enable    (stage_write[s] & (field == FIELD_MODE)),
+      .scan_en   (scan_en),
+      .gated_clk (mode_clk)
+    );
+
+    always_ff @(posedge mode_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mode_all <= 1'b0;
+      end else begin
+        mode_all <= access_data[0];
+      end
+    end
+
+    assign stage_error_mask[s] = error_mask;
+    assign stage_count[s]      = count;
+    assign stage_timeout[s]    = timeout;
+    assign stage_all[s]        = mode_all;
+  end
+
+  // ==========================================================================
+  // Lane group registers
+  // ==========================================================================
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic       lane_clk;
+    logic       grouped;
+    logic [1:0] group;
+
+    assign lane_group_write[l] = write_now & deskew_region & (word == 6'(l));
+
+    sdt_clock_gate u_lane_gate (
+      .clk       (clk),
+      .enable    (lane_group_write[l]),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        grouped <= 1'b0;
+        group   <= '0;
+      end else begin
+        grouped <= access_data[4];
+        group   <= access_data[1:0];
+      end
+    end
+
+    assign lane_grouped[l] = grouped;
+    assign lane_group[l]   = group;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic       group_clk;
+    logic [7:0] marker;
+    logic       marker_k;
+
+    assign group_ctrl_write[g] = write_now & deskew_region & (word == 6'(16 + g));
+
+    sdt_clock_gate u_group_gate (
+      .clk       (clk),
+      .enable    (group_ctrl_write[g]),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        marker   <= '0;
+        marker_k <= 1'b0;
+      end else begin
+        marker   <= access_data[7:0];
+        marker_k <= access_data[8];
+      end
+    end
+
+    assign group_marker[g]   = marker;
+    assign group_marker_k[g] = marker_k;
+  end
+
+endmodule
