@@ -166,7 +166,8 @@ Port                        Dir    Width        Function
 The top issues at most one request at a time and waits for its ``cfg_ack`` before the next. A request is
 a one-cycle pulse of ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``. The partition answers
 with a one-cycle pulse of ``cfg_ack`` no sooner than 2 and no later than 8 cycles after the request
-cycle. ``cfg_err`` is set for an address that is not mapped in the partition (section 5.6) or a write
+cycle. The partition needs ``rst_n`` low for at least 8 cycles, and a request that meets its reset gets
+no ``cfg_ack``. The top issues no request while the partition is in reset. ``cfg_err`` is set for an address that is not mapped in the partition (section 5.6) or a write
 to a read-only register, and such a write has no effect. A register write takes effect in the cycle of
 ``cfg_ack`` at the latest.
 
@@ -193,13 +194,19 @@ first bit left). The lock state of a lane follows the rules below.
 - Unlocked. A comma at offset o sets the alignment to o and a count to 1. A further comma at the same
   alignment adds one, a comma at another offset starts again with a count of 1 at that offset. At a count
   of 3 the lane locks. The third comma is the first symbol delivered.
-- Locked. Every delivered code group that has a code error, or a comma at another offset, adds one to an
+- Locked. Every code group that has a code error or a comma at another offset, or both, adds one to an
   error count. Four consecutive good code groups subtract one. At an error count of 4 the lane unlocks, and
-  the code group that caused it is not delivered.
+  the code group that caused it is not delivered. ``lane_lock`` falls in the cycle in which that code
+  group would have been delivered. Counting towards a new lock starts with the first comma after it.
 
 A locked lane delivers every code group, with ``sym_valid`` high for exactly one cycle each. It never
 delivers two in one cycle and never holds one back, so 10 code groups at 1.25 Gb/s appear in 11 or 12
 cycles. ``lane_lock`` is high from the cycle of the first delivered symbol to the cycle of the last.
+
+A lane that receives a valid stream at a programmed period within the tracking range, with commas at
+least every 16 symbols, locks within 400 cycles. ``LANE_STATUS.ALIGN`` is the bit offset of the code
+group boundary in the lane's comma search window. Its value is implementation defined, but it stays the
+same across a relock on the same bit stream and changes when the boundary moves by a bit.
 
 4.3 Decoding
 ------------
@@ -212,6 +219,8 @@ flags are defined as follows.
   disparity. The symbol is then delivered as data byte 0x00 with ``sym_k`` low.
 - ``sym_derr`` is set when the code group is valid but not at the current running disparity. The running
   disparity is then set from the code group that was received.
+- After a code error the running disparity is not defined until the next code group that is valid at one
+  running disparity only, and ``sym_derr`` is not specified for the code groups in between.
 
 The valid control code groups are K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7.
 
@@ -221,13 +230,16 @@ The valid control code groups are K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7.
 The field of a lane is its last four delivered symbols with their K flags, the newest in bits 7 to 0 and
 its K flag in bit 0 of the K nibble. Term t hits in the cycle that delivers a symbol when every field bit
 selected by the term's mask equals the term's value, and at least four symbols have been delivered since
-the lane locked. A symbol's hits appear in the same cycle as the symbol at the partition's outputs.
+the lane locked, the current symbol included. A term whose mask is zero, as at reset, therefore hits on
+every symbol from the fourth. A symbol's hits appear in the same cycle as the symbol at the partition's
+outputs. A term write acts on hits from the second cycle after its ``cfg_ack``.
 
 4.5 Disabled lanes
 ------------------
 
-A lane with ``LANE_CTRL.ENABLE`` low delivers nothing: ``sym_valid``, ``lane_lock``, its term hits and its
-data, flags and history words are zero. Its pipeline clock is stopped. When it is enabled again it starts
+A lane with ``LANE_CTRL.ENABLE`` low delivers nothing. From the cycle after the ``cfg_ack`` of the write
+that disables it, ``sym_valid``, ``lane_lock``, its term hits and its data, flags and history words are
+zero. Its pipeline clock is stopped. When it is enabled again it starts
 unlocked and its outputs stay zero until it locks.
 
 5. Registers
@@ -365,9 +377,9 @@ Offset                    Name                     Access  Fields
 ========================  =======================  ======  ===================================================
 
 t runs from 0 to N_TERMS - 1, and a from 0 to 255. ``LANE_CTRL`` resets to ENABLE 0 and PERIOD 0x1400
-(5.0 samples). A write whose PERIOD lies outside 0x1000 to 0x1680 (4.0 to 5.625 samples) is refused with
-SLVERR and changes nothing. ALIGN is the comma offset of the current lock. CERR_COUNT counts code errors
-and saturates at 255, and any write to ``LANE_STATUS`` clears it. Terms reset to zero.
+(5.0 samples). A write whose PERIOD lies outside 0x1000 to 0x1680 inclusive (4.0 to 5.625 samples) is
+refused with SLVERR and changes nothing. CERR_COUNT counts delivered code groups with ``sym_cerr`` and
+saturates at 255. Only reset and a write to ``LANE_STATUS`` clear it. Terms reset to zero.
 
 A history word holds one cycle of two lanes, the lower lane in bits 15:0 and the upper in bits 31:16. Each
 half holds data in 7:0, K in 8, code error in 9, disparity error in 10, valid in 11 and lock in 12. Bits 15
@@ -454,6 +466,7 @@ SRAM as it is. A readout that meets a write waits one cycle, since the write tak
 Each partition writes one history word per lane pair in every cycle while ``hist_freeze`` is low, at
 ``HIST_STATUS.WRITE_PTR``, which then advances by one and wraps. The word holds the symbol outputs of that
 cycle. The top raises ``hist_freeze`` on a trigger when ``SEQ_CFG.FREEZE_ON_TRIG`` is set, and lowers
-it on HIST_RELEASE or on an ARM write that arms the engine. The history then holds the 256 cycles up to and including the one after the
-freeze took effect. A history read of the word being written in the same cycle is delayed by one cycle and
+it on HIST_RELEASE or on an ARM write that arms the engine. No word is written while ``hist_freeze`` is
+high at the partition's pins, and the newest word held is the one written in the cycle before it was
+first seen high. A history read of the word being written in the same cycle is delayed by one cycle and
 returns the newly written word.

@@ -1,0 +1,1073 @@
+// ============================================================================
+// sdt_lane_group_tb.sv  Self-checking testbench of the lane group
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module sdt_lane_group_tb;
+
+  import sdt_pkg::*;
+  import sdt_ref_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam int LANE_COUNT      = 4;
+  localparam int RESET_CYCLES    = 8;
+  localparam int WATCHDOG_CYCLES = 30000;
+  localparam int RING            = 8192;
+  localparam int NEVER           = 32'h3FFF_FFFF;
+  localparam int LOCK_WAIT       = 600;
+
+  localparam int HIST_STATUS_WORD = 10'h100;
+  localparam int HIST0_WORD       = 10'h200;
+  localparam int HIST1_WORD       = 10'h300;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic                   clk;
+  logic                   rst_n;
+  logic [159:0]           smp_data;
+  logic [31:0]            sym_data;
+  logic [3:0]             sym_k;
+  logic [3:0]             sym_valid;
+  logic [3:0]             sym_cerr;
+  logic [3:0]             sym_derr;
+  logic [3:0]             lane_lock;
+  logic [4*N_TERMS-1:0]   term_hit;
+  logic                   cfg_req;
+  logic                   cfg_we;
+  logic [9:0]             cfg_addr;
+  logic [31:0]            cfg_wdata;
+  logic                   cfg_ack;
+  logic                   cfg_err;
+  logic [31:0]            cfg_rdata;
+  logic                   hist_freeze;
+  logic                   scan_en;
+  logic                   test_mode;
+  logic [3:0]             scan_in;
+  logic [3:0]             scan_out;
+
+  sdt_lane_group dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .smp_data    (smp_data),
+    .sym_data    (sym_data),
+    .sym_k       (sym_k),
+    .sym_valid   (sym_valid),
+    .sym_cerr    (sym_cerr),
+    .sym_derr    (sym_derr),
+    .lane_lock   (lane_lock),
+    .term_hit    (term_hit),
+    .cfg_req     (cfg_req),
+    .cfg_we      (cfg_we),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_ack     (cfg_ack),
+    .cfg_err     (cfg_err),
+    .cfg_rdata   (cfg_rdata),
+    .hist_freeze (hist_freeze),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Clock, cycle count and watchdog
+  // ==========================================================================
+  real period_ns;
+  int  cycle = 0;
+
+  initial begin
+    period_ns = 7.2727;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    $display("BENCH FAIL watchdog: test %s still running after %0d cycles", test_name, WATCHDOG_CYCLES);
+    $finish;
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  string            test_name;
+  int unsigned      seed;
+  int               failures = 0;
+  sdt_symbol_source source  [LANE_COUNT];
+  sdt_sample_gen    gen     [LANE_COUNT];
+  sdt_lane_checker  lane_check [LANE_COUNT];
+  bit               started = 0;
+  int               trace_lane = -1;
+  int               traced_symbols = 0;
+  bit               checking = 0;
+  int               acks_seen = 0;
+  int               acks_expected = 0;
+  int               hit_count [LANE_COUNT][N_TERMS];
+
+  // Output history, one entry per cycle, in the format of a history word
+  bit [31:0]        record0 [RING];
+  bit [31:0]        record1 [RING];
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40) $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  function automatic bit [15:0] history_half(int l);
+    return {3'b000, lane_lock[l], sym_valid[l], sym_derr[l], sym_cerr[l], sym_k[l], sym_data[8*l +: 8]};
+  endfunction
+
+  // ==========================================================================
+  // Per-cycle monitor and sample drive
+  // ==========================================================================
+  // Outputs are read and inputs driven on the falling edge, so cycle c holds
+  // the outputs that the rising edge c produced and the word that edge c+1
+  // captures.
+  always @(negedge clk) begin
+    if (!started) begin
+      for (int l = 0; l < LANE_COUNT; l++) gen[l].start(cycle);
+      started = 1'b1;
+    end
+
+    if (checking && cfg_ack) acks_seen++;
+
+    record0[cycle % RING] = {history_half(1), history_half(0)};
+    record1[cycle % RING] = {history_half(3), history_half(2)};
+
+    if (checking && trace_lane >= 0 && (sym_valid[trace_lane] || lane_lock[trace_lane]))
+      $display("trace cycle %0d lane %0d: valid %0d lock %0d %s data %02h cerr %0d derr %0d hits %b",
+               cycle, trace_lane, sym_valid[trace_lane], lane_lock[trace_lane],
+               symbol_name(sym_data[8*trace_lane +: 8], sym_k[trace_lane]), sym_data[8*trace_lane +: 8],
+               sym_cerr[trace_lane], sym_derr[trace_lane], term_hit[N_TERMS*trace_lane +: N_TERMS]);
+
+    if (trace_lane >= 0)
+      while (traced_symbols < gen[trace_lane].tx.size()) begin
+        $display("trace sent %0d: %s code %b last bit in word %0d%s", traced_symbols,
+                 symbol_name(gen[trace_lane].tx[traced_symbols].data, gen[trace_lane].tx[traced_symbols].k),
+                 gen[trace_lane].tx[traced_symbols].code, gen[trace_lane].tx[traced_symbols].last_word,
+                 gen[trace_lane].tx[traced_symbols].other_word != gen[trace_lane].tx[traced_symbols].last_word ? " (near boundary)" : "");
+        traced_symbols++;
+      end
+
+    if (checking) begin
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        lane_check[l].sample(cycle, sym_valid[l], sym_data[8*l +: 8], sym_k[l], sym_cerr[l], sym_derr[l],
+                          lane_lock[l], 8'(term_hit[N_TERMS*l +: N_TERMS]));
+        for (int t = 0; t < N_TERMS; t++)
+          if (sym_valid[l] && term_hit[N_TERMS*l + t]) hit_count[l][t]++;
+      end
+    end
+
+    for (int l = 0; l < LANE_COUNT; l++) smp_data[40*l +: 40] = gen[l].next_word();
+  end
+
+  // ==========================================================================
+  // Configuration bus
+  // ==========================================================================
+  int last_request = 0;
+  int last_ack     = 0;
+
+  task automatic access(input bit write, input int address, input bit [31:0] data,
+                        input bit expect_error, output bit [31:0] read_data);
+    int waited;
+    bit acked;
+
+    @(negedge clk);
+    if (cfg_ack) fail("cfg_ack high with no request outstanding");
+    cfg_req      = 1'b1;
+    cfg_we       = write;
+    cfg_addr     = 10'(address);
+    cfg_wdata    = data;
+    last_request = cycle;
+    acks_expected++;
+    acked = 1'b0;
+    read_data = '0;
+
+    for (waited = 1; waited <= 12; waited++) begin
+      @(negedge clk);
+      if (waited == 1) begin
+        cfg_req   = 1'b0;
+        cfg_we    = 1'b0;
+        cfg_addr  = '0;
+        cfg_wdata = '0;
+      end
+      if (cfg_ack) begin
+        acked = 1'b1;
+        break;
+      end
+    end
+
+    last_ack = cycle;
+    if (!acked) begin
+      fail($sformatf("%s of word 0x%03h: no cfg_ack within 12 cycles", write ? "write" : "read", address));
+      return;
+    end
+    if (waited < 2 || waited > 8)
+      fail($sformatf("%s of word 0x%03h: cfg_ack %0d cycles after the request, expected 2 to 8",
+           write ? "write" : "read", address, waited));
+    if (cfg_err != expect_error)
+      fail($sformatf("%s of word 0x%03h data %08h: cfg_err %0d, expected %0d",
+           write ? "write" : "read", address, data, cfg_err, expect_error));
+    if ((write || cfg_err) && cfg_rdata != 0)
+      fail($sformatf("%s of word 0x%03h: cfg_rdata %08h with %s, expected zero",
+           write ? "write" : "read", address, cfg_rdata, write ? "a write" : "an error"));
+    read_data = cfg_rdata;
+  endtask
+
+  task automatic write_word(input int address, input bit [31:0] data, input bit expect_error = 1'b0);
+    bit [31:0] unused;
+    access(1'b1, address, data, expect_error, unused);
+  endtask
+
+  task automatic read_word(input int address, output bit [31:0] data, input bit expect_error = 1'b0);
+    access(1'b0, address, '0, expect_error, data);
+  endtask
+
+  task automatic read_expect(input int address, input bit [31:0] expected, input string what);
+    bit [31:0] data;
+    read_word(address, data);
+    if (data != expected) fail($sformatf("%s (word 0x%03h) reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  // ==========================================================================
+  // Register addresses
+  // ==========================================================================
+  function automatic int lane_ctrl(int l);
+    return 'h40 * l;
+  endfunction
+
+  function automatic int lane_status(int l);
+    return 'h40 * l + 1;
+  endfunction
+
+  function automatic int term_word(int l, int t, int field);
+    return 'h40 * l + 4 * (t + 1) + field;
+  endfunction
+
+  function automatic bit [31:0] ctrl_value(bit [12:0] period, bit enable);
+    return {3'b000, period, 15'd0, enable};
+  endfunction
+
+  // ==========================================================================
+  // Lane set-up
+  // ==========================================================================
+  function automatic void make_lane(int l, sdt_symbol_source lane_source, real rate, real ppm, real jitter);
+    real phase;
+    phase      = real'((seed * 7 + l * 13) % 40) / 8.0;
+    source[l]  = lane_source;
+    gen[l]     = new($sformatf("gen%0d", l), lane_source, rate, ppm, jitter, phase, seed * 31 + l + 1);
+    lane_check[l] = new($sformatf("lane%0d", l), gen[l], N_TERMS);
+    lane_check[l].disable_lane(0);
+    $display("lane %0d: %s at %0.4f Gb/s, %0.0f ppm, jitter %0.2f UI, PERIOD 0x%04h",
+             l, lane_source.name, rate, ppm, jitter, gen[l].period);
+  endfunction
+
+  task automatic enable_lane(int l);
+    write_word(lane_ctrl(l), ctrl_value(gen[l].period, 1'b1));
+    lane_check[l].enable_lane(last_ack);
+  endtask
+
+  // Outputs may stop anywhere between the request and the acknowledge.
+  task automatic disable_lane(int l);
+    lane_check[l].disable_lane(NEVER);
+    write_word(lane_ctrl(l), ctrl_value(gen[l].period, 1'b0));
+    lane_check[l].disable_lane(last_ack + 1);
+  endtask
+
+  task automatic set_term(int l, int t, term_t term);
+    lane_check[l].set_term(t, term, NEVER);
+    write_word(term_word(l, t, 0), term.value);
+    write_word(term_word(l, t, 1), term.mask);
+    write_word(term_word(l, t, 2), {20'd0, term.k_mask, 4'd0, term.k_value});
+    lane_check[l].set_term(t, term, last_ack + 2);
+  endtask
+
+  task automatic wait_locked(bit [3:0] lanes);
+    int waited;
+    waited = 0;
+    while (waited < LOCK_WAIT) begin
+      bit all_locked;
+      all_locked = 1'b1;
+      for (int l = 0; l < LANE_COUNT; l++)
+        if (lanes[l] && lane_check[l].state != sdt_lane_checker::LOCKED) all_locked = 1'b0;
+      if (all_locked) return;
+      @(negedge clk);
+      waited++;
+    end
+    fail($sformatf("lanes %b not all locked after %0d cycles", lanes, LOCK_WAIT));
+  endtask
+
+  task automatic run(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic reset_dut();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // The reset falls after time zero, so that a reset on its edge acts
+  task automatic start_bench();
+    rst_n       = 1'b1;
+    cfg_req     = 1'b0;
+    cfg_we      = 1'b0;
+    cfg_addr    = '0;
+    cfg_wdata   = '0;
+    hist_freeze = 1'b0;
+    scan_en     = 1'b0;
+    test_mode   = 1'b0;
+    scan_in     = '0;
+    smp_data    = '0;
+    foreach (hit_count[l, t]) hit_count[l][t] = 0;
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+
+    // Gate-level runs start from random state, so outputs are judged only now
+    for (int l = 0; l < LANE_COUNT; l++) lane_check[l].disable_lane(cycle + 1);
+    checking = 1'b1;
+  endtask
+
+  // Lane status word, checked against lane_lock over the access
+  task automatic read_status(int l, output bit lock, output bit [3:0] align, output bit [7:0] count);
+    bit [31:0] value;
+    int        request;
+    bit        seen_lock;
+    read_word(lane_status(l), value);
+    request = last_request;
+    lock    = value[0];
+    align   = value[19:16];
+    count   = value[31:24];
+    if ((value & ~32'hFF0F_0001) != 0) fail($sformatf("LANE_STATUS[%0d] %08h has bits outside its fields", l, value));
+    if (lock && align > 9) fail($sformatf("LANE_STATUS[%0d].ALIGN %0d outside 0 to 9", l, align));
+    seen_lock = 1'b0;
+    for (int c = request; c <= last_ack; c++) begin
+      bit pin;
+      pin = (l < 2) ? record0[c % RING][16*l + 12] : record1[c % RING][16*(l-2) + 12];
+      if (pin == lock) seen_lock = 1'b1;
+    end
+    if (!seen_lock) fail($sformatf("LANE_STATUS[%0d].LOCK %0d differs from lane_lock over the whole access", l, lock));
+  endtask
+
+  // ==========================================================================
+  // History checks
+  // ==========================================================================
+  function automatic bit [31:0] recorded(int pair, int c);
+    return pair ? record1[c % RING] : record0[c % RING];
+  endfunction
+
+  // Latest output cycle at or before limit whose word lies at the address
+  function automatic int last_write(int address, int phase, int limit);
+    return limit - ((((limit - phase - address) % 256) + 256) % 256);
+  endfunction
+
+  // A word read while writing runs: the latest word of its address, or the
+  // one before if the latest was written during the access.
+  function automatic bit read_fits(int pair, int address, bit [31:0] value, int phase, int request, int ack);
+    int newest;
+    newest = last_write(address, phase, ack);
+    if (value == recorded(pair, newest)) return 1'b1;
+    return newest >= request - 4 && value == recorded(pair, newest - 256);
+  endfunction
+
+  // Freeze, then read count words of both pairs back from the newest
+  task automatic freeze_and_read(int count, output int pointer, output int newest_cycle);
+    bit [31:0] value;
+    bit [31:0] words0 [$];
+    bit [31:0] words1 [$];
+    int        freeze_cycle;
+    int        match_count;
+
+    @(negedge clk);
+    hist_freeze  = 1'b1;
+    freeze_cycle = cycle;
+    run(12);
+
+    read_word(HIST_STATUS_WORD, value);
+    if (!value[8]) fail($sformatf("HIST_STATUS %08h: FROZEN low while hist_freeze is high", value));
+    if ((value & ~32'h1FF) != 0) fail($sformatf("HIST_STATUS %08h has bits outside its fields", value));
+    pointer = value[7:0];
+    run(20);
+    read_expect(HIST_STATUS_WORD, value, "HIST_STATUS while frozen");
+
+    for (int i = 0; i < count; i++) begin
+      read_word(HIST0_WORD + ((pointer - 1 - i) & 8'hFF), value);
+      words0.push_back(value);
+      read_word(HIST1_WORD + ((pointer - 1 - i) & 8'hFF), value);
+      words1.push_back(value);
+    end
+    for (int i = 0; i < count; i++) begin
+      if (words0[i][31:29] != 0 || words0[i][15:13] != 0 || words1[i][31:29] != 0 || words1[i][15:13] != 0)
+        fail($sformatf("history word %0d has bits 15 to 13 set", (pointer - 1 - i) & 8'hFF));
+    end
+
+    match_count  = 0;
+    newest_cycle = -1;
+    for (int e = freeze_cycle - 12; e <= freeze_cycle + 12; e++) begin
+      bit fits;
+      fits = 1'b1;
+      for (int i = 0; i < count && fits; i++)
+        if (words0[i] != recorded(0, e - i) || words1[i] != recorded(1, e - i)) fits = 1'b0;
+      if (fits) begin
+        match_count++;
+        newest_cycle = e;
+      end
+    end
+
+    if (match_count != 1) begin
+      fail($sformatf("frozen history (%0d words back from 0x%02h) matches the outputs ending at %0d cycles near the freeze, expected one",
+           count, pointer, match_count));
+      for (int i = 0; i < 4; i++)
+        $display("  word 0x%02h: %08h %08h, outputs of cycle %0d: %08h %08h", (pointer - 1 - i) & 8'hFF,
+                 words0[i], words1[i], freeze_cycle - i, recorded(0, freeze_cycle - i), recorded(1, freeze_cycle - i));
+    end else begin
+      $display("history: newest frozen word holds the outputs of cycle %0d, hist_freeze rose in cycle %0d (%0d cycles)",
+               newest_cycle, freeze_cycle, newest_cycle - freeze_cycle);
+      if (newest_cycle - freeze_cycle < 0 || newest_cycle - freeze_cycle > 3)
+        fail($sformatf("newest frozen word is %0d cycles after the freeze, expected 0 to 3", newest_cycle - freeze_cycle));
+    end
+  endtask
+
+  task automatic release_history();
+    @(negedge clk);
+    hist_freeze = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  task automatic test_workload();
+    sdt_source_jesd204b  jesd;
+    sdt_source_1000basex idle;
+    sdt_source_cpri      cpri;
+    sdt_source_random    mixed;
+    jesd  = new("JESD204B", seed + 1, 64, 96);
+    idle  = new("1000BASE-X idle", seed + 2);
+    cpri  = new("CPRI", seed + 3);
+    mixed = new("random data with commas", seed + 4, 64, 10, 5);
+    make_lane(0, jesd,  1.0,    250.0, 0.20);
+    make_lane(1, idle,  1.25,  -300.0, 0.25);
+    make_lane(2, cpri,  1.2288, 150.0, 0.15);
+    make_lane(3, mixed, 1.3,   -200.0, 0.20);
+    start_bench();
+
+    // The JESD204B lane must lock during code group synchronization
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      set_term(l, 0, '{value: 32'h0000_00BC, mask: 32'h0000_00FF, k_value: 4'h1, k_mask: 4'h1});
+      set_term(l, 1, '{value: 32'h0000_BC50, mask: 32'h0000_FFFF, k_value: 4'h2, k_mask: 4'h3});
+      set_term(l, 2, '{value: 32'h0000_0005, mask: 32'h0000_000F, k_value: 4'h0, k_mask: 4'h1});
+      set_term(l, 3, '{value: 32'h8000_0000, mask: 32'h8080_0000, k_value: 4'h0, k_mask: 4'h0});
+    end
+    wait_locked(4'hF);
+    run(3000);
+  endtask
+
+  task automatic test_extremes();
+    sdt_source_random    low_random;
+    sdt_source_1000basex low_idle;
+    sdt_source_fc_idle   high_idle;
+    sdt_source_random    high_random;
+    low_random  = new("random data with commas", seed + 1, 64, 6, 5);
+    low_idle    = new("1000BASE-X idle", seed + 2);
+    high_idle   = new("Fibre Channel idle", seed + 3);
+    high_random = new("random data with commas", seed + 4, 64, 5, 10);
+    make_lane(0, low_random,  1.0,  300.0, 0.25);
+    make_lane(1, low_idle,    1.0, -300.0, 0.25);
+    make_lane(2, high_idle,   1.3,  300.0, 0.25);
+    make_lane(3, high_random, 1.3, -300.0, 0.25);
+    start_bench();
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+    wait_locked(4'hF);
+    run(1200);
+
+    // Four code errors in a row drop the lock
+    for (int l = 0; l < LANE_COUNT; l++)
+      for (int i = 0; i < 4; i++) gen[l].inject_at(i, 1'b0);
+    run(100);
+    wait_locked(4'hF);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      if (lane_check[l].unlocks != 1) fail($sformatf("lane %0d lost lock %0d times, expected once", l, lane_check[l].unlocks));
+      gen[l].inject_at(3, 1'b1);
+      gen[l].inject_at(9, 1'b0);
+    end
+    run(1200);
+  endtask
+
+  task automatic test_lock();
+    sdt_source_1000basex idle;
+    sdt_source_fc_idle   fc;
+    sdt_source_cpri      cpri;
+    sdt_source_random    mixed;
+    bit                  lock;
+    bit [3:0]            align [LANE_COUNT];
+    bit [3:0]            align_after;
+    bit [7:0]            count;
+    int                  pattern [6] = '{0, 1, 2, 7, 8, 12};
+    idle  = new("1000BASE-X idle", seed + 1);
+    fc    = new("Fibre Channel idle", seed + 2);
+    cpri  = new("CPRI", seed + 3);
+    mixed = new("random data with commas", seed + 4, 64, 9, 5);
+    make_lane(0, idle,  1.25,   100.0, 0.15);
+    make_lane(1, fc,    1.0625, -150.0, 0.20);
+    make_lane(2, cpri,  1.2288,  50.0, 0.10);
+    make_lane(3, mixed, 1.3,    200.0, 0.20);
+    start_bench();
+
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      read_status(l, lock, align[l], count);
+      if (lock) fail($sformatf("lane %0d reports LOCK while disabled", l));
+    end
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+    wait_locked(4'hF);
+    run(200);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      read_status(l, lock, align[l], count);
+      if (!lock) fail($sformatf("lane %0d reports no LOCK while locked", l));
+    end
+
+    // Errors one in five: the count never reaches four
+    for (int i = 0; i < 10; i++) gen[0].inject_at(5 * i, 1'b0);
+    // Errors one in four: every error adds one
+    for (int i = 0; i < 5; i++) gen[1].inject_at(4 * i, 1'b0);
+    // Three errors, four good, two errors
+    foreach (pattern[i]) gen[2].inject_at(pattern[i], 1'b0);
+    // One bit slip moves the alignment
+    gen[3].slip();
+    run(400);
+    wait_locked(4'hF);
+
+    if (lane_check[0].unlocks != 0) fail($sformatf("lane 0 lost lock with errors one in five"));
+    if (lane_check[1].unlocks != 1) fail($sformatf("lane 1 lost lock %0d times with errors one in four, expected once", lane_check[1].unlocks));
+    if (lane_check[2].unlocks != 1) fail($sformatf("lane 2 lost lock %0d times, expected once", lane_check[2].unlocks));
+    if (lane_check[3].unlocks != 1) fail($sformatf("lane 3 lost lock %0d times after a bit slip, expected once", lane_check[3].unlocks));
+
+    run(100);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      read_status(l, lock, align_after, count);
+      if (!lock) fail($sformatf("lane %0d reports no LOCK after relock", l));
+      if (l < 3 && align_after != align[l])
+        fail($sformatf("lane %0d ALIGN %0d after relock on the same bit stream, was %0d", l, align_after, align[l]));
+      if (l == 3 && align_after == align[l])
+        fail($sformatf("lane 3 ALIGN %0d unchanged after a bit slip", align_after));
+    end
+
+    // Second loss and regain on every lane
+    for (int l = 0; l < LANE_COUNT; l++)
+      for (int i = 0; i < 4; i++) gen[l].inject_at(2 * i, 1'b0);
+    run(300);
+    wait_locked(4'hF);
+    run(200);
+  endtask
+
+  task automatic test_errors();
+    sdt_source_random    mixed;
+    sdt_source_1000basex idle;
+    sdt_source_fc_idle   fc;
+    sdt_source_cpri      cpri;
+    bit                  lock;
+    bit [3:0]            align;
+    bit [7:0]            count;
+    mixed = new("random data with commas", seed + 1, 64, 8, 5);
+    idle  = new("1000BASE-X idle", seed + 2);
+    fc    = new("Fibre Channel idle", seed + 3);
+    cpri  = new("CPRI", seed + 4);
+    make_lane(0, mixed, 1.25,     0.0, 0.10);
+    make_lane(1, idle,  1.25,   120.0, 0.20);
+    make_lane(2, fc,    1.0625, -80.0, 0.20);
+    make_lane(3, cpri,  1.2288, 200.0, 0.15);
+    start_bench();
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+    wait_locked(4'hF);
+    run(50);
+
+    for (int i = 0; i < 10; i++) gen[0].inject_at(6 * i, 1'b0);
+    for (int i = 0; i < 3; i++)  gen[1].inject_at(7 * i, 1'b1);
+    for (int i = 0; i < 4; i++)  gen[1].inject_at(30 + i, 1'b1);
+    gen[2].inject_at(2, 1'b1);
+    gen[2].inject_at(9, 1'b0);
+    gen[2].inject_at(16, 1'b1);
+    gen[2].inject_at(23, 1'b0);
+    for (int i = 0; i < 6; i++)  gen[3].inject_at(11 * i + 1, i % 2);
+    run(150);
+
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      read_status(l, lock, align, count);
+      if (count != lane_check[l].code_errors_delivered)
+        fail($sformatf("lane %0d CERR_COUNT %0d, %0d code errors delivered", l, count, lane_check[l].code_errors_delivered));
+      if (lane_check[l].unlocks != 0) fail($sformatf("lane %0d lost lock %0d times, expected none", l, lane_check[l].unlocks));
+    end
+    if (lane_check[0].code_errors_delivered != 10) fail($sformatf("lane 0 delivered %0d code errors, 10 sent", lane_check[0].code_errors_delivered));
+    if (lane_check[1].disparity_errors_delivered != 7)
+      fail($sformatf("lane 1 delivered %0d disparity errors, 7 sent", lane_check[1].disparity_errors_delivered));
+
+    // Any write clears the count
+    write_word(lane_status(0), 32'hFFFF_FFFF);
+    read_status(0, lock, align, count);
+    if (count != 0) fail($sformatf("lane 0 CERR_COUNT %0d after a write, expected 0", count));
+    if (!lock) fail("lane 0 LOCK cleared by a write to LANE_STATUS");
+
+    // Saturation at 255
+    for (int i = 0; i < 262; i++) gen[0].inject_at(5 * i, 1'b0);
+    run(1560);
+    read_status(0, lock, align, count);
+    if (count != 255) fail($sformatf("lane 0 CERR_COUNT %0d after %0d code errors, expected 255", count,
+                                     lane_check[0].code_errors_delivered));
+    if (lane_check[0].unlocks != 0) fail("lane 0 lost lock with errors one in five");
+    run(50);
+  endtask
+
+  task automatic test_match();
+    sdt_source_1000basex idle;
+    sdt_source_fc_idle   fc;
+    sdt_source_jesd204b  jesd;
+    sdt_source_random    mixed;
+    sdt_random           pick;
+    term_t               term;
+    idle  = new("1000BASE-X idle", seed + 1);
+    fc    = new("Fibre Channel idle", seed + 2);
+    jesd  = new("JESD204B", seed + 3, 64, 32, 16, 24);
+    mixed = new("random data with commas", seed + 4, 64, 7, 10);
+    pick  = new(seed + 99);
+    make_lane(0, idle,  1.25,    80.0, 0.15);
+    make_lane(1, fc,    1.0625, -60.0, 0.20);
+    make_lane(2, jesd,  1.0,    100.0, 0.20);
+    make_lane(3, mixed, 1.3,   -120.0, 0.20);
+    start_bench();
+
+    set_term(0, 0, '{value: 32'h0000_00BC, mask: 32'h0000_00FF, k_value: 4'h1, k_mask: 4'h1});
+    set_term(0, 1, '{value: 32'h0000_BC50, mask: 32'h0000_FFFF, k_value: 4'h2, k_mask: 4'h3});
+    set_term(1, 0, '{value: 32'h0095_B5B5, mask: 32'h00FF_FFFF, k_value: 4'h0, k_mask: 4'h7});
+    set_term(1, 1, '{value: 32'hBC95_B5B5, mask: 32'hFFFF_FFFF, k_value: 4'h8, k_mask: 4'hF});
+    set_term(2, 0, '{value: 32'h0000_0005, mask: 32'h0000_000F, k_value: 4'h0, k_mask: 4'h1});
+    set_term(2, 1, '{value: 32'h0000_7C00, mask: 32'h0000_FF00, k_value: 4'h2, k_mask: 4'h2});
+    set_term(3, 0, '{value: 32'h0030_0050, mask: 32'h00F0_00F0, k_value: 4'h0, k_mask: 4'h0});
+    set_term(3, 1, '{value: 32'h0000_00BC, mask: 32'h0000_0000, k_value: 4'h1, k_mask: 4'h1});
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      set_term(l, 2, '{value: 32'hFFFF_FFFF, mask: 32'h0000_0000, k_value: 4'hF, k_mask: 4'h0});
+      set_term(l, 3, '{value: 32'h0000_0000, mask: 32'h0000_0000, k_value: 4'h8, k_mask: 4'h8});
+    end
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+    wait_locked(4'hF);
+    run(600);
+
+    // Terms changed in mid-traffic
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      term.value   = pick.next();
+      term.mask    = pick.next() & pick.next() & pick.next() & 32'h00FF_00FF;
+      term.k_value = 4'(pick.next());
+      term.k_mask  = 4'(pick.next()) & 4'h5;
+      set_term(l, 0, term);
+      term.value   = {24'd0, 8'(pick.next())};
+      term.mask    = 32'h0000_00C3;
+      term.k_value = 4'h0;
+      term.k_mask  = 4'h1;
+      set_term(l, 2, term);
+    end
+    run(600);
+
+    // Relocks restart the count of four symbols
+    for (int i = 0; i < 4; i++) begin
+      gen[0].inject_at(i, 1'b0);
+      gen[3].inject_at(i, 1'b0);
+    end
+    disable_lane(1);
+    run(20);
+    enable_lane(1);
+    run(200);
+    wait_locked(4'hF);
+    run(300);
+
+    for (int l = 0; l < LANE_COUNT; l++)
+      $display("lane %0d term hits: %0d %0d %0d %0d", l, hit_count[l][0], hit_count[l][1], hit_count[l][2], hit_count[l][3]);
+  endtask
+
+  task automatic test_disable();
+    sdt_source_1000basex idle;
+    sdt_source_random    mixed;
+    sdt_source_cpri      cpri;
+    sdt_source_fc_idle   fc;
+    bit                  lock;
+    bit [3:0]            align;
+    bit [7:0]            count;
+    int                  pointer;
+    int                  newest;
+    idle  = new("1000BASE-X idle", seed + 1);
+    mixed = new("random data with commas", seed + 2, 64, 8, 5);
+    cpri  = new("CPRI", seed + 3);
+    fc    = new("Fibre Channel idle", seed + 4);
+    make_lane(0, mixed, 1.3,   -250.0, 0.20);
+    make_lane(1, idle,  1.25,    40.0, 0.15);
+    make_lane(2, cpri,  1.2288,  90.0, 0.15);
+    make_lane(3, fc,    1.0625, 170.0, 0.20);
+    start_bench();
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+    wait_locked(4'hF);
+    run(300);
+
+    disable_lane(1);
+    run(150);
+    read_status(1, lock, align, count);
+    if (lock) fail("lane 1 reports LOCK while disabled");
+    disable_lane(2);
+    disable_lane(3);
+    run(100);
+
+    // History of disabled lanes holds zero
+    freeze_and_read(64, pointer, newest);
+    release_history();
+
+    enable_lane(1);
+    run(30);
+    enable_lane(2);
+
+    // Disabled again before it could lock
+    disable_lane(2);
+    run(10);
+    enable_lane(2);
+    enable_lane(3);
+    wait_locked(4'hF);
+    run(200);
+
+    // Disabled for a few cycles in mid-traffic
+    disable_lane(0);
+    run(3);
+    enable_lane(0);
+    wait_locked(4'hF);
+    run(100);
+    disable_lane(1);
+    run(3);
+    enable_lane(1);
+    wait_locked(4'hF);
+    run(300);
+    for (int l = 0; l < LANE_COUNT; l++)
+      if (lane_check[l].locks < 2) fail($sformatf("lane %0d locked %0d times, expected at least 2", l, lane_check[l].locks));
+  endtask
+
+  task automatic test_registers();
+    sdt_source_random mixed [LANE_COUNT];
+    sdt_random        pick;
+    bit [31:0]        value;
+    bit [31:0]        pattern;
+    bit               lock;
+    bit [3:0]         align;
+    bit [7:0]         count;
+    int               window_holes [6] = '{'h101, 'h102, 'h140, 'h180, 'h1C7, 'h1FF};
+    pick = new(seed + 77);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      mixed[l] = new("random data with commas", seed + l, 64, 8, 5);
+      make_lane(l, mixed[l], 1.25, 0.0, 0.10);
+    end
+    start_bench();
+
+    // Reset values
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      read_expect(lane_ctrl(l), 32'h1400_0000, $sformatf("LANE_CTRL[%0d] after reset", l));
+      read_expect(lane_status(l), 32'h0000_0000, $sformatf("LANE_STATUS[%0d] after reset", l));
+      for (int t = 0; t < N_TERMS; t++)
+        for (int f = 0; f < 3; f++)
+          read_expect(term_word(l, t, f), 32'h0, $sformatf("term %0d.%0d field %0d after reset", l, t, f));
+    end
+    read_word(HIST_STATUS_WORD, value);
+    if ((value & ~32'hFF) != 0) fail($sformatf("HIST_STATUS %08h after reset, expected FROZEN low", value));
+
+    // Read and write back every term bit
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      for (int t = 0; t < N_TERMS; t++) begin
+        bit [31:0] final_value [3];
+        for (int f = 0; f < 3; f++) begin
+          pattern = pick.next();
+          write_word(term_word(l, t, f), pattern);
+          read_expect(term_word(l, t, f), f == 2 ? pattern & 32'h0000_0F0F : pattern,
+                      $sformatf("term %0d.%0d field %0d", l, t, f));
+          write_word(term_word(l, t, f), ~pattern);
+          read_expect(term_word(l, t, f), f == 2 ? ~pattern & 32'h0000_0F0F : ~pattern,
+                      $sformatf("term %0d.%0d field %0d", l, t, f));
+          final_value[f] = ~pattern;
+        end
+        lane_check[l].set_term(t, '{value: final_value[0], mask: final_value[1], k_value: final_value[2][3:0],
+                                    k_mask: final_value[2][11:8]}, 0);
+      end
+    end
+
+    // LANE_CTRL fields and the PERIOD range
+    write_word(lane_ctrl(1), 32'hFFFF_FFFF, 1'b1);
+    read_expect(lane_ctrl(1), 32'h1400_0000, "LANE_CTRL[1] after a refused write");
+    write_word(lane_ctrl(1), 32'hE000_FFFE | (32'h1000 << 16));
+    read_expect(lane_ctrl(1), 32'h1000_0000, "LANE_CTRL[1] at PERIOD 0x1000");
+    write_word(lane_ctrl(1), ctrl_value(13'h1680, 1'b0));
+    read_expect(lane_ctrl(1), 32'h1680_0000, "LANE_CTRL[1] at PERIOD 0x1680");
+    write_word(lane_ctrl(1), ctrl_value(13'h0FFF, 1'b1), 1'b1);
+    write_word(lane_ctrl(1), ctrl_value(13'h1681, 1'b1), 1'b1);
+    write_word(lane_ctrl(1), ctrl_value(13'h0000, 1'b1), 1'b1);
+    write_word(lane_ctrl(1), ctrl_value(13'h1FFF, 1'b0), 1'b1);
+    read_expect(lane_ctrl(1), 32'h1680_0000, "LANE_CTRL[1] after refused PERIOD writes");
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      write_word(lane_ctrl(l), ctrl_value(13'h1234 + l, 1'b0));
+      read_expect(lane_ctrl(l), ctrl_value(13'h1234 + l, 1'b0), $sformatf("LANE_CTRL[%0d]", l));
+    end
+    run(50);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      read_status(l, lock, align, count);
+      if (lock) fail($sformatf("lane %0d LOCK while disabled", l));
+    end
+
+    // Read-only registers
+    read_word(HIST_STATUS_WORD, value);
+    write_word(HIST_STATUS_WORD, 32'h0000_01FF, 1'b1);
+    write_word(HIST0_WORD + 5, 32'h1234_5678, 1'b1);
+    write_word(HIST1_WORD + 250, 32'h1234_5678, 1'b1);
+
+    // Unmapped words
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      int holes [$];
+      holes = '{2, 3};
+      for (int t = 0; t < N_TERMS; t++) holes.push_back(4 * (t + 1) + 3);
+      for (int w = 4 * (N_TERMS + 1); w < 'h40; w += 5) holes.push_back(w);
+      holes.push_back('h3F);
+      foreach (holes[i]) begin
+        read_word('h40 * l + holes[i], value, 1'b1);
+        write_word('h40 * l + holes[i], 32'hFFFF_FFFF, 1'b1);
+      end
+    end
+    foreach (window_holes[i]) begin
+      read_word(window_holes[i], value, 1'b1);
+      write_word(window_holes[i], 32'hA5A5_A5A5, 1'b1);
+    end
+
+    // Registers unchanged by refused writes
+    for (int l = 0; l < LANE_COUNT; l++)
+      read_expect(lane_ctrl(l), ctrl_value(13'h1234 + l, 1'b0), $sformatf("LANE_CTRL[%0d] after refused writes", l));
+
+    // A lane enabled by register write runs and locks
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+    wait_locked(4'hF);
+    for (int l = 0; l < LANE_COUNT; l++)
+      read_expect(lane_ctrl(l), ctrl_value(gen[l].period, 1'b1), $sformatf("LANE_CTRL[%0d] enabled", l));
+    run(100);
+  endtask
+
+  task automatic test_history();
+    sdt_source_random mixed [LANE_COUNT];
+    bit [31:0]        value;
+    bit [31:0]        first_status;
+    int               first_ack;
+    int               moved;
+    int               pointer;
+    int               newest;
+    int               phase;
+    int               candidates;
+    int               addresses [$];
+    int               pairs [$];
+    bit [31:0]        values [$];
+    int               requests [$];
+    int               acks [$];
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      mixed[l] = new("random data with commas", seed + l, 64, 6 + l, 10);
+      make_lane(l, mixed[l], 1.0 + 0.1 * l, 100.0 * (l - 2), 0.20);
+    end
+    start_bench();
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+    wait_locked(4'hF);
+    run(300);
+
+    // Pointer advances one word a cycle
+    read_word(HIST_STATUS_WORD, first_status);
+    first_ack = last_ack;
+    run(97);
+    read_word(HIST_STATUS_WORD, value);
+    if (value[8]) fail("HIST_STATUS.FROZEN set without hist_freeze");
+    moved = ((value[7:0] - first_status[7:0]) & 8'hFF) - (last_ack - first_ack);
+    if (moved < -6 || moved > 6)
+      fail($sformatf("WRITE_PTR moved from 0x%02h to 0x%02h in %0d cycles", first_status[7:0], value[7:0], last_ack - first_ack));
+
+    // Full readout while frozen
+    freeze_and_read(256, pointer, newest);
+    release_history();
+    run(300);
+    read_word(HIST_STATUS_WORD, value);
+    if (value[8]) fail("HIST_STATUS.FROZEN still set after hist_freeze fell");
+
+    // Reads that meet the write of the same word
+    phase = (last_ack - value[7:0]) & 8'hFF;
+    for (int d = -3; d <= 9; d++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        int address;
+        address = (cycle + 1 + d - phase) & 8'hFF;
+        read_word((pair ? HIST1_WORD : HIST0_WORD) + address, value);
+        addresses.push_back(address);
+        pairs.push_back(pair);
+        values.push_back(value);
+        requests.push_back(last_request);
+        acks.push_back(last_ack);
+      end
+      run(d & 3);
+    end
+
+    candidates = 0;
+    for (int p = 0; p < 256; p++) begin
+      bit fits;
+      fits = 1'b1;
+      foreach (values[i]) if (!read_fits(pairs[i], addresses[i], values[i], p, requests[i], acks[i])) fits = 1'b0;
+      if (fits) begin
+        candidates++;
+        phase = p;
+      end
+    end
+    if (candidates != 1) begin
+      fail($sformatf("%0d reads near the write pointer fit %0d write phases, expected one", values.size(), candidates));
+      foreach (values[i])
+        $display("  read of pair %0d word 0x%02h in cycles %0d to %0d: %08h", pairs[i], addresses[i], requests[i], acks[i], values[i]);
+    end else begin
+      int collisions;
+      collisions = 0;
+      foreach (values[i]) begin
+        int written;
+        written = last_write(addresses[i], phase, acks[i]);
+        if (written >= requests[i] - 4) collisions++;
+      end
+      $display("history: %0d reads near the write pointer, %0d of them of words written during the access", values.size(), collisions);
+    end
+
+    // Readout after a second freeze in mid-traffic
+    run(64);
+    freeze_and_read(32, pointer, newest);
+    release_history();
+    run(50);
+  endtask
+
+  task automatic test_reset();
+    sdt_source_1000basex idle;
+    sdt_source_random    mixed;
+    sdt_source_cpri      cpri;
+    sdt_source_fc_idle   fc;
+    bit [31:0]           value;
+    int                  reset_cycle;
+    idle  = new("1000BASE-X idle", seed + 1);
+    mixed = new("random data with commas", seed + 2, 64, 8, 5);
+    cpri  = new("CPRI", seed + 3);
+    fc    = new("Fibre Channel idle", seed + 4);
+    make_lane(0, idle,  1.25,    0.0, 0.15);
+    make_lane(1, mixed, 1.3,   150.0, 0.20);
+    make_lane(2, cpri,  1.2288,-90.0, 0.15);
+    make_lane(3, fc,    1.0625, 60.0, 0.20);
+    start_bench();
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      set_term(l, 1, '{value: 32'h0000_00BC, mask: 32'h0000_00FF, k_value: 4'h1, k_mask: 4'h1});
+      enable_lane(l);
+    end
+    wait_locked(4'hF);
+    run(200);
+
+    // Reset in mid-traffic
+    @(negedge clk);
+    reset_cycle = cycle;
+    rst_n = 1'b0;
+    for (int l = 0; l < LANE_COUNT; l++) lane_check[l].disable_lane(reset_cycle + 1);
+    repeat (RESET_CYCLES - 1) @(negedge clk);
+
+    // First request in the first cycle after the reset
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      read_expect(lane_ctrl(2), 32'h1400_0000, "LANE_CTRL[2] in the first cycle after reset");
+    join
+    if (last_request != reset_cycle + RESET_CYCLES)
+      fail($sformatf("request in cycle %0d, reset ended in cycle %0d", last_request, reset_cycle + RESET_CYCLES));
+
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      read_expect(lane_ctrl(l), 32'h1400_0000, $sformatf("LANE_CTRL[%0d] after reset", l));
+      read_expect(lane_status(l), 32'h0, $sformatf("LANE_STATUS[%0d] after reset", l));
+      read_expect(term_word(l, 1, 0), 32'h0, $sformatf("TERM_VALUE[%0d][1] after reset", l));
+      read_expect(term_word(l, 1, 2), 32'h0, $sformatf("TERM_K[%0d][1] after reset", l));
+      lane_check[l].set_term(1, '{value: 0, mask: 0, k_value: 0, k_mask: 0}, 0);
+    end
+    read_word(HIST_STATUS_WORD, value);
+    if (value[8]) fail("HIST_STATUS.FROZEN set after reset");
+    run(50);
+
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+    wait_locked(4'hF);
+    run(300);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    int latency;
+    int sent;
+    int delivered;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("trace=%d", trace_lane));
+    $display("test %s, seed %0d, N_TERMS %0d", test_name, seed, N_TERMS);
+
+    case (test_name)
+      "workload":  test_workload();
+      "extremes":  test_extremes();
+      "lock":      test_lock();
+      "errors":    test_errors();
+      "match":     test_match();
+      "disable":   test_disable();
+      "registers": test_registers();
+      "history":   test_history();
+      "reset":     test_reset();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $finish;
+      end
+    endcase
+
+    // Summary
+    checking = 1'b0;
+    @(negedge clk);
+    if (acks_seen != acks_expected) fail($sformatf("%0d cfg_ack pulses for %0d requests", acks_seen, acks_expected));
+
+    latency   = -1;
+    sent      = 0;
+    delivered = 0;
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      $display("lane %0d: locks %0d, unlocks %0d, symbols in order %0d of %0d, code errors %0d, disparity errors %0d, latency %0d (%0d symbols judged, %0d near a word boundary left out), failures %0d",
+               l, lane_check[l].locks, lane_check[l].unlocks, lane_check[l].delivered_in_order,
+               lane_check[l].sent_after_lock(lane_check[l].last_cycle), lane_check[l].code_errors_delivered,
+               lane_check[l].disparity_errors_delivered, lane_check[l].latency, lane_check[l].latency_checked,
+               lane_check[l].latency_excluded, lane_check[l].failures);
+      failures += lane_check[l].failures;
+      sent      += lane_check[l].sent_after_lock(lane_check[l].last_cycle);
+      delivered += lane_check[l].delivered_in_order;
+      if (lane_check[l].locks == 0) fail($sformatf("lane %0d never locked", l));
+      if (lane_check[l].latency >= 0) begin
+        if (latency < 0) latency = lane_check[l].latency;
+        else if (lane_check[l].latency != latency)
+          fail($sformatf("lane %0d latency %0d cycles, lane 0 %0d", l, lane_check[l].latency, latency));
+      end
+    end
+
+    // A symbol whose last bit centre lies within 1.5 samples of a word
+    // boundary may be picked in either word, so it is checked against both
+    // and left out of the constant-latency count.
+    if (latency >= 0) $display("FIGURE partition_latency_cycles %0d", latency);
+    if (test_name == "workload")
+      $display("FIGURE symbol_throughput_pct %0.3f", sent == 0 ? 0.0 : 100.0 * real'(delivered) / real'(sent));
+
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures in test %s", failures, test_name);
+    $finish;
+  end
+
+endmodule
