@@ -181,7 +181,7 @@ Each lane places bit centres at phase + k x period (k = 0 to 9) within the 40 sa
 takes the sample at each centre that lies inside the word, so it picks 7 to 10 bits a cycle. The period
 is programmed in ``LANE_CTRL.PERIOD`` in samples per bit. Edges between consecutive samples, including
 the pair across the word boundary, move the phase towards the bit centre by at most 1/8 sample per cycle,
-one cycle after the word that showed them. A lane tracks a frequency offset of up to 300 ppm between the
+from the third word after the word that showed them. A lane tracks a frequency offset of up to 300 ppm between the
 programmed period and the received bit rate, and peak-to-peak random jitter of up to 0.25 bit period.
 
 4.2 Alignment and lock
@@ -201,7 +201,8 @@ first bit left). The lock state of a lane follows the rules below.
 
 A locked lane delivers every code group, with ``sym_valid`` high for exactly one cycle each. It never
 delivers two in one cycle and never holds one back, so 10 code groups at 1.25 Gb/s appear in 11 or 12
-cycles. ``lane_lock`` is high from the cycle of the first delivered symbol to the cycle of the last.
+cycles. ``lane_lock`` is high from the cycle of the first delivered symbol until the cycle of the code group that
+unlocks the lane.
 
 A lane that receives a valid stream at a programmed period within the tracking range, with commas at
 least every 16 symbols, locks within 400 cycles. ``LANE_STATUS.ALIGN`` is the bit offset of the code
