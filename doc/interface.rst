@@ -204,8 +204,9 @@ delivers two in one cycle and never holds one back, so 10 code groups at 1.25 Gb
 cycles. ``lane_lock`` is high from the cycle of the first delivered symbol until the cycle of the code group that
 unlocks the lane.
 
-A lane that receives a valid stream at a programmed period within the tracking range, with commas at
-least every 16 symbols, locks within 400 cycles. ``LANE_STATUS.ALIGN`` is the bit offset of the code
+A lane counts no comma in the first 48 cycles after it is enabled, while its bit recovery settles. A
+lane that receives a valid stream at a programmed period within the tracking range, with commas at least
+every 16 symbols, locks within 400 cycles. ``LANE_STATUS.ALIGN`` is the bit offset of the code
 group boundary in the lane's comma search window. Its value is implementation defined, but it stays the
 same across a relock on the same bit stream and changes when the boundary moves by a bit.
 

@@ -35,10 +35,15 @@ module sdt_lane
   localparam int PHASE_BITS  = 14;
   localparam int LOOP_BITS   = 16;
   localparam int OFFSET_BITS = 8;
+  localparam int SETTLE_BITS = 6;
 
   localparam logic signed [3:0]      STEP_HIGH    = 4'sd4;
   localparam logic signed [3:0]      STEP_LOW     = -4'sd4;
   localparam logic [LOOP_BITS-1:0]   WORD_LENGTH  = 16'd40960;
+
+  // Half a bit at 5.625 samples takes 23 cycles of 1/8 sample to pull in;
+  // twice that leaves room for the loop delay and the jitter.
+  localparam logic [SETTLE_BITS-1:0] SETTLE_CYCLES = 6'd48;
 
   // Below 4.0125 samples a phase under zero would need an eleventh bit
   localparam logic [PERIOD_BITS-1:0] PERIOD_FLOOR = 13'h100D;
@@ -461,6 +466,16 @@ module sdt_lane
     end
   end
 
+  // Bit centres inside the word. Reset clears the enable, so the check
+  // leaves rst_n out rather than read an asynchronous net synchronously.
+  always @(posedge clk) begin
+    if (enable) begin
+      pick_count_range: assert ((int'(phase) + 6 * int'(period) < int'(WORD_LENGTH)) &&
+                                (int'(phase) + 10 * int'(period) >= int'(WORD_LENGTH)))
+        else $error("pick count outside 7 to 10 at phase %0d, period %0d", phase, period);
+    end
+  end
+
   // Phase step from the previous word's votes
   logic signed [3:0] vote_balance;
   logic signed [3:0] step_next;
@@ -598,7 +613,7 @@ module sdt_lane
   assign found_next   = |comma_hit;
   assign several_next = |(comma_hit & (comma_hit - 10'd1));
   assign offset_sum   = 5'(gear_index) + 5'd11 - 5'(newest_end);
-  assign offset_next  = (offset_sum >= 5'd10) ? 4'(offset_sum - 5'd10) : offset_sum[3:0];
+  assign offset_next  = (offset_sum >= 5'd20) ? 4'(offset_sum - 5'd20) : (offset_sum >= 5'd10) ? 4'(offset_sum - 5'd10) : offset_sum[3:0];
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -644,6 +659,24 @@ module sdt_lane
   logic              deliver;
   logic              first;
 
+  logic [SETTLE_BITS-1:0] settle_count;
+  logic                   settled;
+
+  // Commas are ignored until the phase loop has pulled in after an enable,
+  // because the stale and the fresh words give bit errors that can still
+  // form commas.
+  assign settled = (settle_count == SETTLE_CYCLES);
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (restart) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 1'b1;
+    end
+  end
+
   assign group_done = search_done;
   assign group      = search_group;
 
@@ -669,7 +702,9 @@ module sdt_lane
       locked_next     = 1'b0;
       comma_seen_next = 2'd0;
     end else if (!locked) begin
-      if (comma_same && comma_seen == 2'd2) begin
+      if (!settled) begin
+        comma_seen_next = 2'd0;
+      end else if (comma_same && comma_seen == 2'd2) begin
         locked_next     = 1'b1;
         error_seen_next = 3'd0;
         good_seen_next  = 2'd0;

@@ -4,10 +4,13 @@
 
 package sdt_pkg;
 
+  // Both levels import the package, and neither uses every constant
+  /* verilator lint_off UNUSEDPARAM */
+
   // ==========================================================================
   // Sizing
   // ==========================================================================
-  localparam int N_TERMS        = 4;
+  localparam int N_TERMS        = 2;
   localparam int LANES          = 16;
   localparam int GROUP_LANES    = 4;
   localparam int PARTITIONS     = 4;
@@ -47,5 +50,7 @@ package sdt_pkg;
   localparam int CFG_ADDR_BITS  = 10;
   localparam logic [15:0] ID_CODE    = 16'h5D70;
   localparam logic [7:0]  ID_VERSION = 8'h01;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
