@@ -146,7 +146,21 @@ Top (own logic)     13,000      3,700        deskew buffers, boundary registers,
 5.1 First synthesis
 -------------------
 
-The counts of the first synthesis are recorded here together with the choice of ``N_TERMS``.
+``N_TERMS`` is the main area lever. The partition was synthesized at three values in the flow's Yosys
+stage at the slow corner (commit 89729e5 with the constant changed). The counts include the buffers that
+the mapper inserts, which are removed at the floorplan.
+
+=========  ==================  =====================================================
+N_TERMS    Partition cells     Difference from the estimate of 17,000
+=========  ==================  =====================================================
+2          18,060              +6%
+3          19,342              +14%
+4          20,524              +21%
+=========  ==================  =====================================================
+
+Two terms per lane come nearest the estimate, so ``N_TERMS`` is 2. Each lane then has 2 terms, the top
+has 32 hits, and only ``HIT_MASK0`` of each stage is mapped. The larger count at four terms against the
+estimate comes from the lane logic, about 4,100 cells a lane, against 2,700 assumed in the plan.
 
 6. Floorplan
 ============

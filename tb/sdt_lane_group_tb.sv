@@ -121,6 +121,17 @@ module sdt_lane_group_tb;
     if (failures <= 40) $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
   endfunction
 
+  // All lanes have one latency, so a lane whose stream fits several places
+  // takes it from the first lane that learned it without ambiguity.
+  function automatic void share_latency();
+    int known;
+    known = -1;
+    for (int l = 0; l < LANE_COUNT; l++)
+      if (known < 0 && lane_check[l].latency >= 0) known = lane_check[l].latency;
+    if (known >= 0)
+      for (int l = 0; l < LANE_COUNT; l++) lane_check[l].agree_latency(known);
+  endfunction
+
   function automatic bit [15:0] history_half(int l);
     return {3'b000, lane_lock[l], sym_valid[l], sym_derr[l], sym_cerr[l], sym_k[l], sym_data[8*l +: 8]};
   endfunction
@@ -164,6 +175,7 @@ module sdt_lane_group_tb;
         for (int t = 0; t < N_TERMS; t++)
           if (sym_valid[l] && term_hit[N_TERMS*l + t]) hit_count[l][t]++;
       end
+      share_latency();
     end
 
     for (int l = 0; l < LANE_COUNT; l++) smp_data[40*l +: 40] = gen[l].next_word();
@@ -272,7 +284,7 @@ module sdt_lane_group_tb;
 
   task automatic enable_lane(int l);
     write_word(lane_ctrl(l), ctrl_value(gen[l].period, 1'b1));
-    lane_check[l].enable_lane(last_ack);
+    lane_check[l].enable_lane(last_ack, last_request);
   endtask
 
   // Outputs may stop anywhere between the request and the acknowledge.
@@ -445,6 +457,49 @@ module sdt_lane_group_tb;
   endtask
 
   // ==========================================================================
+  // Term sets
+  // ==========================================================================
+  // Term t of lane l takes template l + 2t, so two terms per lane still place
+  // every template on some lane.
+  function automatic term_t workload_term(int index);
+    case (index % 5)
+      0:       return '{value: 32'h0000_00BC, mask: 32'h0000_00FF, k_value: 4'h1, k_mask: 4'h1};
+      1:       return '{value: 32'h0000_BC50, mask: 32'h0000_FFFF, k_value: 4'h2, k_mask: 4'h3};
+      2:       return '{value: 32'h0000_0005, mask: 32'h0000_000F, k_value: 4'h0, k_mask: 4'h1};
+      3:       return '{value: 32'h8000_0000, mask: 32'h8080_0000, k_value: 4'h0, k_mask: 4'h0};
+      default: return '{value: 32'h0000_0000, mask: 32'h0000_0000, k_value: 4'h8, k_mask: 4'h8};
+    endcase
+  endfunction
+
+  // Two terms for the lane's own stream, then an all-hit and a K-only term
+  function automatic term_t match_term(int l, int index);
+    case (index % 4)
+      2: return '{value: 32'hFFFF_FFFF, mask: 32'h0000_0000, k_value: 4'hF, k_mask: 4'h0};
+      3: return '{value: 32'h0000_0000, mask: 32'h0000_0000, k_value: 4'h8, k_mask: 4'h8};
+      default: ;
+    endcase
+    case (2 * l + index % 4)
+      0:       return '{value: 32'h0000_00BC, mask: 32'h0000_00FF, k_value: 4'h1, k_mask: 4'h1};
+      1:       return '{value: 32'h0000_BC50, mask: 32'h0000_FFFF, k_value: 4'h2, k_mask: 4'h3};
+      2:       return '{value: 32'h0095_B5B5, mask: 32'h00FF_FFFF, k_value: 4'h0, k_mask: 4'h7};
+      3:       return '{value: 32'hBC95_B5B5, mask: 32'hFFFF_FFFF, k_value: 4'h8, k_mask: 4'hF};
+      4:       return '{value: 32'h0000_0005, mask: 32'h0000_000F, k_value: 4'h0, k_mask: 4'h1};
+      5:       return '{value: 32'h0000_7C00, mask: 32'h0000_FF00, k_value: 4'h2, k_mask: 4'h2};
+      6:       return '{value: 32'h0030_0050, mask: 32'h00F0_00F0, k_value: 4'h0, k_mask: 4'h0};
+      default: return '{value: 32'h0000_00BC, mask: 32'h0000_0000, k_value: 4'h1, k_mask: 4'h1};
+    endcase
+  endfunction
+
+  function automatic void report_hits();
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      string counts;
+      counts = "";
+      for (int t = 0; t < N_TERMS; t++) counts = {counts, $sformatf(" %0d", hit_count[l][t])};
+      $display("lane %0d term hits:%s", l, counts);
+    end
+  endfunction
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
   task automatic test_workload();
@@ -464,14 +519,11 @@ module sdt_lane_group_tb;
 
     // The JESD204B lane must lock during code group synchronization
     for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
-    for (int l = 0; l < LANE_COUNT; l++) begin
-      set_term(l, 0, '{value: 32'h0000_00BC, mask: 32'h0000_00FF, k_value: 4'h1, k_mask: 4'h1});
-      set_term(l, 1, '{value: 32'h0000_BC50, mask: 32'h0000_FFFF, k_value: 4'h2, k_mask: 4'h3});
-      set_term(l, 2, '{value: 32'h0000_0005, mask: 32'h0000_000F, k_value: 4'h0, k_mask: 4'h1});
-      set_term(l, 3, '{value: 32'h8000_0000, mask: 32'h8080_0000, k_value: 4'h0, k_mask: 4'h0});
-    end
+    for (int l = 0; l < LANE_COUNT; l++)
+      for (int t = 0; t < N_TERMS; t++) set_term(l, t, workload_term(l + 2 * t));
     wait_locked(4'hF);
     run(3000);
+    report_hits();
   endtask
 
   task automatic test_extremes();
@@ -646,21 +698,18 @@ module sdt_lane_group_tb;
     make_lane(3, mixed, 1.3,   -120.0, 0.20);
     start_bench();
 
-    set_term(0, 0, '{value: 32'h0000_00BC, mask: 32'h0000_00FF, k_value: 4'h1, k_mask: 4'h1});
-    set_term(0, 1, '{value: 32'h0000_BC50, mask: 32'h0000_FFFF, k_value: 4'h2, k_mask: 4'h3});
-    set_term(1, 0, '{value: 32'h0095_B5B5, mask: 32'h00FF_FFFF, k_value: 4'h0, k_mask: 4'h7});
-    set_term(1, 1, '{value: 32'hBC95_B5B5, mask: 32'hFFFF_FFFF, k_value: 4'h8, k_mask: 4'hF});
-    set_term(2, 0, '{value: 32'h0000_0005, mask: 32'h0000_000F, k_value: 4'h0, k_mask: 4'h1});
-    set_term(2, 1, '{value: 32'h0000_7C00, mask: 32'h0000_FF00, k_value: 4'h2, k_mask: 4'h2});
-    set_term(3, 0, '{value: 32'h0030_0050, mask: 32'h00F0_00F0, k_value: 4'h0, k_mask: 4'h0});
-    set_term(3, 1, '{value: 32'h0000_00BC, mask: 32'h0000_0000, k_value: 4'h1, k_mask: 4'h1});
-    for (int l = 0; l < LANE_COUNT; l++) begin
-      set_term(l, 2, '{value: 32'hFFFF_FFFF, mask: 32'h0000_0000, k_value: 4'hF, k_mask: 4'h0});
-      set_term(l, 3, '{value: 32'h0000_0000, mask: 32'h0000_0000, k_value: 4'h8, k_mask: 4'h8});
-    end
+    for (int l = 0; l < LANE_COUNT; l++)
+      for (int t = 0; t < N_TERMS; t++) set_term(l, t, match_term(l, t));
     for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
     wait_locked(4'hF);
     run(600);
+
+    // Templates left over by fewer than four terms
+    if (N_TERMS < 4) begin
+      for (int l = 0; l < LANE_COUNT; l++)
+        for (int i = N_TERMS; i < 4; i++) set_term(l, i - N_TERMS, match_term(l, i));
+      run(600);
+    end
 
     // Terms changed in mid-traffic
     for (int l = 0; l < LANE_COUNT; l++) begin
@@ -673,8 +722,12 @@ module sdt_lane_group_tb;
       term.mask    = 32'h0000_00C3;
       term.k_value = 4'h0;
       term.k_mask  = 4'h1;
-      set_term(l, 2, term);
+      set_term(l, N_TERMS - 1, term);
     end
+
+    // Words of the first term past N_TERMS - 1 are refused and change no hit
+    for (int l = 0; l < LANE_COUNT; l++)
+      for (int f = 0; f < 3; f++) write_word(term_word(l, N_TERMS, f), 32'hFFFF_FFFF, 1'b1);
     run(600);
 
     // Relocks restart the count of four symbols
@@ -688,9 +741,7 @@ module sdt_lane_group_tb;
     run(200);
     wait_locked(4'hF);
     run(300);
-
-    for (int l = 0; l < LANE_COUNT; l++)
-      $display("lane %0d term hits: %0d %0d %0d %0d", l, hit_count[l][0], hit_count[l][1], hit_count[l][2], hit_count[l][3]);
+    report_hits();
   endtask
 
   task automatic test_disable();
@@ -829,12 +880,13 @@ module sdt_lane_group_tb;
     write_word(HIST0_WORD + 5, 32'h1234_5678, 1'b1);
     write_word(HIST1_WORD + 250, 32'h1234_5678, 1'b1);
 
-    // Unmapped words
+    // Unmapped words, every field of term N_TERMS among them
     for (int l = 0; l < LANE_COUNT; l++) begin
       int holes [$];
       holes = '{2, 3};
-      for (int t = 0; t < N_TERMS; t++) holes.push_back(4 * (t + 1) + 3);
-      for (int w = 4 * (N_TERMS + 1); w < 'h40; w += 5) holes.push_back(w);
+      for (int t = 0; t <= N_TERMS; t++) holes.push_back(4 * (t + 1) + 3);
+      for (int f = 0; f < 3; f++) holes.push_back(term_word(0, N_TERMS, f));
+      for (int w = 4 * (N_TERMS + 2); w < 'h40; w += 5) holes.push_back(w);
       holes.push_back('h3F);
       foreach (holes[i]) begin
         read_word('h40 * l + holes[i], value, 1'b1);
@@ -847,8 +899,17 @@ module sdt_lane_group_tb;
     end
 
     // Registers unchanged by refused writes
-    for (int l = 0; l < LANE_COUNT; l++)
+    for (int l = 0; l < LANE_COUNT; l++) begin
       read_expect(lane_ctrl(l), ctrl_value(13'h1234 + l, 1'b0), $sformatf("LANE_CTRL[%0d] after refused writes", l));
+      for (int t = 0; t < N_TERMS; t++) begin
+        term_t held;
+        held = lane_check[l].matcher.terms[t];
+        read_expect(term_word(l, t, 0), held.value, $sformatf("TERM_VALUE[%0d][%0d] after refused writes", l, t));
+        read_expect(term_word(l, t, 1), held.mask, $sformatf("TERM_MASK[%0d][%0d] after refused writes", l, t));
+        read_expect(term_word(l, t, 2), {20'd0, held.k_mask, 4'd0, held.k_value},
+                    $sformatf("TERM_K[%0d][%0d] after refused writes", l, t));
+      end
+    end
 
     // A lane enabled by register write runs and locks
     for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);

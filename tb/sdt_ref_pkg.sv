@@ -711,7 +711,8 @@ package sdt_ref_pkg;
   // lock, the delivered symbols must be a gap-free run of the transmitted
   // ones, each a constant latency after the word holding its last bit, with
   // the flags, lock and term hits that the lock and decode rules give.
-  // A latency of -1 is learned from the first lock.
+  // A latency of -1 is learned from the first lock, or taken over from
+  // another lane by agree_latency.
   class sdt_lane_checker;
     typedef enum int {
       DISABLED,
@@ -740,7 +741,12 @@ package sdt_ref_pkg;
     bit [7:0]         term_bits;
     int               learn_length;
     int               learn_retries;
+    int               learn_target;
+    bit               agreed;
+    int               learn_limit;
+    int               min_latency;
     int               lock_timeout;
+    int               settle_cycles;
 
     state_t           state;
     int               zero_from;
@@ -770,6 +776,9 @@ package sdt_ref_pkg;
     int               slip_relocks;
     int               lock_cycle;
     int               first_enable;
+    int               enable_request;
+    int               enable_ack;
+    bit               fresh_enable;
 
     function new(string name, sdt_sample_gen gen, int n_terms, int latency = -1);
       this.name            = name;
@@ -779,7 +788,11 @@ package sdt_ref_pkg;
       this.decoder         = new();
       this.latency         = latency;
       this.learn_length    = 16;
+      this.learn_target    = 16;
+      this.learn_limit     = 256;
+      this.min_latency     = 2;
       this.lock_timeout    = 400;
+      this.settle_cycles   = 48;
       this.state           = DISABLED;
       this.first_symbol    = -1;
       this.unlock_symbol   = -1;
@@ -787,6 +800,8 @@ package sdt_ref_pkg;
       this.hit_quiet_until = -1;
       this.lock_cycle      = -1;
       this.first_enable    = -1;
+      this.enable_request  = -1;
+      this.enable_ack      = -1;
     endfunction
 
     function void fail(int cycle, string message);
@@ -801,13 +816,26 @@ package sdt_ref_pkg;
     function void disable_lane(int cycle_zero);
       state     = DISABLED;
       zero_from = cycle_zero;
+      learning.delete();
     endfunction
 
-    function void enable_lane(int cycle);
+    // An unknown request cycle is taken as the earliest that the
+    // configuration bus allows, 8 cycles before the acknowledge.
+    function void enable_lane(int cycle, int request = -1);
       if (first_enable < 0) first_enable = cycle;
-      state         = ACQUIRE;
-      acquire_since = cycle;
-      relock_after  = -1;
+      state          = ACQUIRE;
+      acquire_since  = cycle;
+      relock_after   = -1;
+      enable_ack     = cycle;
+      enable_request = (request >= 0) ? request : cycle - 8;
+      fresh_enable   = 1'b1;
+    endfunction
+
+    // Latency of a lane that learned it without ambiguity
+    function void agree_latency(int value);
+      if (latency >= 0 || value < 0) return;
+      latency = value;
+      agreed  = (state == LEARN);
     endfunction
 
     function void set_term(int t, term_t term, int quiet_until);
@@ -838,6 +866,46 @@ package sdt_ref_pkg;
         if (cycle >= window_low(j) && cycle <= window_high(j)) return j;
       end
       return -1;
+    endfunction
+
+    // The n-th comma whose last bit lies in or after the word, or -1 if not
+    // yet sent. A symbol near a word boundary counts in its earlier word when
+    // late is set, in its later word otherwise.
+    function int comma_from_word(int word, int n, bit late);
+      int commas;
+      int low;
+      int high;
+      commas = 0;
+      foreach (gen.tx[i]) begin
+        low  = gen.tx[i].last_word < gen.tx[i].other_word ? gen.tx[i].last_word : gen.tx[i].other_word;
+        high = gen.tx[i].last_word > gen.tx[i].other_word ? gen.tx[i].last_word : gen.tx[i].other_word;
+        if (is_comma(gen.tx[i].code) && (late ? low : high) >= word) begin
+          commas++;
+          if (commas == n) return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    // No comma counts in the settling cycles after the enable, so the first
+    // lock cannot come before the third comma after them. The bound allows
+    // for the enable taking effect anywhere from the request to the
+    // acknowledge, and for up to the lane's latency between a word and its
+    // comma search. A later lock is only noted, because bit recovery may
+    // still give false commas after the settling cycles, and the lock time
+    // is bounded by lock_timeout alone.
+    function void check_enable_lock(int j, int cycle);
+      int earliest;
+      int latest;
+      fresh_enable = 1'b0;
+      earliest = comma_from_word(enable_request + 1 + settle_cycles - latency - 1, 3, 1'b0);
+      latest   = comma_from_word(enable_ack + settle_cycles + 1, 3, 1'b1);
+      if (earliest >= 0 && j < earliest)
+        fail(cycle, $sformatf("lock at symbol %0d (last bit in word %0d) after the enable of cycles %0d to %0d, expected the third comma after %0d settling cycles, symbol %0d at the earliest",
+             j, gen.tx[j].last_word, enable_request, enable_ack, settle_cycles, earliest));
+      else if (latest >= 0 && j > latest)
+        $display("%s cycle %0d: lock at symbol %0d, %0d cycles after the enable, later than the third comma after %0d settling cycles (symbol %0d)",
+                 name, cycle, j, cycle - enable_ack, settle_cycles, latest);
     endfunction
 
     // Third aligned comma after a symbol, or -1 if not yet sent
@@ -952,8 +1020,10 @@ package sdt_ref_pkg;
     // Learning the latency from the first lock
     // --------------------------------------------------------------------------
     // A periodic stream such as an idle pattern can fit several places, each
-    // with its own latency; the smallest latency of at least two is taken.
-    // The bench compares the latencies of all lanes.
+    // with its own latency. Such a window is never resolved by choice: it
+    // grows while the lane stays locked, until the stream fits one place or
+    // another lane supplies the latency. The bench compares the latencies of
+    // all lanes.
     function bit fits(int j, int length, output int found_latency);
       sdt_decoder trial;
       decoded_t   result;
@@ -983,27 +1053,42 @@ package sdt_ref_pkg;
       return 1'b1;
     endfunction
 
-    function void resolve();
+    function void resolve(bit can_grow = 1'b0);
       int match_count;
       int chosen;
       int chosen_latency;
       int trial_latency;
       int first_cycle;
+      string fitted;
 
       first_cycle = learning[0].cycle;
-      match_count     = 0;
+      match_count = 0;
       chosen      = -1;
+      fitted      = "";
       for (int j = 0; j < gen.tx.size(); j++) begin
         if (gen.tx[j].last_word >= first_cycle) break;
         if (gen.tx[j].last_word < first_cycle - 64) continue;
         if (learn_retries == 0 && !is_comma(gen.tx[j].code)) continue;
-        if (fits(j, learning.size(), trial_latency) && trial_latency >= 2) begin
+        if (fits(j, learning.size(), trial_latency) && trial_latency >= min_latency &&
+            (latency < 0 || trial_latency == latency)) begin
           match_count++;
-          if (chosen < 0 || trial_latency < chosen_latency) begin
-            chosen         = j;
-            chosen_latency = trial_latency;
-          end
+          chosen         = j;
+          chosen_latency = trial_latency;
+          fitted         = {fitted, $sformatf(" %0d", trial_latency)};
         end
+      end
+
+      if (match_count > 1) begin
+        if (can_grow && learning.size() < learn_limit) begin
+          learn_target = learning.size() + learn_length;
+          return;
+        end
+        fail(first_cycle, $sformatf("the %0d symbols after lock fit %0d places of the sent stream (latencies%s), latency not learned",
+             learning.size(), match_count, fitted));
+        learning.delete();
+        learn_target = learn_length;
+        state = LOST;
+        return;
       end
 
       // Try again from the next symbol, so one bad symbol does not end the check
@@ -1024,10 +1109,16 @@ package sdt_ref_pkg;
         matcher.delivered = 4;
         if (hit_quiet_until < learning[3].cycle) hit_quiet_until = learning[3].cycle;
       end
-      if (match_count > 1)
-        $display("%s cycle %0d: periodic stream fits %0d places, latency %0d taken as the smallest of at least 2",
-                 name, first_cycle, match_count, latency);
+      if (agreed)
+        $display("%s cycle %0d: first lock placed from %0d symbols at the latency of another lane, %0d",
+                 name, first_cycle, learning.size(), latency);
+      else if (learning.size() > learn_length)
+        $display("%s cycle %0d: latency %0d learned from %0d symbols, shorter windows fitting more than one place",
+                 name, first_cycle, latency, learning.size());
+      learn_target = learn_length;
       anchor(chosen, first_cycle);
+      if (fresh_enable && learn_retries == 0) check_enable_lock(chosen, first_cycle);
+      fresh_enable = 1'b0;
       foreach (learning[n]) void'(compare(learning[n], 1'b1));
       learning.delete();
     endfunction
@@ -1077,6 +1168,7 @@ package sdt_ref_pkg;
               end else begin
                 if (locks > 0 && gen.tx[j].epoch != anchor_epoch) slip_relocks++;
                 anchor(j, cycle);
+                if (fresh_enable) check_enable_lock(j, cycle);
                 void'(compare(seen, 1'b1));
               end
               relock_after = -1;
@@ -1092,14 +1184,15 @@ package sdt_ref_pkg;
 
         LEARN: begin
           if (valid) learning.push_back(seen);
-          if (learning.size() >= learn_length || (!lock && learning.size() != 0)) begin
+          if (learning.size() >= learn_target || (!lock && learning.size() != 0)) begin
             if (learning.size() < 4) begin
               fail(cycle, "lost lock before the latency could be learned");
               learning.delete();
-              state = ACQUIRE;
+              learn_target  = learn_length;
+              state         = ACQUIRE;
               acquire_since = cycle;
             end else begin
-              resolve();
+              resolve(lock);
               if (state == LOCKED && !lock) lock_lost(cycle);
             end
           end
@@ -1196,6 +1289,7 @@ package sdt_ref_pkg;
 
     function void lock_lost(int cycle);
       unlocks++;
+      fresh_enable  = 1'b0;
       relock_after  = (state == DROP) ? unlock_symbol : -1;
       acquire_since = cycle;
       state         = ACQUIRE;
