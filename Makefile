@@ -1,0 +1,160 @@
+# ============================================================================
+# Makefile  Olomao-SDT flow from kit set-up to detailed placement
+# ============================================================================
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -eu -o pipefail -c
+
+NUM_CORES      ?= 4
+BUILD          := build
+TECH           := $(BUILD)/tech
+OPENROAD       := openroad -exit -no_init -threads $(NUM_CORES)
+STAMP          := scripts/stamp.sh
+export TMPDIR  := /tmp
+
+LEVELS         := sdt_lane_group sdt_top
+STAGES         := floorplan scan pdn global_place repair detail_place
+
+.PHONY: all ci tech checks reports early clean $(LEVELS) \
+        $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) \
+        sdt_lane_group-abstract
+
+all: $(LEVELS)
+
+# ============================================================================
+# Technology set-up
+# ============================================================================
+
+TECH_INPUTS    := flow/tech/generate.tcl \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+                  $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+tech:
+	@$(STAMP) $(TECH)/generate.stamp $(TECH_INPUTS) -- tclsh flow/tech/generate.tcl $(TECH)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Yosys runs in the flow scripts' own Makefile, one work folder per level
+ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
+                  NUM_CORES=$(NUM_CORES) YOSYS_EXE=$$(command -v yosys) OPENROAD_EXE=$$(command -v openroad)
+ORFS_NETLIST    = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v
+
+RTL_PARTITION  := $(shell grep -o 'rtl/[A-Za-z0-9_]*\.sv' flow/sdt_lane_group/config.mk)
+RTL_TOP        := $(shell grep -o 'rtl/[A-Za-z0-9_]*\.sv' flow/sdt_top/config.mk)
+PARTITION_LIB  := $(BUILD)/sdt_lane_group/abstract/sdt_lane_group_slow.lib
+
+define synth_recipe
+	@$(STAMP) $(BUILD)/$(1)/1_synth.stamp $(2) flow/$(1)/config.mk constraints/$(1).sdc $(TECH)/dont_use.txt -- \
+	  bash -c 'rm -rf $(BUILD)/$(1)/orfs && \
+	           $(call ORFS,$(1)) $(abspath $(call ORFS_NETLIST,$(1))) && \
+	           cp $(call ORFS_NETLIST,$(1)) $(BUILD)/$(1)/1_synth.v && \
+	           cp $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/synth_stat.txt $(BUILD)/$(1)/1_synth_stat.txt && \
+	           tclsh scripts/check_cells.tcl $(TECH) $(3) $(BUILD)/$(1)/1_synth.v'
+endef
+
+sdt_lane_group-synth: tech
+	$(call synth_recipe,sdt_lane_group,$(RTL_PARTITION),-macro RM_IHPSG13_2P_256x32_c2_bm_bist)
+
+sdt_top-synth: tech sdt_lane_group-abstract
+	$(call synth_recipe,sdt_top,$(RTL_TOP) $(PARTITION_LIB),-macro RM_IHPSG13_1P_256x64_c2_bm_bist -macro sdt_lane_group)
+
+# ============================================================================
+# Placement stages
+# ============================================================================
+
+# One database per stage. A stage reruns when its script, the shared set-up,
+# the level's constraints or the previous database change.
+ABSTRACT_VIEWS := $(addprefix $(BUILD)/sdt_lane_group/abstract/sdt_lane_group,.lef _slow.lib _typ.lib _fast.lib)
+COMMON_INPUTS   = flow/common.tcl flow/tech/margins.tcl $(TECH)/layer_rc.tcl $(TECH)/dont_use.txt \
+                  constraints/$(1).sdc constraints/$(1)_interface.sdc \
+                  $(if $(filter sdt_top,$(1)),$(ABSTRACT_VIEWS))
+
+define stage_rule
+$(1)-$(2): $(1)-$(3)
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$(STAMP) $(BUILD)/$(1)/$(2).stamp $(4) $(call COMMON_INPUTS,$(1)) $(5) -- \
+	  bash -c 'LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/$(2).log $(firstword $(4)) > /dev/null'
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),floorplan,synth,flow/$(level)/floorplan.tcl,$(BUILD)/$(level)/1_synth.v)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),scan,floorplan,flow/scan.tcl,$(BUILD)/$(level)/2_floorplan.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),pdn,scan,flow/$(level)/pdn.tcl,$(BUILD)/$(level)/3_scan.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),global_place,pdn,flow/global_place.tcl flow/scan_chains.tcl,$(BUILD)/$(level)/4_pdn.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),repair,global_place,flow/repair.tcl,$(BUILD)/$(level)/5_global_place.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),detail_place,repair,flow/detail_place.tcl,$(BUILD)/$(level)/6_repair.odb)))
+
+# The top reads the placed partition's abstract
+sdt_top-floorplan: sdt_lane_group-abstract
+
+# ============================================================================
+# Partition abstract
+# ============================================================================
+
+# Each timing view comes from a session with one corner loaded, because a
+# session with several gives every view the slow clock-to-output.
+sdt_lane_group-abstract: sdt_lane_group-detail_place
+	@$(STAMP) $(BUILD)/sdt_lane_group/abstract.stamp flow/abstract.tcl \
+	  $(call COMMON_INPUTS,sdt_lane_group) $(BUILD)/sdt_lane_group/7_detail_place.odb -- \
+	  bash -c 'for corner in slow typ fast; do \
+	             LEVEL=sdt_lane_group CORNER=$$corner $(OPENROAD) \
+	               -log $(BUILD)/sdt_lane_group/logs/abstract_$$corner.log flow/abstract.tcl > /dev/null; \
+	           done'
+
+sdt_lane_group: sdt_lane_group-abstract
+sdt_top: sdt_top-detail_place
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+NETLISTS        = $(wildcard $(BUILD)/$(1)/[0-9]_*.v)
+
+checks:
+	tclsh scripts/check_cells.tcl $(TECH) -macro RM_IHPSG13_2P_256x32_c2_bm_bist \
+	  $(call NETLISTS,sdt_lane_group)
+	tclsh scripts/check_cells.tcl $(TECH) -macro RM_IHPSG13_2P_256x32_c2_bm_bist \
+	  -macro RM_IHPSG13_1P_256x64_c2_bm_bist -macro sdt_lane_group $(call NETLISTS,sdt_top)
+	LEVEL=sdt_lane_group $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=sdt_top $(OPENROAD) scripts/check_floorplan.tcl
+
+# Placed timing in each sign-off mode, and a picture of each level
+reports: $(LEVELS)
+	for level in $(LEVELS); do \
+	  for mode in func shift; do \
+	    LEVEL=$$level MODE=$$mode $(OPENROAD) flow/report_modes.tcl > /dev/null; \
+	    head -1 $(BUILD)/$$level/reports/7_detail_place_$$mode.rpt; \
+	  done; \
+	  LEVEL=$$level klayout -zz -r scripts/layout_image.py; \
+	done
+
+# Constraints and taps of each placed level, each run in its own folder
+early: $(LEVELS)
+	signoff run signoff/sdt_lane_group.toml --early $(BUILD)/sdt_lane_group/7_detail_place.odb \
+	  --out $(BUILD)/signoff_early_sdt_lane_group
+	signoff run signoff/sdt_top.toml --early $(BUILD)/sdt_top/7_detail_place.odb \
+	  --out $(BUILD)/signoff_early_sdt_top
+
+# Landing check: the partition through global placement, whose stage fails
+# on an unconstrained endpoint, an unmatched constraint, an illegal macro or
+# a floating supply, then legalized for its cell, floorplan and early
+# sign-off checks (keep-outs are judged on legal placement), and the top's
+# synthesized netlist
+ci: sdt_lane_group-global_place sdt_lane_group-detail_place
+	tclsh scripts/check_cells.tcl $(TECH) -macro RM_IHPSG13_2P_256x32_c2_bm_bist \
+	  $(call NETLISTS,sdt_lane_group)
+	LEVEL=sdt_lane_group $(OPENROAD) scripts/check_floorplan.tcl
+	signoff run signoff/sdt_lane_group.toml --early $(BUILD)/sdt_lane_group/7_detail_place.odb \
+	  --out $(BUILD)/signoff_early_ci_sdt_lane_group
+	$(MAKE) --no-print-directory sdt_top-synth
+	signoff run signoff/sdt_top.toml --early $(BUILD)/sdt_top/1_synth.v \
+	  --out $(BUILD)/signoff_early_ci_sdt_top
+
+clean:
+	rm -rf $(BUILD)/tech $(BUILD)/sdt_lane_group $(BUILD)/sdt_top

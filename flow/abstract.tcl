@@ -1,0 +1,30 @@
+# ============================================================================
+# abstract.tcl  Partition LEF and one corner's timing view
+# ============================================================================
+
+source flow/common.tcl
+
+# One corner in the session, so that the view gets that corner's arcs only
+set corner $::env(CORNER)
+set suffix [dict get {
+  slow {stdcell slow_1p08V_125C sram slow_1p08V_125C}
+  typ  {stdcell typ_1p20V_25C   sram typ_1p20V_25C}
+  fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
+} $corner]
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $suffix stdcell].lib
+read_liberty $kit_dir/sg13g2_sram/lib/${partition_sram}_[dict get $suffix sram].lib
+read_db $build_dir/7_detail_place.odb
+
+# The view is written without a driving cell on the inputs
+set ::timing_model_view 1
+read_sdc constraints/sdt_lane_group.sdc
+source $tech_dir/layer_rc.tcl
+estimate_parasitics -placement
+
+file mkdir $abstract_dir
+write_timing_model -library_name sdt_lane_group_$corner -cell_name sdt_lane_group \
+  $abstract_dir/sdt_lane_group_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/sdt_lane_group.lef
+}

@@ -1,0 +1,213 @@
+# ============================================================================
+# common.tcl  Libraries, layers and constraints shared by every stage
+# ============================================================================
+
+set level     $::env(LEVEL)
+set build_dir build/$level
+set kit_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_dir  build/tech
+
+source flow/tech/margins.tcl
+
+# ============================================================================
+# Views
+# ============================================================================
+
+set partition_sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set event_sram     RM_IHPSG13_1P_256x64_c2_bm_bist
+set abstract_dir   build/sdt_lane_group/abstract
+
+if {$level eq "sdt_lane_group"} {
+  set srams      [list $partition_sram]
+  set partitions {}
+} else {
+  set srams      [list $event_sram]
+  set partitions {sdt_lane_group}
+}
+
+# Stages time setup at the slow corner and hold at the fast one
+set corners {
+  slow {stdcell slow_1p08V_125C sram slow_1p08V_125C}
+  fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
+}
+
+proc read_libraries {} {
+  global corners kit_dir srams partitions abstract_dir
+  define_corners {*}[dict keys $corners]
+  dict for {corner suffix} $corners {
+    read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $suffix stdcell].lib
+    foreach sram $srams {
+      read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${sram}_[dict get $suffix sram].lib
+    }
+    foreach partition $partitions {
+      read_liberty -corner $corner $abstract_dir/${partition}_$corner.lib
+    }
+  }
+}
+
+proc read_layouts {} {
+  global kit_dir srams partitions abstract_dir
+  read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach sram $srams {
+    read_lef $kit_dir/sg13g2_sram/lef/$sram.lef
+  }
+  foreach partition $partitions {
+    read_lef $abstract_dir/$partition.lef
+  }
+}
+
+proc read_list {path} {
+  set channel [open $path r]
+  set cells {}
+  foreach line [split [read $channel] "\n"] {
+    if {$line ne "" && [string index $line 0] ne "#"} { lappend cells $line }
+  }
+  close $channel
+  return $cells
+}
+
+# ============================================================================
+# Stage database
+# ============================================================================
+
+# Constraints, RC and cell restrictions come back with every database
+proc apply_setup {} {
+  global level tech_dir sdc_messages
+  sta::redirect_string_begin
+  read_sdc constraints/$level.sdc
+  set sdc_messages [sta::redirect_string_end]
+  puts -nonewline $sdc_messages
+  source $tech_dir/layer_rc.tcl
+  set_dont_use [read_list $tech_dir/dont_use.txt]
+}
+
+# Partition signals stay on Metal1 to Metal5, the top's reach TopMetal1
+proc set_layers {} {
+  global level
+  set_routing_layers -signal Metal2-[expr {$level eq "sdt_lane_group" ? "Metal5" : "TopMetal1"}]
+}
+
+proc open_stage {name} {
+  global build_dir
+  read_libraries
+  read_db $build_dir/$name.odb
+  apply_setup
+  set_layers
+}
+
+proc save_stage {name} {
+  global build_dir
+  global_connect
+  write_db $build_dir/$name.odb
+  write_verilog $build_dir/$name.v
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# Slack, utilization and the worst paths of a stage, in one short file
+proc report_stage {name} {
+  global build_dir
+  set report $build_dir/reports/$name.rpt
+  file mkdir [file dirname $report]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / 1.0e6}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set channel [open $report w]
+  puts $channel [format "%-24s %s" stage $name]
+  puts $channel [format "%-24s %d" cells $cells]
+  puts $channel [format "%-24s %.0f" cell_area_um2 $cell_area]
+  puts $channel [format "%-24s %.0f" macro_area_um2 $macro_area]
+  puts $channel [format "%-24s %.1f" utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  puts $channel [format "%-24s %.3f" setup_wns_slow_ns [sta::worst_slack -max -corner slow]]
+  puts $channel [format "%-24s %.3f" setup_tns_slow_ns [sta::total_negative_slack -max -corner slow]]
+  puts $channel [format "%-24s %.3f" hold_wns_fast_ns [sta::worst_slack -min -corner fast]]
+  close $channel
+  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 3 >> $report
+  report_checks -path_delay min -corner fast -group_path_count 1 -digits 3 >> $report
+  puts [exec head -8 $report]
+}
+
+# ============================================================================
+# Stage checks
+# ============================================================================
+
+# New cells join the supplies in save_stage, ahead of this check.
+# A stage fails on a constraint that matches nothing, an unconstrained
+# endpoint, a macro outside the core or on another, or a floating supply.
+proc check_stage {{placement global}} {
+  global sdc_messages
+  set failures {}
+
+  foreach line [split $sdc_messages "\n"] {
+    if {[regexp {not found|matched no|no .* matched} $line]} { lappend failures "constraint: $line" }
+  }
+
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set unconstrained [sta::redirect_string_end]
+  if {[regexp {unconstrained} $unconstrained]} {
+    foreach line [split [string trim $unconstrained] "\n"] { lappend failures "timing: [string trim $line]" }
+  }
+
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} { lappend failures "macro: [$inst getName] is not placed" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend failures "macro: [$inst getName] lies outside the core"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend failures "macro: [$inst getName] overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend failures "supply: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      }
+    }
+  }
+  # Cell rails reach the grid only once the cells sit in rows
+  if {$placement eq "legal"} {
+    foreach net {VDD VSS} {
+      if {[catch {check_power_grid -net $net} message]} {
+        lappend failures "supply: $net: $message"
+      }
+    }
+  }
+
+  foreach failure $failures {
+    puts "CHECK FAIL $failure"
+  }
+  if {[llength $failures] > 0} {
+    error "[llength $failures] stage check(s) failed"
+  }
+  puts "stage checks passed"
+}
