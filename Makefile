@@ -15,7 +15,7 @@ export TMPDIR  := /tmp
 LEVELS         := sdt_lane_group sdt_top
 STAGES         := floorplan scan pdn global_place repair detail_place
 
-.PHONY: all ci tech checks reports early clean $(LEVELS) \
+.PHONY: all ci ci-flow tech checks reports early clean $(LEVELS) \
         $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) \
         sdt_lane_group-abstract
 
@@ -146,7 +146,7 @@ early: $(LEVELS)
 # a floating supply, then legalized for its cell, floorplan and early
 # sign-off checks (keep-outs are judged on legal placement), and the top's
 # synthesized netlist
-ci: sdt_lane_group-global_place sdt_lane_group-detail_place
+ci-flow: sdt_lane_group-global_place sdt_lane_group-detail_place
 	tclsh scripts/check_cells.tcl $(TECH) -macro RM_IHPSG13_2P_256x32_c2_bm_bist \
 	  $(call NETLISTS,sdt_lane_group)
 	LEVEL=sdt_lane_group $(OPENROAD) scripts/check_floorplan.tcl
@@ -158,3 +158,5 @@ ci: sdt_lane_group-global_place sdt_lane_group-detail_place
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/sdt_lane_group $(BUILD)/sdt_top
+
+include verify.mk
