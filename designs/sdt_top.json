@@ -71,7 +71,8 @@
   "model": "tb/sdt_ref_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "sdt_lane_group"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -307,7 +307,7 @@ Offset   Name              Access  Fields
 =======  ================  ======  ===============================================================
 
 ``CTRL`` reads as zero. ARM and DISARM written together act as DISARM. Reset values are zero apart from
-``ID``.
+``ID``, ``TIME_HI`` included. A read is never accepted at the same ``aclk`` edge as a write.
 
 Where two requests meet in one cycle the outcome is fixed as follows.
 
@@ -381,7 +381,8 @@ Offset                    Name                     Access  Fields
 t runs from 0 to N_TERMS - 1, and a from 0 to 255. ``LANE_CTRL`` resets to ENABLE 0 and PERIOD 0x1400
 (5.0 samples). A write whose PERIOD lies outside 0x1000 to 0x1680 inclusive (4.0 to 5.625 samples) is
 refused with SLVERR and changes nothing. CERR_COUNT counts delivered code groups with ``sym_cerr`` and
-saturates at 255. Only reset and a write to ``LANE_STATUS`` clear it. Terms reset to zero.
+saturates at 255. Only reset and a write to ``LANE_STATUS`` clear it. A write to ``LANE_STATUS`` acts
+only on CERR_COUNT and is answered with OKAY, and ``GROUP_STATUS`` is not locked while armed. Terms reset to zero.
 
 A history word holds one cycle of two lanes, the lower lane in bits 15:0 and the upper in bits 31:16. Each
 half holds data in 7:0, K in 8, code error in 9, disparity error in 10, valid in 11 and lock in 12. Bits 15
@@ -408,7 +409,9 @@ Each lane has a buffer of 16 symbols. A lane that is not locked writes nothing a
 - A write into a full buffer empties the buffers of every member, sets ``GROUP_STATUS.FLUSHED`` for the
   group and starts a new alignment. Symbols in the buffers are then lost.
 
-A write to ``LANE_GROUP[L]`` empties lane L's buffer and restarts the alignment of the group that the lane
+A group should be restarted only while its link sends no marker, because members that restart between
+the marker's arrival on one lane and on another align on different markers. A write to ``LANE_GROUP[L]``
+empties lane L's buffer and restarts the alignment of the group that the lane
 leaves and of the one that it joins. A write to ``GROUP_CTRL[G]`` restarts group G. A symbol that arrives
 in the cycle of a restart is dropped, even if it is the marker. An ungrouped lane that loses lock still
 releases the symbol that it wrote in its last locked cycle. A released symbol carries its lane's term
@@ -449,7 +452,9 @@ trigger also pulses ``trig_out`` in the same cycle and sets ``ts_out`` to the ti
 then holds. The time is a 48-bit count of ``clk`` cycles that starts at zero when the core leaves reset
 and wraps.
 
-The latency from the sample word that holds the last bit of the symbol that completes the trigger to
+No deskew offset is programmed, so the programmed deskew of the latency requirement is zero, and a
+group's latency is counted from its last-arriving member. The latency from the sample word that holds
+the last bit of the symbol that completes the trigger to
 ``trig_out`` is constant and is given in the specification. The word that holds a bit is the one that
 holds the sample that the lane picked for it.
 
