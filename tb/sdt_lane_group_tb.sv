@@ -105,12 +105,14 @@ module sdt_lane_group_tb;
   sdt_sample_gen    gen     [LANE_COUNT];
   sdt_lane_checker  lane_check [LANE_COUNT];
   bit               started = 0;
+  bit               restarted [LANE_COUNT];
   int               trace_lane = -1;
   int               traced_symbols = 0;
   bit               checking = 0;
   int               acks_seen = 0;
   int               acks_expected = 0;
   int               hit_count [LANE_COUNT][N_TERMS];
+  int               count_base [LANE_COUNT];
 
   // Output history, one entry per cycle, in the format of a history word
   bit [31:0]        record0 [RING];
@@ -147,6 +149,11 @@ module sdt_lane_group_tb;
       for (int l = 0; l < LANE_COUNT; l++) gen[l].start(cycle);
       started = 1'b1;
     end
+    for (int l = 0; l < LANE_COUNT; l++)
+      if (restarted[l]) begin
+        gen[l].start(cycle);
+        restarted[l] = 1'b0;
+      end
 
     if (checking && cfg_ack) acks_seen++;
 
@@ -282,6 +289,16 @@ module sdt_lane_group_tb;
              l, lane_source.name, rate, ppm, jitter, gen[l].period);
   endfunction
 
+  // A new stream on a disabled lane; the old checker's results are kept
+  task automatic replace_lane(int l, sdt_symbol_source lane_source, real rate, real ppm, real jitter, real wander);
+    failures += lane_check[l].failures;
+    if (lane_check[l].locks == 0) fail($sformatf("lane %0d never locked before its stream was replaced", l));
+    @(negedge clk);
+    make_lane(l, lane_source, rate, ppm, jitter);
+    gen[l].set_wander(wander);
+    restarted[l] = 1'b1;
+  endtask
+
   task automatic enable_lane(int l);
     write_word(lane_ctrl(l), ctrl_value(gen[l].period, 1'b1));
     lane_check[l].enable_lane(last_ack, last_request);
@@ -328,6 +345,35 @@ module sdt_lane_group_tb;
     rst_n = 1'b1;
   endtask
 
+  // A write issued offset cycles after rst_n falls (negative: before it).
+  // Only an acknowledge that comes before the fall is allowed.
+  task automatic request_across_reset(int offset, int address);
+    localparam int FALL = 4;
+    int  acks_before;
+    int  stray;
+    acks_before = 0;
+    stray       = 0;
+    for (int t = 0; t <= FALL + RESET_CYCLES + 12; t++) begin
+      @(negedge clk);
+      if (cfg_ack && t <= FALL) acks_before++;
+      if ((cfg_ack || cfg_err) && t > FALL) stray++;
+      if (cfg_err && !cfg_ack) stray++;
+      rst_n     = !(t >= FALL && t < FALL + RESET_CYCLES);
+      cfg_req   = (t == FALL + offset);
+      cfg_we    = cfg_req;
+      cfg_addr  = cfg_req ? 10'(address) : '0;
+      cfg_wdata = cfg_req ? 32'hFFFF_FFFF : '0;
+    end
+    acks_expected += acks_before;
+    if (acks_before > 1) fail($sformatf("%0d cfg_ack pulses for one write before the reset", acks_before));
+    if (stray != 0)
+      fail($sformatf("write %0d cycles from the fall of rst_n: cfg_ack or cfg_err in %0d cycles after the fall", offset, stray));
+    for (int l = 0; l < LANE_COUNT; l++) lane_check[l].disable_lane(cycle + 1);
+
+    // First request after the reset
+    read_expect(address, 32'h0, $sformatf("word 0x%03h after a write %0d cycles from the fall of rst_n", address, offset));
+  endtask
+
   // The reset falls after time zero, so that a reset on its edge acts
   task automatic start_bench();
     rst_n       = 1'b1;
@@ -370,6 +416,42 @@ module sdt_lane_group_tb;
       if (pin == lock) seen_lock = 1'b1;
     end
     if (!seen_lock) fail($sformatf("LANE_STATUS[%0d].LOCK %0d differs from lane_lock over the whole access", l, lock));
+  endtask
+
+  // CERR_COUNT of every lane against the code errors delivered since its
+  // last clear
+  task automatic check_error_counts(string when);
+    bit       lock;
+    bit [3:0] align;
+    bit [7:0] count;
+    int       expected;
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      read_status(l, lock, align, count);
+      expected = lane_check[l].code_errors_delivered - count_base[l];
+      if (expected > 255) expected = 255;
+      if (count != expected)
+        fail($sformatf("lane %0d CERR_COUNT %0d %s, expected %0d", l, count, when, expected));
+    end
+  endtask
+
+  // One code error on every lane, delivered before the counts are read
+  task automatic add_code_error();
+    int target [LANE_COUNT];
+    int waited;
+    bit done;
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      target[l] = lane_check[l].code_errors_delivered + 1;
+      gen[l].inject_at(0, 1'b0);
+    end
+    for (waited = 0; waited < 200; waited++) begin
+      done = 1'b1;
+      for (int l = 0; l < LANE_COUNT; l++)
+        if (lane_check[l].code_errors_delivered < target[l]) done = 1'b0;
+      if (done) break;
+      @(negedge clk);
+    end
+    if (!done) fail("injected code errors not all delivered within 200 cycles");
+    run(4);
   endtask
 
   // ==========================================================================
@@ -531,6 +613,7 @@ module sdt_lane_group_tb;
     sdt_source_1000basex low_idle;
     sdt_source_fc_idle   high_idle;
     sdt_source_random    high_random;
+    sdt_source_random    wander_source [LANE_COUNT];
     low_random  = new("random data with commas", seed + 1, 64, 6, 5);
     low_idle    = new("1000BASE-X idle", seed + 2);
     high_idle   = new("Fibre Channel idle", seed + 3);
@@ -555,6 +638,20 @@ module sdt_lane_group_tb;
       gen[l].inject_at(9, 1'b0);
     end
     run(1200);
+
+    // Phase steps of the full 0.25 UI at 5.0 samples a bit, where the edges
+    // stay at one sample position for hundreds of cycles
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      disable_lane(l);
+      wander_source[l] = new("random data with commas", seed + 10 + l, 64, 8, 5);
+      replace_lane(l, wander_source[l], 1.1, (l % 2) ? -300.0 : 300.0, 0.25, 1.0 / 64.0);
+    end
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+    wait_locked(4'hF);
+    run(8000);
+    for (int l = 0; l < LANE_COUNT; l++)
+      if (lane_check[l].unlocks != 0)
+        fail($sformatf("lane %0d lost lock %0d times under 0.25 UI phase steps", l, lane_check[l].unlocks));
   endtask
 
   task automatic test_lock();
@@ -666,17 +763,38 @@ module sdt_lane_group_tb;
 
     // Any write clears the count
     write_word(lane_status(0), 32'hFFFF_FFFF);
+    count_base[0] = lane_check[0].code_errors_delivered;
     read_status(0, lock, align, count);
     if (count != 0) fail($sformatf("lane 0 CERR_COUNT %0d after a write, expected 0", count));
     if (!lock) fail("lane 0 LOCK cleared by a write to LANE_STATUS");
+    check_error_counts("after a write to LANE_STATUS[0]");
 
-    // Saturation at 255
-    for (int i = 0; i < 262; i++) gen[0].inject_at(5 * i, 1'b0);
-    run(1560);
-    read_status(0, lock, align, count);
-    if (count != 255) fail($sformatf("lane 0 CERR_COUNT %0d after %0d code errors, expected 255", count,
-                                     lane_check[0].code_errors_delivered));
-    if (lane_check[0].unlocks != 0) fail("lane 0 lost lock with errors one in five");
+    // Every count value up to 12
+    for (int i = 0; i < 12; i++) begin
+      add_code_error();
+      check_error_counts($sformatf("after code error %0d of the step test", i + 1));
+    end
+
+    // A status write clears its own lane only
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      write_word(lane_status(l), 32'h0000_0000);
+      count_base[l] = lane_check[l].code_errors_delivered;
+      check_error_counts($sformatf("after a write to LANE_STATUS[%0d]", l));
+    end
+
+    // Saturation at 255 on every lane
+    for (int l = 0; l < LANE_COUNT; l++)
+      for (int i = 0; i < 262; i++) gen[l].inject_at(5 * i, 1'b0);
+    run(1850);
+    check_error_counts("after 262 code errors");
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      read_status(l, lock, align, count);
+      if (count != 255) fail($sformatf("lane %0d CERR_COUNT %0d after %0d code errors, expected 255", l, count,
+                                       lane_check[l].code_errors_delivered - count_base[l]));
+      if (lane_check[l].unlocks != 0) fail($sformatf("lane %0d lost lock with errors one in five", l));
+    end
+    add_code_error();
+    check_error_counts("after a code error at 255");
     run(50);
   endtask
 
@@ -1024,6 +1142,10 @@ module sdt_lane_group_tb;
     make_lane(2, cpri,  1.2288,-90.0, 0.15);
     make_lane(3, fc,    1.0625, 60.0, 0.20);
     start_bench();
+
+    // Requests that meet the reset, the last one while rst_n is low
+    for (int offset = -3; offset <= 0; offset++) request_across_reset(offset, term_word(offset + 3, 0, 0));
+    request_across_reset(RESET_CYCLES - 1, term_word(1, 0, 1));
     for (int l = 0; l < LANE_COUNT; l++) begin
       set_term(l, 1, '{value: 32'h0000_00BC, mask: 32'h0000_00FF, k_value: 4'h1, k_mask: 4'h1});
       enable_lane(l);

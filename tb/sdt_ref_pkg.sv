@@ -526,6 +526,9 @@ package sdt_ref_pkg;
     int               slips_pending;
     int               planned [int];
 
+    real              wander_switch;
+    bit               wander_late;
+
     tx_symbol_t       tx [$];
     int               bit_centre [$];
     bit               bit_value [$];
@@ -551,7 +554,18 @@ package sdt_ref_pkg;
     endfunction
 
     function real edge_time(int index);
+      if (wander_switch > 0.0) begin
+        if (rng.uniform() < wander_switch) wander_late = ~wander_late;
+        return phase + real'(index) * unit_interval + (wander_late ? 0.5 : -0.5) * jitter_ui * unit_interval;
+      end
       return phase + real'(index) * unit_interval + (rng.uniform() - 0.5) * jitter_ui * unit_interval;
+    endfunction
+
+    // Low-frequency jitter: every edge sits at one end of the peak-to-peak
+    // range and jumps to the other with the given chance per edge, so the
+    // lane sees phase steps of the full jitter instead of an average.
+    function void set_wander(real switch_chance);
+      wander_switch = switch_chance;
     endfunction
 
     function void start(int cycle);

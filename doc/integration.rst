@@ -1,0 +1,79 @@
+.. ============================================================================
+.. integration.rst  Olomao-SDT notes for chip integration
+.. ============================================================================
+
+===============================
+Olomao-SDT integration notes
+===============================
+
+Olomao-SDT is delivered as one hard block, ``sdt_top``, that contains four copies of the hardened
+partition ``sdt_lane_group``. The chip sees only the top's ports, which are specified in the interface
+specification. This note gives what the chip team needs to place, connect, constrain and test the block.
+
+1. Placement and pins
+=====================
+
+The block abuts the front-end deserializer on its west edge, where the 640 sample pins and ``clk`` stand.
+Each sample pin faces the partition pin that its port buffer drives, so lane l of the deserializer should
+leave on the height of that lane's pins. ``clk`` enters at mid-height between ``u_lane_group1`` and
+``u_lane_group2``. The AXI4-Lite, reset and test pins are on the north edge, and the trigger, time and
+event outputs on the east edge at mid-height. Signal pins are on Metal3 and Metal4.
+
+The die size is set by the floorplan scripts from the synthesized area and is reported in the run record
+of each build. The current figures are in the README.
+
+2. Power
+========
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. Its TopMetal2 straps run from the
+west to the east edge and must be fed at both ends, which the chip grid does by abutment or by straps of its
+own. TopMetal2 carries power only. The static IR-drop budget of the block is 3% of the supply, of which each
+partition uses 1.5% and the top 1.5%, counted from the TopMetal2 feed points at the die edges. The chip
+grid's own drop comes on top of this.
+
+3. Clocks and constraints
+=========================
+
+``clk`` (137.5 MHz) must come from the sample clock, and ``aclk`` (68.75 MHz) from the same source divided
+by two, with the rising edges of ``aclk`` on rising edges of ``clk`` at the pins. The two are timed as
+related clocks. No path of the block is asynchronous apart from the two reset inputs, which enter reset
+synchronizers and carry only a maximum delay of one period of their clock.
+
+The block's constraints (``constraints/sdt_top_func.sdc`` and ``constraints/sdt_top_shift.sdc`` with the
+shared ``constraints/sdt_top_interface.sdc``) state the budgets that the chip must meet, listed below. All
+are counted from the mean clock arrival at the block's port registers.
+
+=====================================  ============  ============  ==========================================
+Ports                                  Input delay   Output delay  Note
+=====================================  ============  ============  ==========================================
+``smp_data``                           0 to 2.9 ns                 deserializer at the west edge
+``trig_out``, ``ts_out``, ``evt_*``                  0 to 3.6 ns   acquisition controller across the die
+``s_axi_*``                            0 to 6.5 ns   0 to 6.5 ns   on ``aclk``
+``scan_en``, ``test_mode``, scan       0 to 3.64 ns  0 to 3.64 ns  half the core period
+=====================================  ============  ============  ==========================================
+
+Every input is characterized with an ``sg13g2_buf_4`` driver and every output with a 20 fF load.
+
+4. Resets
+=========
+
+``rst_n`` and ``aresetn`` are active low and may be asserted and released at any time. They must be held
+low for at least 8 ``clk`` cycles and 4 ``aclk`` cycles. A core reset alone closes the AXI4-Lite ready
+outputs first, and an AXI4-Lite reset alone leaves the configuration in place. The interface
+specification gives the full behaviour.
+
+5. Test
+=======
+
+The block is fully scanned with 20 chains. Chains 0 to 15 run through the partitions (chain c of
+``u_lane_group<g>`` on bit 4g+c), chains 16 to 18 through the top's ``clk`` flip-flops and chain 19 through
+its ``aclk`` flip-flops. In shift mode both clocks run at 25 MHz from their own ports, with ``scan_en`` and
+``test_mode`` at 1. ``test_mode`` bypasses both reset synchronizers, so the tester controls the resets,
+and holds every SRAM disabled. The SRAMs' built-in test inputs are tied off.
+
+6. Views
+========
+
+``make handoff`` writes the block's views from the signed-off databases into ``build/handoff``: GDS,
+abstract LEF, Liberty for the slow, typical and fast corners, the final netlist, SPEF for each corner and
+the SDC of each mode. Each Liberty view is written in a session with only its own corner loaded.
