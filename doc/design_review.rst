@@ -109,6 +109,6 @@ testbench, and ``part:NAME`` that of the partition testbench.
    * - R4
      - Hits of a half-written term wait in the deskew buffers and reach the sequence engine after arming.
      - serious
-     - Arming empties every deskew buffer and realigns the groups, and the engine evaluates no condition
-       for 32 cycles after arming.
+     - Arming restarts every group that is still aligning, and the engine evaluates no condition for 32
+       cycles after arming, longer than an aligned buffer holds a symbol.
      - ``top:armed``

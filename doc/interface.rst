@@ -420,11 +420,12 @@ hits and error flags to the stage conditions.
 6.2 Stages
 ----------
 
-An ARM write arms the engine in stage 0. It also empties every deskew buffer and restarts the alignment
-of every group, because a symbol can wait in the buffer of an aligning group for any length of time and
-would carry hits of a term that was only partly written. For the first 32 cycles after the ARM write
-takes effect (``STATUS.HOLDOFF``) the engine evaluates no condition, so hits that were in the pipeline
-when the last term write took effect are not counted. An ARM write while armed has no effect. DISARM
+An ARM write arms the engine in stage 0. It also restarts the alignment of every group that is not
+aligned, because a symbol can wait in the buffer of an aligning group for any length of time and would
+carry hits of a term that was only partly written. An aligned group and an ungrouped lane hold a symbol
+for at most 16 symbols, 22 cycles at 1.0 Gb/s. For the first 32 cycles after the ARM write takes effect
+(``STATUS.HOLDOFF``) the engine evaluates no condition, so hits that were in the pipeline or in an
+aligned buffer when the last term write took effect are not counted. An ARM write while armed has no effect. DISARM
 stops the engine and returns it to stage 0.
 
 In each cycle the condition of the current stage s is evaluated over the symbols released in that cycle.

@@ -126,8 +126,9 @@ cannot align lanes whose skew includes a fraction of a symbol, since the pairing
 the first symbol falls in its word. The buffers absorb up to 15 symbols of skew between the markers.
 
 Only locked lanes are members, so a lane that is disabled or loses lock leaves its group instead of
-stalling it, and the group realigns. An overflow empties the group and realigns it. Arming empties every
-buffer, so no hit of a partly written term survives into an armed sequence.
+stalling it, and the group realigns. An overflow empties the group and realigns it. Arming restarts every
+group that is still aligning, and an aligned buffer holds a symbol for at most 16 symbols, within the
+32-cycle holdoff, so no hit of a partly written term survives into an armed sequence.
 
 5. Sizes
 ========

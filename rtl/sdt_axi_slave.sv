@@ -148,6 +148,7 @@ module sdt_axi_slave (
   // Read data
   sdt_clock_gate u_read_data_gate (
     .clk       (aclk),
+    .reset_n   (reset_n),
     .enable    (read_done),
     .scan_en   (scan_en),
     .gated_clk (read_data_clk)
@@ -182,7 +183,8 @@ module sdt_axi_slave (
 
   sdt_clock_gate u_address_gate (
     .clk       (aclk),
-    .enable    (accept_write | accept_read | ~reset_n),
+    .reset_n   (reset_n),
+    .enable    (accept_write | accept_read),
     .scan_en   (scan_en),
     .gated_clk (address_clk)
   );
@@ -199,7 +201,8 @@ module sdt_axi_slave (
 
   sdt_clock_gate u_data_gate (
     .clk       (aclk),
-    .enable    (accept_write | ~reset_n),
+    .reset_n   (reset_n),
+    .enable    (accept_write),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );

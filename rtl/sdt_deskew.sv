@@ -117,6 +117,7 @@ module sdt_deskew
 
       sdt_clock_gate u_entry_gate (
         .clk       (clk),
+        .reset_n   (rst_n),
         .enable    (push[l] & (write_pointer[3:0] == 4'(e))),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)

@@ -71,6 +71,7 @@ module sdt_event_log
   // Macro output register, with nothing in front of it
   sdt_clock_gate u_entry_gate (
     .clk       (clk),
+    .reset_n   (rst_n),
     .enable    (read_issued),
     .scan_en   (scan_en),
     .gated_clk (entry_clk)
@@ -104,6 +105,7 @@ module sdt_event_log
 
   sdt_clock_gate u_count_gate (
     .clk       (clk),
+    .reset_n   (rst_n),
     .enable    (log_write | clear),
     .scan_en   (scan_en),
     .gated_clk (count_clk)

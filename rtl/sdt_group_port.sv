@@ -92,6 +92,7 @@ module sdt_group_port
 
   sdt_clock_gate u_request_gate (
     .clk       (clk),
+    .reset_n   (rst_n),
     .enable    (cfg_req),
     .scan_en   (scan_en),
     .gated_clk (request_clk)

@@ -47,6 +47,7 @@ module sdt_history
 
   sdt_clock_gate u_pointer_gate (
     .clk       (clk),
+    .reset_n   (rst_n),
     .enable    (~frozen),
     .scan_en   (scan_en),
     .gated_clk (pointer_clk)
@@ -82,6 +83,7 @@ module sdt_history
 
   sdt_clock_gate u_address_gate (
     .clk       (clk),
+    .reset_n   (rst_n),
     .enable    (hist_read),
     .scan_en   (scan_en),
     .gated_clk (address_clk)

@@ -60,6 +60,7 @@ module sdt_lane
 
   sdt_clock_gate u_pipe_gate (
     .clk       (clk),
+    .reset_n   (rst_n),
     .enable    (enable),
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
@@ -67,6 +68,7 @@ module sdt_lane
 
   sdt_clock_gate u_field_gate (
     .clk       (clk),
+    .reset_n   (rst_n),
     .enable    (enable & decode_valid),
     .scan_en   (scan_en),
     .gated_clk (field_clk)

@@ -131,6 +131,7 @@ module sdt_lane_regs
 
     sdt_clock_gate u_ctrl_gate (
       .clk       (clk),
+      .reset_n   (rst_n),
       .enable    (write_ok & lane_hit & ctrl_hit),
       .scan_en   (scan_en),
       .gated_clk (ctrl_clk)
@@ -149,6 +150,7 @@ module sdt_lane_regs
     // A status write clears the count and wins over a code error
     sdt_clock_gate u_cerr_gate (
       .clk       (clk),
+      .reset_n   (rst_n),
       .enable    (status_write | count_step),
       .scan_en   (scan_en),
       .gated_clk (cerr_clk)
@@ -182,6 +184,7 @@ module sdt_lane_regs
 
       sdt_clock_gate u_value_gate (
         .clk       (clk),
+        .reset_n   (rst_n),
         .enable    (term_select & (term_field == 2'd0)),
         .scan_en   (scan_en),
         .gated_clk (value_clk)
@@ -189,6 +192,7 @@ module sdt_lane_regs
 
       sdt_clock_gate u_mask_gate (
         .clk       (clk),
+        .reset_n   (rst_n),
         .enable    (term_select & (term_field == 2'd1)),
         .scan_en   (scan_en),
         .gated_clk (mask_clk)
@@ -196,6 +200,7 @@ module sdt_lane_regs
 
       sdt_clock_gate u_k_gate (
         .clk       (clk),
+        .reset_n   (rst_n),
         .enable    (term_select & (term_field == 2'd2)),
         .scan_en   (scan_en),
         .gated_clk (k_clk)

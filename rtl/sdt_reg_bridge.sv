@@ -152,6 +152,7 @@ module sdt_reg_bridge
 
   sdt_clock_gate u_access_gate (
     .clk       (clk),
+    .reset_n   (rst_n),
     .enable    (start),
     .scan_en   (scan_en),
     .gated_clk (access_clk)
@@ -194,6 +195,7 @@ module sdt_reg_bridge
 
   sdt_clock_gate u_response_gate (
     .clk       (clk),
+    .reset_n   (rst_n),
     .enable    (complete | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (response_clk)
@@ -406,13 +408,14 @@ module sdt_reg_bridge
       hist_release  <= write_now & top_region & (word == REG_CTRL) & access_data[2];
       evt_clear     <= write_now & top_region & (word == REG_CTRL) & access_data[3];
       flushed_clear <= {GROUPS{write_now & deskew_region & (word == REG_GROUP_STATUS)}} & access_data[11:8];
-      lane_restart  <= lane_group_write | {LANES{arm_start}};
-      group_restart <= group_touched | {GROUPS{arm_start}};
+      lane_restart  <= lane_group_write;
+      group_restart <= group_touched | ({GROUPS{arm_start}} & ~group_aligned);
     end
   end
 
-  // Arming empties every deskew buffer, since a symbol can wait in an
-  // aligning group for any time and would carry hits of a half-written term.
+  // Arming restarts every group that is still aligning, since a symbol can
+  // wait there for any time and would carry hits of a half-written term. An
+  // aligned group holds a symbol for at most 16 symbols, within the holdoff.
   assign arm_start = write_now & top_region & (word == REG_CTRL) & access_data[0] & ~access_data[1] & ~armed;
 
   // A lane group write restarts the group that the lane leaves and the one
@@ -440,6 +443,7 @@ module sdt_reg_bridge
 
   sdt_clock_gate u_seq_cfg_gate (
     .clk       (clk),
+    .reset_n   (rst_n),
     .enable    (seq_cfg_write),
     .scan_en   (scan_en),
     .gated_clk (seq_cfg_clk)
@@ -462,6 +466,7 @@ module sdt_reg_bridge
 
   sdt_clock_gate u_time_high_gate (
     .clk       (clk),
+    .reset_n   (rst_n),
     .enable    (time_capture),
     .scan_en   (scan_en),
     .gated_clk (time_high_clk)
@@ -499,6 +504,7 @@ module sdt_reg_bridge
 
       sdt_clock_gate u_hit_gate (
         .clk       (clk),
+        .reset_n   (rst_n),
         .enable    (stage_write[s] & (field == 3'(w))),
         .scan_en   (scan_en),
         .gated_clk (hit_clk)
@@ -518,6 +524,7 @@ module sdt_reg_bridge
     // Error mask
     sdt_clock_gate u_error_mask_gate (
       .clk       (clk),
+      .reset_n   (rst_n),
       .enable    (stage_write[s] & (field == FIELD_ERR_MASK)),
       .scan_en   (scan_en),
       .gated_clk (error_mask_clk)
@@ -534,6 +541,7 @@ module sdt_reg_bridge
     // Occurrence count
     sdt_clock_gate u_count_gate (
       .clk       (clk),
+      .reset_n   (rst_n),
       .enable    (stage_write[s] & (field == FIELD_COUNT)),
       .scan_en   (scan_en),
       .gated_clk (count_clk)
@@ -550,6 +558,7 @@ module sdt_reg_bridge
     // Timeout
     sdt_clock_gate u_timeout_gate (
       .clk       (clk),
+      .reset_n   (rst_n),
       .enable    (stage_write[s] & (field == FIELD_TIMEOUT)),
       .scan_en   (scan_en),
       .gated_clk (timeout_clk)
@@ -566,6 +575,7 @@ module sdt_reg_bridge
     // Mode
     sdt_clock_gate u_mode_gate (
       .clk       (clk),
+      .reset_n   (rst_n),
       .enable    (stage_write[s] & (field == FIELD_MODE)),
       .scan_en   (scan_en),
       .gated_clk (mode_clk)
@@ -597,6 +607,7 @@ module sdt_reg_bridge
 
     sdt_clock_gate u_lane_gate (
       .clk       (clk),
+      .reset_n   (rst_n),
       .enable    (lane_group_write[l]),
       .scan_en   (scan_en),
       .gated_clk (lane_clk)
@@ -625,6 +636,7 @@ module sdt_reg_bridge
 
     sdt_clock_gate u_group_gate (
       .clk       (clk),
+      .reset_n   (rst_n),
       .enable    (group_ctrl_write[g]),
       .scan_en   (scan_en),
       .gated_clk (group_clk)

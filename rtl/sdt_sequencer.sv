@@ -159,6 +159,7 @@ module sdt_sequencer
   // Held until the next trigger, so the event log can take it late.
   sdt_clock_gate u_lanes_gate (
     .clk       (clk),
+    .reset_n   (rst_n),
     .enable    (fire),
     .scan_en   (scan_en),
     .gated_clk (lanes_clk)

@@ -39,6 +39,7 @@ module sdt_timestamp
   // Middle segment
   sdt_clock_gate u_middle_gate (
     .clk       (clk),
+    .reset_n   (rst_n),
     .enable    (low_carry),
     .scan_en   (scan_en),
     .gated_clk (middle_clk)
@@ -55,6 +56,7 @@ module sdt_timestamp
   // High segment
   sdt_clock_gate u_high_gate (
     .clk       (clk),
+    .reset_n   (rst_n),
     .enable    (middle_carry),
     .scan_en   (scan_en),
     .gated_clk (high_clk)

@@ -496,6 +496,7 @@ module sdt_top
 
   sdt_clock_gate u_ts_gate (
     .clk       (clk),
+    .reset_n   (core_rst_n),
     .enable    (trigger),
     .scan_en   (scan_en),
     .gated_clk (ts_clk)
