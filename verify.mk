@@ -32,7 +32,7 @@ ci-bench-sdt_lane_group:
 	  --out $(SIGNOFF_CI)/sdt_lane_group
 
 ci-bench-sdt_top:
-	signoff run signoff/sdt_top.toml --only lock,design,bench \
+	signoff run signoff/sdt_top.toml --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_CI)/sdt_top
 
 # ============================================================================
