@@ -63,7 +63,9 @@
       "+test=rates_lock",
       "+test=registers",
       "+test=sequencer",
-      "+test=event_log"
+      "+test=event_log",
+      "+test=lane_errors",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2613,6 +2613,252 @@ module sdt_top_tb;
     bfm_fast = 1'b0;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Lane errors, terms and group membership
+  // --------------------------------------------------------------------------
+  // The four lanes of a partition share one stream, so that each partition
+  // can form a deskew group later in the run.
+  sdt_tb_stream partition_stream [4];
+
+  task automatic start_partition_lanes();
+    for (int g = 0; g < 4; g++) begin
+      partition_stream[g] = new_stream($sformatf("partition%0d", g), 16);
+      for (int l = 4 * g; l < 4 * g + 4; l++) lane_start(l, partition_stream[g], 1.25, 0.0, 0.0, random_phase());
+    end
+  endtask
+
+  task automatic enable_all_lanes(bit enable);
+    for (int l = 0; l < 16; l++) lane_enable(l, enable);
+  endtask
+
+  function automatic logic [31:0] cerr_count_of(logic [31:0] status);
+    return 32'(status[31:24]);
+  endfunction
+
+  // One trigger from a pattern on one lane, in ALL mode over both terms
+  task automatic term_pair_trigger(int lane, string what);
+    int index;
+    set_stage(0, hit_bit(lane, 0) | hit_bit(lane, 1), 32'd0, 1, 0, 1'b1);
+    arm();
+    clocks(40);
+    clear_events();
+    index = send_pattern(lane_stream[lane], 8'h33);
+    wait_trigger_count(1, 400);
+    if (trig_cycles.size() != 1)
+      fail($sformatf("lane %0d %s: %0d triggers on the pattern, expected 1", lane, what, trig_cycles.size()));
+    expect_rd(A_STATUS, 32'd0, 32'h1, $sformatf("lane %0d %s: disarmed by the trigger", lane, what));
+  endtask
+
+  task automatic test_lane_errors();
+    logic [31:0] value;
+    logic [31:0] counts [16];
+    logic [31:0] exact;
+    logic [31:0] opposite;
+
+    start_partition_lanes();
+    set_seq_cfg(0, 1'b0, 1'b0);
+
+    // No disparity error from lock onwards
+    set_stage(0, '0, 32'hFFFF_0000, 1, 0, 1'b0);
+    for (int round = 0; round < 6; round++) begin
+      clear_events();
+      arm();
+      enable_all_lanes(1'b1);
+      wait_lock(16'hFFFF);
+      clocks(60);
+      if (trig_cycles.size() != 0)
+        fail($sformatf("lock round %0d: %0d disparity-error triggers on clean streams", round, trig_cycles.size()));
+      disarm();
+      if (round < 5) enable_all_lanes(1'b0);
+    end
+
+    // A disparity error on each lane reaches ERR_MASK
+    for (int l = 0; l < 16; l++) begin
+      set_stage(0, '0, 32'(1) << (16 + l), 1, 0, 1'b0);
+      arm();
+      clocks(40);
+      clear_events();
+      gen[l].inject_disparity_error(1);
+      wait_trigger_count(1, 400);
+      if (trig_cycles.size() != 1)
+        fail($sformatf("lane %0d: %0d triggers on an injected disparity error, expected 1", l, trig_cycles.size()));
+      disarm();
+    end
+
+    // Every mask and value bit of every term: an exact term and a term of
+    // mask zero and inverted value must both hit the pattern.
+    exact    = pattern_value(8'h33);
+    opposite = ~exact;
+    for (int swap = 0; swap < 2; swap++) begin
+      for (int l = 0; l < 16; l++) begin
+        set_term(l, swap, exact, 32'hFFFF_FFFF, PATTERN_K);
+        set_term(l, 1 - swap, opposite, 32'd0, {28'd0, ~PATTERN_K[3:0]});
+      end
+      for (int l = 0; l < 16; l++) term_pair_trigger(l, $sformatf("term %0d of mask zero", 1 - swap));
+    end
+    for (int l = 0; l < 16; l++) begin
+      set_term(l, 0, 32'd0, 32'd0, 32'd0);
+      set_term(l, 1, 32'd0, 32'd0, 32'd0);
+    end
+
+    // Three code errors in a row leave the lane locked
+    for (int l = 0; l < 16; l++) wr(a_lane_status(l), 32'd0);
+    for (int round = 0; round < 4; round++) begin
+      for (int l = 0; l < 16; l++) gen[l].inject_code_error(3);
+      clocks(120);
+      expect_rd(A_LANE_LOCK, 32'h0000_FFFF, 32'h0000_FFFF, $sformatf("after three code errors, round %0d", round));
+    end
+    for (int l = 0; l < 16; l++) begin
+      rd(a_lane_status(l), counts[l]);
+      if (cerr_count_of(counts[l]) != 12)
+        fail($sformatf("lane %0d CERR_COUNT %0d after 12 code errors", l, cerr_count_of(counts[l])));
+    end
+
+    // A LANE_STATUS write clears only its own lane
+    for (int g = 0; g < 4; g++) begin
+      for (int l = 4 * g + 3; l >= 4 * g; l--) begin
+        wr(a_lane_status(l), 32'hFFFF_FFFF);
+        for (int other = 4 * g; other < 4 * g + 4; other++)
+          expect_rd(a_lane_status(other), (other >= l) ? 32'd0 : counts[other], 32'hFF00_0000,
+                    $sformatf("CERR_COUNT after the LANE_STATUS write of lane %0d", l));
+      end
+    end
+
+    // Four code errors in a row unlock every lane
+    for (int l = 0; l < 16; l++) gen[l].inject_code_error(4);
+    wait_status(A_LANE_LOCK, 32'h0000_FFFF, 32'd0, 150, "every lane unlocked by four code errors");
+    wait_lock(16'hFFFF);
+
+    // Each partition as a group aligns on its marker
+    for (int g = 0; g < 4; g++) partition_stream[g].source.set_marker(8'h7C, 1'b1, 48);
+    for (int l = 0; l < 16; l++) wr(a_lane_group(l), 32'h10 | (l / 4));
+    for (int g = 0; g < 4; g++) wr(a_group_ctrl(g), 32'h17C);
+    wait_status(A_GROUP_STATUS, 32'h0000_0F0F, 32'h0000_000F, 1500, "every partition aligned as a group");
+
+    // Lock loss of lane 0 restarts its group, wherever it belongs
+    for (int l = 4; l < 16; l++) wr(a_lane_group(l), 32'd0);
+    for (int g = 0; g < 4; g++) begin
+      partition_stream[0].source.set_marker(8'h7C, 1'b1, 48);
+      wr(a_lane_group(0), 32'h10 | g);
+      wr(a_lane_group(1), 32'h10 | g);
+      wr(a_lane_group(2), 32'd0);
+      wr(a_lane_group(3), 32'd0);
+      wait_lock(16'h0003);
+      wait_status(A_GROUP_STATUS, 32'(1) << g, 32'(1) << g, 1500, $sformatf("lanes 0 and 1 aligned in group %0d", g));
+      partition_stream[0].source.set_marker(8'h7C, 1'b1, 0);
+      clocks(60);
+      lane_enable(0, 1'b0);
+      clocks(10);
+      expect_rd(A_GROUP_STATUS, 32'd0, 32'(1) << g, $sformatf("group %0d after lane 0 lost lock, no marker since", g));
+      lane_enable(0, 1'b1);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test mode and time
+  // --------------------------------------------------------------------------
+  // A TIME_LO read started at a given aclk edge with no BFM delay captures
+  // the time a fixed number of cycles later.
+  task automatic time_read_at(longint start, output longint captured);
+    logic [31:0] value;
+    if (cycle > start) fail($sformatf("TIME_LO read due in cycle %0d, already %0d", start, cycle));
+    wait_cycle(start);
+    rd(A_TIME_LO, value);
+    captured = longint'(value);
+  endtask
+
+  task automatic axi_reset_while_rvalid(bit bypass, string what);
+    test_mode = bypass;
+    drive_point();
+    s_axi_araddr  = A_ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready  = 1'b0;
+    while (s_axi_rvalid !== 1'b1) drive_point();
+    s_axi_arvalid = 1'b0;
+    axi_reset_assert();
+    #(period_ns * 0.2);
+    if (s_axi_rvalid !== !bypass)
+      fail($sformatf("%s: rvalid %b just after aresetn fell, expected %b", what, s_axi_rvalid, !bypass));
+    repeat (3) @(posedge aclk);
+    #(period_ns * 0.2);
+    if (s_axi_rvalid !== 1'b0) fail($sformatf("%s: rvalid %b three aclk edges into reset", what, s_axi_rvalid));
+    s_axi_arvalid = 1'b0;
+    #(period_ns * 2.0);
+    axi_reset_release();
+    wait_out_of_reset();
+    test_mode = 1'b0;
+  endtask
+
+  task automatic test_test_mode();
+    longint      start;
+    longint      captured;
+    longint      offset;
+    longint      target;
+    logic [31:0] first_time;
+    logic [31:0] value;
+
+    // Offset of a TIME_LO read; an odd cycle is a rising aclk edge, so the
+    // core reset is moved by one cycle when 2^16 cannot be captured.
+    bfm_fast = 1'b1;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      for (int n = 0; n < 3; n++) begin
+        start = (cycle + 9) | 1;
+        time_read_at(start, captured);
+        if (n == 0) offset = captured - (start - time_zero_cycle);
+        else if (captured - (start - time_zero_cycle) != offset)
+          fail($sformatf("TIME_LO %0d read from cycle %0d after reset end, earlier offset %0d", captured,
+               start - time_zero_cycle, offset));
+      end
+      if (((time_zero_cycle + 65536 - offset) & 1) == 1) break;
+      if (attempt == 1) fail("TIME_LO capture cannot reach 2^16 from a rising aclk edge");
+      @(posedge aclk);
+      #(period_ns * 0.2);
+      core_reset_assert();
+      #(period_ns * 9.0);
+      core_reset_release();
+      wait_out_of_reset();
+    end
+
+    // AXI reset synchronizer, in use and bypassed
+    axi_reset_while_rvalid(1'b0, "functional mode");
+    axi_reset_while_rvalid(1'b1, "test mode");
+
+    // No event log write while test mode holds the SRAMs off
+    lane_start(0, new_stream("lane0", 16), 1.25, 0.0, 0.0, random_phase());
+    lane_enable(0, 1'b1);
+    set_stage(0, hit_bit(0, 0), 32'd0, 1, 0, 1'b0);
+    set_seq_cfg(0, 1'b0, 1'b0);
+    wait_lock(16'h0001);
+    clear_events();
+    arm();
+    wait_trigger_count(1, 400);
+    rd(a_event(0, 0), first_time);
+    if (trig_cycles.size() != 1 || longint'(first_time) != (trig_times[0] & 64'hFFFF_FFFF))
+      fail($sformatf("event 0 time %08h after %0d triggers, expected the first trigger's", first_time, trig_cycles.size()));
+    wr(A_CTRL, CTRL_EVT_CLEAR);
+    drive_point();
+    test_mode = 1'b1;
+    clocks(4);
+    arm();
+    wait_trigger_count(2, 400);
+    clocks(4);
+    test_mode = 1'b0;
+    clocks(4);
+    if (trig_cycles.size() != 2) fail($sformatf("%0d triggers, expected a second one in test mode", trig_cycles.size()));
+    expect_rd(a_event(0, 0), first_time, '1, "event 0 after a trigger in test mode");
+    lane_enable(0, 1'b0);
+
+    // Middle time segment across 2^16
+    target = time_zero_cycle + 65536 - offset;
+    for (longint step = -32; step <= 32; step += 32) begin
+      time_read_at(target + step, captured);
+      if (captured != (target + step - time_zero_cycle + offset) % (64'd1 << 32))
+        fail($sformatf("TIME_LO %08h, expected %08h", captured, (target + step - time_zero_cycle + offset)));
+    end
+    expect_rd(A_TIME_HI, 32'd0, '1, "TIME_HI");
+    bfm_fast = 1'b0;
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2647,6 +2893,8 @@ module sdt_top_tb;
       "registers":    test_registers();
       "sequencer":    test_sequencer();
       "event_log":    test_event_log();
+      "lane_errors":  test_lane_errors();
+      "test_mode":    test_test_mode();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
