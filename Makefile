@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile  Olomao-SDT flow from kit set-up to detailed placement
+# Makefile  Olomao-SDT flow from kit set-up to GDS and sign-off
 # ============================================================================
 
 SHELL          := /bin/bash
@@ -13,11 +13,12 @@ STAMP          := scripts/stamp.sh
 export TMPDIR  := /tmp
 
 LEVELS         := sdt_lane_group sdt_top
-STAGES         := floorplan scan pdn global_place repair detail_place
+STAGES         := floorplan scan pdn global_place repair detail_place cts global_route \
+                  detail_route eco fill final gds
 
 .PHONY: all ci ci-flow tech checks reports early clean $(LEVELS) \
         $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) \
-        sdt_lane_group-abstract
+        sdt_lane_group-abstract sdt_lane_group-views handoff signoff
 
 all: $(LEVELS)
 
@@ -71,7 +72,7 @@ sdt_top-synth: tech sdt_lane_group-abstract
 
 # One database per stage. A stage reruns when its script, the shared set-up,
 # the level's constraints or the previous database change.
-ABSTRACT_VIEWS := $(addprefix $(BUILD)/sdt_lane_group/abstract/sdt_lane_group,.lef _slow.lib _typ.lib _fast.lib)
+ABSTRACT_VIEWS := $(addprefix $(BUILD)/sdt_lane_group/views/sdt_lane_group,.lef _slow.lib _typ.lib _fast.lib)
 COMMON_INPUTS   = flow/common.tcl flow/tech/margins.tcl $(TECH)/layer_rc.tcl $(TECH)/dont_use.txt \
                   constraints/$(1).sdc constraints/$(1)_interface.sdc \
                   $(if $(filter sdt_top,$(1)),$(ABSTRACT_VIEWS))
@@ -90,25 +91,61 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),global_place,pdn,flo
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),repair,global_place,flow/repair.tcl,$(BUILD)/$(level)/5_global_place.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),detail_place,repair,flow/detail_place.tcl,$(BUILD)/$(level)/6_repair.odb)))
 
-# The top reads the placed partition's abstract
-sdt_top-floorplan: sdt_lane_group-abstract
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),cts,detail_place,flow/cts.tcl $(if $(filter sdt_top,$(level)),flow/clock_match.tcl),$(BUILD)/$(level)/7_detail_place.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),global_route,cts,flow/global_route.tcl flow/block_diodes.tcl,$(BUILD)/$(level)/8_cts.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),detail_route,global_route,flow/detail_route.tcl,$(BUILD)/$(level)/10_antenna.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),fill,eco,flow/fill.tcl,$(BUILD)/$(level)/11_eco.odb)))
+
+# Hold misses that only extraction shows are repaired on the routed
+# database, from parasitics extracted in a session of their own
+define eco_rule
+$(1)-eco: $(1)-detail_route
+	@$(STAMP) $(BUILD)/$(1)/eco.stamp flow/eco.tcl flow/extract.tcl $(call COMMON_INPUTS,$(1)) \
+	  $(BUILD)/$(1)/11_detail_route.odb -- \
+	  bash -c 'LEVEL=$(1) STAGE=11_detail_route $(OPENROAD) -log $(BUILD)/$(1)/logs/extract.log flow/extract.tcl > /dev/null && \
+	           LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/logs/eco.log flow/eco.tcl > /dev/null'
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),final,fill,flow/final.tcl,$(BUILD)/$(level)/12_fill.odb)))
+
+# The GDS holds the kit's cell and SRAM layouts, and at the top the routed
+# partition's own GDS as a child cell
+define gds_rule
+$(1)-gds: $(1)-final $(if $(filter sdt_top,$(1)),sdt_lane_group-gds)
+	@$(STAMP) $(BUILD)/$(1)/gds.stamp scripts/stream_gds.py $(BUILD)/$(1)/13_final.def \
+	  $(if $(filter sdt_top,$(1)),$(ABSTRACT_VIEWS) $(BUILD)/sdt_lane_group/final.gds) -- \
+	  bash -c 'LEVEL=$(1) klayout -zz -r scripts/stream_gds.py > $(BUILD)/$(1)/logs/gds.log'
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
+
+# The top is placed and routed against the routed partition's views
+sdt_top-floorplan: sdt_lane_group-views
 
 # ============================================================================
-# Partition abstract
+# Partition views
 # ============================================================================
 
-# Each timing view comes from a session with one corner loaded, because a
-# session with several gives every view the slow clock-to-output.
-sdt_lane_group-abstract: sdt_lane_group-detail_place
-	@$(STAMP) $(BUILD)/sdt_lane_group/abstract.stamp flow/abstract.tcl \
-	  $(call COMMON_INPUTS,sdt_lane_group) $(BUILD)/sdt_lane_group/7_detail_place.odb -- \
+# The placed partition's views serve the top's synthesis, the routed
+# partition's views its layout and sign-off. Each timing view comes from a
+# session with one corner loaded, because a session with several gives
+# every view the slow clock-to-output.
+define views_recipe
+	@$(STAMP) $(BUILD)/sdt_lane_group/$(1).stamp flow/abstract.tcl \
+	  $(call COMMON_INPUTS,sdt_lane_group) $(BUILD)/sdt_lane_group/$(2).odb $(3) -- \
 	  bash -c 'for corner in slow typ fast; do \
-	             LEVEL=sdt_lane_group CORNER=$$corner $(OPENROAD) \
-	               -log $(BUILD)/sdt_lane_group/logs/abstract_$$corner.log flow/abstract.tcl > /dev/null; \
+	             LEVEL=sdt_lane_group SOURCE=$(2) CORNER=$$corner $(OPENROAD) \
+	               -log $(BUILD)/sdt_lane_group/logs/$(1)_$$corner.log flow/abstract.tcl > /dev/null; \
 	           done'
+endef
 
-sdt_lane_group: sdt_lane_group-abstract
-sdt_top: sdt_top-detail_place
+sdt_lane_group-abstract: sdt_lane_group-detail_place
+	$(call views_recipe,abstract,7_detail_place)
+
+sdt_lane_group-views: sdt_lane_group-final
+	$(call views_recipe,views,13_final,$(BUILD)/sdt_lane_group/13_final.spef)
+
+sdt_lane_group: sdt_lane_group-abstract sdt_lane_group-views sdt_lane_group-gds
+sdt_top: sdt_top-gds
 
 # ============================================================================
 # Checks
@@ -125,7 +162,7 @@ checks:
 	LEVEL=sdt_top $(OPENROAD) scripts/check_floorplan.tcl
 
 # Placed timing in each sign-off mode, and a picture of each level
-reports: $(LEVELS)
+reports: $(foreach level,$(LEVELS),$(level)-detail_place)
 	for level in $(LEVELS); do \
 	  for mode in func shift; do \
 	    LEVEL=$$level MODE=$$mode $(OPENROAD) flow/report_modes.tcl > /dev/null; \
@@ -135,7 +172,7 @@ reports: $(LEVELS)
 	done
 
 # Constraints and taps of each placed level, each run in its own folder
-early: $(LEVELS)
+early: $(foreach level,$(LEVELS),$(level)-detail_place)
 	signoff run signoff/sdt_lane_group.toml --early $(BUILD)/sdt_lane_group/7_detail_place.odb \
 	  --out $(BUILD)/signoff_early_sdt_lane_group
 	signoff run signoff/sdt_top.toml --early $(BUILD)/sdt_top/7_detail_place.odb \
@@ -155,6 +192,38 @@ ci-flow: sdt_lane_group-global_place sdt_lane_group-detail_place
 	$(MAKE) --no-print-directory sdt_top-synth
 	signoff run signoff/sdt_top.toml --early $(BUILD)/sdt_top/1_synth.v \
 	  --out $(BUILD)/signoff_early_ci_sdt_top
+
+# ============================================================================
+# Hand-off views and sign-off
+# ============================================================================
+
+HANDOFF        := $(BUILD)/handoff
+VIEWS          := $(BUILD)/sdt_lane_group/views
+
+# GDS, netlist, extracted parasitics and constraints of each level, and the
+# partition's abstract and timing views
+handoff: sdt_lane_group sdt_top
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final.gds      $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/13_final.v     $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/13_final.spef  $(HANDOFF)/$$level/$$level.spef; \
+	  cp $(BUILD)/$$level/13_final.sdc   $(HANDOFF)/$$level/$$level.sdc; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/$${level}_interface.sdc \
+	     $(HANDOFF)/$$level/; \
+	done
+	cp $(VIEWS)/sdt_lane_group.lef $(VIEWS)/sdt_lane_group_slow.lib $(VIEWS)/sdt_lane_group_typ.lib \
+	   $(VIEWS)/sdt_lane_group_fast.lib $(HANDOFF)/sdt_lane_group/
+	@ls -l $(HANDOFF)/*
+
+# Every level from its sources to GDS, then sign-off of each level and the
+# project's own checks. Every step runs, and the target fails if one did.
+signoff: sdt_lane_group sdt_top
+	@failed=0; \
+	 signoff run signoff/sdt_lane_group.toml --out $(BUILD)/signoff_sdt_lane_group || failed=1; \
+	 signoff run signoff/sdt_top.toml --out $(BUILD)/signoff_sdt_top || failed=1; \
+	 LEVEL=sdt_top STAGE=13_final $(OPENROAD) scripts/bridge_skew.tcl || failed=1; \
+	 [ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/sdt_lane_group $(BUILD)/sdt_top

@@ -13,18 +13,30 @@ set suffix [dict get {
 } $corner]
 read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $suffix stdcell].lib
 read_liberty $kit_dir/sg13g2_sram/lib/${partition_sram}_[dict get $suffix sram].lib
-read_db $build_dir/7_detail_place.odb
+
+# The placed partition gives the synthesis view, the routed one the views
+# that the top is built and signed off with.
+set source $::env(SOURCE)
+set view_dir [dict get {7_detail_place build/sdt_lane_group/abstract 13_final build/sdt_lane_group/views} $source]
+read_db $build_dir/$source.odb
 
 # The view is written without a driving cell on the inputs
 set ::timing_model_view 1
+if {$source eq "13_final"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/sdt_lane_group.sdc
 source $tech_dir/layer_rc.tcl
-estimate_parasitics -placement
+if {$source eq "13_final"} {
+  read_spef $build_dir/13_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
-file mkdir $abstract_dir
+file mkdir $view_dir
 write_timing_model -library_name sdt_lane_group_$corner -cell_name sdt_lane_group \
-  $abstract_dir/sdt_lane_group_$corner.lib
+  $view_dir/sdt_lane_group_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $abstract_dir/sdt_lane_group.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/sdt_lane_group.lef
 }

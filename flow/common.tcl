@@ -15,7 +15,7 @@ source flow/tech/margins.tcl
 
 set partition_sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set event_sram     RM_IHPSG13_1P_256x64_c2_bm_bist
-set abstract_dir   build/sdt_lane_group/abstract
+set abstract_dir   build/sdt_lane_group/views
 
 if {$level eq "sdt_lane_group"} {
   set srams      [list $partition_sram]

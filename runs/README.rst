@@ -1,18 +1,20 @@
 .. ============================================================================
-.. README.rst  Placement runs of both levels
+.. README.rst  Placement and routing runs of both levels
 .. ============================================================================
 
 =====================
 Olomao-SDT flow runs
 =====================
 
-Both levels are built by ``make all`` from the kit set-up through detailed placement, with the partition
-``sdt_lane_group`` placed once and read by the top ``sdt_top`` through its abstract LEF and one Liberty view
-per corner. Timing below is at the slow corner (1.08 V, 125 C) with 5% derates, 220 ps setup uncertainty,
-scan flip-flops and the RTL's clock gates, against ideal clocks and placement parasitics. Hold is read at
-the fast corner before any hold repair. No clock tree, global route or detailed route has been run.
+Both levels are built by ``make all`` from the kit set-up, with the partition ``sdt_lane_group`` routed
+to GDS and read by the top ``sdt_top`` through its abstract LEF and one Liberty view per corner, each
+written from the routed partition with only that corner loaded. Timing below is at the slow corner
+(1.08 V, 125 C) with 5% derates, 220 ps setup uncertainty, scan flip-flops and the RTL's clock gates.
+Hold is read at the fast corner. Placement figures are against ideal clocks, later ones against the built
+tree. The partition is routed and passes its sign-off run, and the top has been placed against the routed
+partition's views but has no clock tree yet.
 
-.. image:: sdt_lane_group_placed.png
+.. image:: sdt_lane_group_routed.png
    :width: 45%
 .. image:: sdt_top_placed.png
    :width: 25%
@@ -20,23 +22,49 @@ the fast corner before any hold repair. No clock tree, global route or detailed 
 1. Run table
 ============
 
-The table lists every placement run that decided something. WNS and TNS are in ns in the functional
-mode's constraints. Overflow is the global placer's final density overflow, since no global route has been
-run, and n/a where that log was not kept. Area is the placed standard-cell area.
+The table lists every run that decided something. WNS and TNS are in ns in the functional mode's
+constraints, and hold is the fast corner's worst slack. Overflow is the global router's total overflow,
+or for placement runs the global placer's final density overflow. DRC is the detailed router's marker
+count at routed stages. Area is the standard-cell area without fill. Figures of the routed runs are the
+flow's own, from its OpenRCX extraction, unless marked as sign-off's.
 
-====  ===============  ======  ==============  ========  ========  ========  =========  ============
-Run   Level            RTL     Stage reached   WNS       TNS       Hold      Overflow   Area (um2)
-====  ===============  ======  ==============  ========  ========  ========  =========  ============
-1     sdt_lane_group   N=4     detail place    +0.612    0.000     -0.234    n/a        368,040
-2     sdt_top          N=4     detail place    -0.731    -30.289   -0.066    n/a        365,320
-3     sdt_lane_group   N=2     detail place    +0.085    0.000     -0.240    0.194      313,243
-4     sdt_top          N=2     detail place    +0.066    0.000     -0.099    0.195      365,400
-====  ===============  ======  ==============  ========  ========  ========  =========  ============
+====  ===============  ======  ==============  ========  ========  ========  =========  =====  ============
+Run   Level            RTL     Stage reached   WNS       TNS       Hold      Overflow   DRC    Area (um2)
+====  ===============  ======  ==============  ========  ========  ========  =========  =====  ============
+1     sdt_lane_group   N=4     detail place    +0.612    0.000     -0.234    n/a        n/a    368,040
+2     sdt_top          N=4     detail place    -0.731    -30.289   -0.066    n/a        n/a    365,320
+3     sdt_lane_group   N=2     detail place    +0.085    0.000     -0.240    0.194      n/a    313,243
+4     sdt_top          N=2     detail place    +0.066    0.000     -0.099    0.195      n/a    365,400
+5     sdt_lane_group   N=2     final           +0.450    0.000     -0.062    0          0      349,934
+6     sdt_lane_group   N=2 R   final           +0.429    0.000     -0.034    0          0      356,007
+7     sdt_lane_group   N=2 R   final, ECO      +0.358    0.000     +0.040    0          0      357,778
+8     sdt_lane_group   N=2 R   final, ECO      +0.401    0.000     +0.056    0          0      357,789
+9     sdt_top          N=2 R   detail place    -2.098    -7.979    -0.213    n/a        n/a    374,204
+====  ===============  ======  ==============  ========  ========  ========  =========  =====  ============
 
-N is the RTL's ``N_TERMS``, which the RTL set to 2 between runs 2 and 3. The shift mode has more than 16 ns
-of setup slack at both levels in every run. Runs 3 and 4 are the current state, rebuilt from a clean
-``build/`` by ``make all reports early checks`` in 354 s on 4 threads. Their reports are kept in
-``sdt_lane_group_placed.rpt``, ``sdt_top_placed.rpt`` and ``synth_cells.rpt``.
+N is the RTL's ``N_TERMS``, which the RTL set to 2 between runs 2 and 3. R marks the RTL in which every
+clock gate is held open while its domain is in reset, which replaced the earlier RTL after run 5. Run
+7's figures are sign-off's (slow setup, fast hold). Runs 8 and 9 are the current state. After the
+clock tree, run 8 had +0.088 ns setup and +0.077 ns hold on placement parasitics, and +0.785 ns and
++0.122 ns on the global route's estimate. The shift mode has more than 16 ns of setup slack at both levels
+in every run. The placement reports of runs 3 and 4 are kept in ``sdt_lane_group_placed.rpt``,
+``sdt_top_placed.rpt`` and ``synth_cells.rpt``.
+
+The partition's stage run times on 4 threads in run 8 are listed below.
+
+===============  ==========
+Stage            Time (s)
+===============  ==========
+synthesis        23
+placement        77
+clock tree       57
+global route     58
+detail route     722
+ECO              514
+fill, final      24
+views            29
+GDS              4
+===============  ==========
 
 2. Current figures
 ==================
@@ -127,6 +155,105 @@ Cut rows alone did not keep the global placer off the SRAM keep-outs: four cells
 them before legalization. A hard placement blockage now covers each keep-out. The landing check judges
 keep-outs on the legalized partition, where none is entered.
 
+3.7 Partition: hold margin from the extraction
+----------------------------------------------
+
+Run 5 routed with no router marker and no antenna violation, but its extracted hold slack was -0.062 ns at
+the fast corner, at an SRAM address input that had met hold with 0.03 ns of margin on the global route's
+estimate::
+
+    u_history/hist_write_pointer[6]$_DFF_PN0_/CLK -> u_history/g_bank[0].u_sram/u_macro/A_ADDR[6]
+      0.280   library hold time
+     -0.062   slack (VIOLATED)
+
+The stage margins for hold at the clock tree and at global route were raised from 0.03 to 0.10 ns, the
+miscorrelation seen here. Run 6 then read -0.034 ns on the same path family (sign-off -0.022 ns, two of
+5,238 endpoints), so the margin alone does not cover the SRAM pins.
+
+3.8 Partition: hold ECO on the routed database
+----------------------------------------------
+
+The ``eco`` stage extracts the routed database in a session of its own, repairs hold against that SPEF to
+the route margin, legalizes the new cells, removes the wires of every net whose cells were added or moved
+and routes them again. In run 7 it added buffers at 207 endpoints and rerouted 862 nets (229 s), and
+sign-off's hold at the fast corner went from -0.022 to +0.040 ns, with setup at +0.358 ns.
+
+3.9 Partition: router patches lost at extraction
+------------------------------------------------
+
+Run 6's sign-off found 9,871 minimum-area markers from the router's checker and 21,354 in the DRC deck
+(M2.d 17,936, M3.d 2,605, M4.d 813), with three M2.b spacing markers. The final stage had written its
+database and DEF after ``extract_parasitics``, which drops the detailed router's patches. The final
+stage now writes the database, DEF and SDC first. In run 7 routing and DRC passed.
+
+3.10 Partition: antenna after the ECO
+-------------------------------------
+
+Run 7's ECO reroute left one antenna violation, which sign-off reported::
+
+    fail nets: 1 nets break an antenna rule: net5656 on Metal3 at fanout5342/A (ratio 482.25, at most 200.00)
+
+The ECO stage now checks antennas after its detailed route, and repairs and routes again when a net
+breaks a rule, as the detailed route stage does. Run 8 inserted one diode and passed the antenna check.
+
+3.11 Top: SRAM clock and the aclk tree
+--------------------------------------
+
+The SRAM clock pins are taken off the tree before it is built, because the tree builder gives macros a
+tree of their own, and are hung on a register leaf afterwards. In the partition every SRAM clock pin found
+a leaf with room under the fanout limit of 8 within 142 um. At the top the nearest such leaf stood 621 um
+from the event SRAM, so the SRAM now gets its own copy of the nearest leaf buffer, fed from that
+buffer's input net. The tree builder's delay buffers near the clock root stand in the channel between
+partitions, which has no rows, and the legalizer failed on eight of them (DPL-0036). Its reach is now
+widened at the top, which no run has yet tried.
+
+The ``aclk`` tree is matched to ``clk`` at the register bridge by buffers at its root. Before matching,
+the mean ``clk`` arrival at the bridge registers was 3.263 ns later than the ``aclk`` arrival, because the
+``clk`` tree is balanced against the partitions' 1.48 ns insertion delay. The first version edited the
+netlist with odb calls and re-queried paths after each buffer, and OpenSTA crashed (signal 11 in
+``PathExpanded::expand``). The crossings are now found once, and later rounds read only the clock pins'
+arrivals through ``insert_buffer``. In the last top run the first two buffers closed 0.33 ns and the
+stage then made no progress for 25 minutes after its second batch of 18 buffers, and it was stopped.
+
+3.12 Top: placement against the routed partition's views
+--------------------------------------------------------
+
+With the routed partition's views, the placed top reads -2.098 ns of setup slack (TNS -7.979 ns) and
+-0.213 ns of hold against ideal clocks, against +0.066 ns with the placed views. The routed views carry
+the partition's clock insertion delay (1.48 ns slow, 0.70 ns fast) in every arc, which an ideal top clock
+does not offset. These figures are not judged until the top's tree is balanced against that delay.
+
+3.13 Partition sign-off
+-----------------------
+
+Run 8 gave ``SIGNOFF PASS sdt_lane_group: 30 passed`` with frozen, rebuilt, levels and faults not
+applicable. Its main figures are listed below, and the report excerpt is kept in
+``sdt_lane_group_signoff.rpt``. The record baseline ``signoff.csv`` was written by run 7 with
+``--record``, and run 8 lies within 2% of it.
+
+=================================  ==========
+Figure                             Run 8
+=================================  ==========
+Setup slack, func, slow (ns)       +0.362
+Hold slack, func, fast (ns)        +0.040
+Hold slack, shift, fast (ns)       +0.106
+Clock latency (ns)                 1.564
+Clock skew (ns)                    0.327
+Port skew (ns)                     0.192
+Clock slew at typical (ps)         58.5
+Static IR drop (%)                 0.080
+Power (mW)                         43.6
+DRC markers                        0
+Router markers                     0
+Utilization (%)                    55.7
+Cell area (um2)                    357,789
+=================================  ==========
+
+The clock tree stage's script gained two branches for the top after run 8's clock tree was built: a
+copy of a leaf buffer for an SRAM clock pin with no leaf within 200 um, and a wider legalizer reach.
+Neither runs for the partition, whose SRAM clock pins found leaves within 142 um, so that stage's stamp
+was renewed without rerunning it. A build from a clean checkout reruns it with the current script.
+
 4. Timing paths for the RTL
 ===========================
 
@@ -149,9 +276,9 @@ clock to output, +1.106 ns), and the phase-select loop is not among the worst pa
 5. Not run or not checked
 =========================
 
-No clock tree, hold repair, global route or detailed route has been run, so hold misses at the SRAM data
-inputs (-0.240 ns in the partition, -0.099 ns at the top) stand open. The layer RC table is the platform's
-correlated table and has not yet been correlated to OpenRCX on this design, and the stage margins are
-starting values. The partition's timing views come from the placed partition with ideal clocks and are
-estimates. The top's supply feed points in its sign-off configuration follow the current die outline and
-must be rewritten when it changes. Only ``signoff run --early`` has been run.
+The partition's full sign-off run (run 8) is kept in ``sdt_lane_group_signoff.rpt``. The top has no clock
+tree, global route, detailed route, GDS or sign-off run, so its hold misses and the inter-tree skew at the
+register bridge are not yet measured on a built tree (``scripts/bridge_skew.tcl`` needs the top's final
+database). The layer RC table has not been correlated to OpenRCX on this design. The partition's timing
+views are written from its own extraction with one RC corner, and the top's supply feed points in its
+sign-off configuration follow the current die outline.

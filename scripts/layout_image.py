@@ -1,8 +1,8 @@
 # ============================================================================
-# layout_image.py  Small picture of a placed level
+# layout_image.py  Small picture of a placed or routed level
 # ============================================================================
 #
-# Usage: LEVEL=sdt_lane_group klayout -zz -r scripts/layout_image.py
+# Usage: LEVEL=sdt_lane_group [STAGE=13_final] klayout -zz -r scripts/layout_image.py
 
 import os
 import sys
@@ -12,7 +12,9 @@ import klayout.lay as lay
 
 level = os.environ["LEVEL"]
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-definition = f"build/{level}/7_detail_place.def"
+stage = os.environ.get("STAGE", "7_detail_place")
+picture = f"runs/{level}_{'routed' if stage == '13_final' else 'placed'}.png"
+definition = f"build/{level}/{stage}.def"
 lefs = [
     f"{kit}/sg13g2_stdcell/lef/sg13g2_tech.lef",
     f"{kit}/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
@@ -20,7 +22,7 @@ lefs = [
     f"{kit}/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef",
 ]
 if level == "sdt_top":
-    lefs.append("build/sdt_lane_group/abstract/sdt_lane_group.lef")
+    lefs.append("build/sdt_lane_group/views/sdt_lane_group.lef")
 for path in [definition] + lefs:
     if not os.path.isfile(path):
         sys.exit(f"layout_image: cannot read {path}")
@@ -36,5 +38,5 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
-view.save_image(f"runs/{level}_placed.png", 500, 500 if level == "sdt_lane_group" else 900)
-print(f"layout_image: runs/{level}_placed.png")
+view.save_image(picture, 500, 500 if level == "sdt_lane_group" else 900)
+print(f"layout_image: {picture}")

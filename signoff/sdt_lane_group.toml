@@ -7,7 +7,7 @@ design  = "designs/sdt_lane_group.json"
 
 [files]
 synth = "build/sdt_lane_group/1_synth.v"
-odb   = "build/sdt_lane_group/7_detail_place.odb"
+odb   = "build/sdt_lane_group/13_final.odb"
 gds   = "build/sdt_lane_group/final.gds"
 
 # ============================================================================

@@ -8,7 +8,7 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/sdt_top/1_synth.v"
-odb   = "build/sdt_top/7_detail_place.odb"
+odb   = "build/sdt_top/13_final.odb"
 gds   = "build/sdt_top/final.gds"
 
 # ============================================================================
@@ -79,12 +79,13 @@ reason = "test_mode bypasses the synchronizers, and the tester drives both reset
 # Macros
 # ============================================================================
 
-# Timing views of the placed partition, each written with one corner loaded
+# Views of the routed partition, each timing view written with one corner loaded
 [[macro]]
-name = "sdt_lane_group"
-lef  = "build/sdt_lane_group/abstract/sdt_lane_group.lef"
-gds  = "build/sdt_lane_group/final.gds"
-lib  = { slow = "build/sdt_lane_group/abstract/sdt_lane_group_slow.lib", typical = "build/sdt_lane_group/abstract/sdt_lane_group_typ.lib", fast = "build/sdt_lane_group/abstract/sdt_lane_group_fast.lib" }
+name   = "sdt_lane_group"
+lef    = "build/sdt_lane_group/views/sdt_lane_group.lef"
+gds    = "build/sdt_lane_group/final.gds"
+report = "build/signoff_sdt_lane_group/report.json"
+lib    = { slow = "build/sdt_lane_group/views/sdt_lane_group_slow.lib", typical = "build/sdt_lane_group/views/sdt_lane_group_typ.lib", fast = "build/sdt_lane_group/views/sdt_lane_group_fast.lib" }
 
 # ============================================================================
 # Power

@@ -11,9 +11,11 @@ set setup_margin(place)      0.15
 set setup_margin(cts)        0.10
 set setup_margin(route)      0.05
 
-# Hold margin at the fast corner, in ns
-set hold_margin(cts)         0.03
-set hold_margin(route)       0.03
+# Hold margin at the fast corner, in ns. The routed partition read 0.095 ns
+# less hold slack after extraction than on the global route's estimate, at
+# an SRAM address input, so both stages repair hold to 0.10 ns.
+set hold_margin(cts)         0.10
+set hold_margin(route)       0.10
 
 # Placement density and the utilization that sizes the floorplan
 set floorplan_utilization    0.54
