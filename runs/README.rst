@@ -212,8 +212,10 @@ the mean ``clk`` arrival at the bridge registers was 3.263 ns later than the ``a
 ``clk`` tree is balanced against the partitions' 1.48 ns insertion delay. The first version edited the
 netlist with odb calls and re-queried paths after each buffer, and OpenSTA crashed (signal 11 in
 ``PathExpanded::expand``). The crossings are now found once, and later rounds read only the clock pins'
-arrivals through ``insert_buffer``. In the last top run the first two buffers closed 0.33 ns and the
-stage then made no progress for 25 minutes after its second batch of 18 buffers, and it was stopped.
+arrivals through ``insert_buffer``. In both top runs with this version the first two buffers closed
+0.33 to 0.35 ns (3.178 to 2.831 ns in the second), and the stage then made no progress after its
+second batch of 16 to 18 buffers. The runs were stopped after 25 and 12 minutes, so the top has no clock
+tree database.
 
 3.12 Top: placement against the routed partition's views
 --------------------------------------------------------

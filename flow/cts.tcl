@@ -1,0 +1,159 @@
+# ============================================================================
+# cts.tcl  Clock trees, then setup and hold repair
+# ============================================================================
+
+source flow/common.tcl
+open_stage 7_detail_place
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# SRAM clock pins off the tree
+# ============================================================================
+
+# The tree builder puts SRAM clock pins on a macro tree of their own, which
+# clocks them far ahead of the registers around them. They are taken off the
+# clock net here and hung on a register leaf after the tree is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $srams} { continue }
+  foreach pin_name {A_CLK B_CLK CLK} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold
+# eight sinks at most and the root is buffered every 100 um.
+set clock_buffers [read_list $tech_dir/clock_cells.txt]
+set clock_buffers [lsearch -all -inline -not $clock_buffers sg13g2_slgcp_1]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -balance_levels -apply_ndr none -repair_clock_nets
+
+# ============================================================================
+# SRAM clock pins on a register leaf
+# ============================================================================
+
+# Each SRAM clock pin takes the nearest leaf net of the free register tree
+# that keeps room for it under the fanout limit. Leaves behind a clock gate
+# are left out.
+set leaves {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![string match "clknet_*leaf_*_clk_regs" $name] && ![string match "clknet_*leaf_clk" $name]} { continue }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver ne ""} { lappend leaves [list $net $driver [llength [$net getITerms]]] }
+}
+
+set sram_clock_copies 0
+foreach entry $sram_clock_pins {
+  set iterm [lindex $entry 0]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best -1
+  set best_distance 1e12
+  set index 0
+  foreach leaf $leaves {
+    lassign $leaf net driver pins
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    if {$pins < 9 && $distance < $best_distance} {
+      set best_distance $distance
+      set best $index
+    }
+    incr index
+  }
+  if {$best >= 0 && $best_distance <= 200000} {
+    lassign [lindex $leaves $best] net driver pins
+    $iterm connect $net
+    lset leaves $best 2 [expr {$pins + 1}]
+    puts [format "SRAM clock %s/%s on %s, driver %.0f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$net getName] [expr {$best_distance / 1000.0}]]
+    continue
+  }
+
+  # No leaf with room is near: a copy of the nearest leaf buffer, fed from
+  # that buffer's own input net, is placed at the pin and drives it alone.
+  set nearest ""
+  set nearest_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf net driver pins
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$distance < $nearest_distance && [llength [$parent getITerms]] < 9} {
+      set nearest_distance $distance
+      set nearest $driver
+    }
+  }
+  if {$nearest eq ""} { error "no clock leaf for [[$iterm getInst] getName]" }
+  set leaf_buffer [$nearest getInst]
+  set copy [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_[incr sram_clock_copies]]
+  set copy_net [odb::dbNet_create $block [$copy getName]_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  $iterm connect $copy_net
+  $copy setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $copy setPlacementStatus PLACED
+  puts [format "SRAM clock %s/%s on its own copy of %s, %.0f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$leaf_buffer getName] [expr {$nearest_distance / 1000.0}]]
+}
+
+# ============================================================================
+# Constraints with the tree
+# ============================================================================
+
+# Port budgets count from the mean clock arrival once the tree is built
+set ::clock_tree_built 1
+apply_setup
+estimate_parasitics -placement
+report_clock_skew -setup -corner slow -digits 3
+report_clock_latency -digits 3 > $build_dir/reports/8_cts_latency.rpt
+
+# ============================================================================
+# aclk latency at the bridge
+# ============================================================================
+
+# aclk is timed together with clk, so its tree is delayed at the root until
+# both reach the register bridge together.
+if {$level eq "sdt_top"} {
+  source flow/clock_match.tcl
+  match_aclk_latency sg13g2_buf_2
+}
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin(cts) -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $hold_margin(cts)
+
+# At the top the tree's delay buffers near the clock root stand in the
+# channel between partitions, which has no rows, and the nearest free
+# sites lie further than the legalizer's default reach.
+if {$level eq "sdt_top"} {
+  detailed_placement -max_displacement {3000 600}
+} else {
+  detailed_placement
+}
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+global_connect
+check_stage legal
+save_stage 8_cts
+report_stage 8_cts

@@ -1,0 +1,19 @@
+# ============================================================================
+# detail_route.tcl  Detailed route and a second antenna pass
+# ============================================================================
+
+source flow/common.tcl
+open_stage 10_antenna
+
+detailed_route -output_drc $build_dir/reports/11_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Wires that the detailed router lengthened can break a rule that global
+# route met, so the check repeats once on the routed layout.
+if {[check_antennas -report_file $build_dir/reports/11_antenna.rpt] > 0} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  detailed_route -output_drc $build_dir/reports/11_route_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $build_dir/reports/11_antenna.rpt
+}
+
+global_connect
+save_stage 11_detail_route

@@ -1,0 +1,57 @@
+# ============================================================================
+# eco.tcl  Hold repair on the routed database
+# ============================================================================
+
+source flow/common.tcl
+open_stage 11_detail_route
+
+set ::clock_tree_built 1
+apply_setup
+read_spef $build_dir/11_detail_route.spef
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+
+# ============================================================================
+# Hold buffers
+# ============================================================================
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin(route)
+detailed_placement
+check_placement -verbose
+
+# Nets of new or moved cells lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO nets routed again: [dict size $touched]"
+global_route -end_incremental
+
+detailed_route -output_drc $build_dir/reports/11_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Rerouted nets can break an antenna rule again
+if {[check_antennas -report_file $build_dir/reports/11_eco_antenna.rpt] > 0} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  detailed_route -output_drc $build_dir/reports/11_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $build_dir/reports/11_eco_antenna.rpt
+}
+
+global_connect
+check_stage legal
+save_stage 11_eco

@@ -1,0 +1,73 @@
+# ============================================================================
+# global_route.tcl  Global route, timing on its estimate, antenna repair
+# ============================================================================
+
+source flow/common.tcl
+open_stage 8_cts
+
+# ============================================================================
+# Hardened block pins
+# ============================================================================
+
+# The partition's abstract carries no antenna values, so the top's check
+# cannot see a long wire into or out of it. A diode beside each partition
+# input and beside each gate that a partition drives protects them.
+if {[llength $partitions] > 0} {
+  source flow/block_diodes.tcl
+  protect_block_pins $partitions
+}
+
+# ============================================================================
+# Routing resources
+# ============================================================================
+
+# Metal2 and Metal3 keep most of their tracks free for the detailed router,
+# which runs fastest when the lower layers are not crowded.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set upper_layers {Metal4 Metal5}
+if {$level eq "sdt_top"} { lappend upper_layers TopMetal1 }
+foreach layer $upper_layers {
+  set_global_routing_layer_adjustment $layer 0.15
+}
+set_routing_layers -clock Metal3-Metal5
+
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/9_congestion.rpt -verbose
+
+# ============================================================================
+# Timing on routed estimates
+# ============================================================================
+
+estimate_parasitics -global_routing
+
+# Hold is repaired on the routed estimate, and only the nets that the new
+# buffers and the legalizer touch are routed again.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin(route) -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $hold_margin(route)
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/9_congestion_incremental.rpt
+
+estimate_parasitics -global_routing
+
+global_connect
+check_stage legal
+save_stage 9_global_route
+report_stage 9_global_route
+
+# ============================================================================
+# Antenna repair
+# ============================================================================
+
+# The diodes reroute their nets incrementally, so repair runs in the session
+# that holds the global route.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas -report_file $build_dir/reports/10_antenna.rpt
+
+estimate_parasitics -global_routing
+
+global_connect
+check_stage legal
+save_stage 10_antenna
+report_stage 10_antenna
