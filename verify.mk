@@ -17,8 +17,9 @@ ci:
 	    echo "$$step" >> $(BUILD)/ci_results/failed; \
 	  fi; \
 	done
-	@passed=$$(cat $(BUILD)/ci_results/passed 2>/dev/null | wc -l); \
-	 failed=$$(cat $(BUILD)/ci_results/failed 2>/dev/null | wc -l); \
+	@touch $(BUILD)/ci_results/passed $(BUILD)/ci_results/failed; \
+	 passed=$$(wc -l < $(BUILD)/ci_results/passed); \
+	 failed=$$(wc -l < $(BUILD)/ci_results/failed); \
 	 if [ $$failed -gt 0 ]; then echo "failed steps:"; cat $(BUILD)/ci_results/failed; fi; \
 	 echo "$$passed passed, $$failed failed"; \
 	 [ $$failed -eq 0 ]
