@@ -62,7 +62,8 @@ module sdt_deskew
   // A group's members are its locked lanes. While a member has not seen the
   // marker it drops every other symbol. Membership uses the lock of the
   // previous cycle, so a change of lock restarts the group before any
-  // symbol of the new member set is released.
+  // symbol of the new member set is released. Only members release: a
+  // grouped lane that is not locked holds nothing and pops nothing.
   for (genvar l = 0; l < LANES; l++) begin : g_lane_decision
     assign marker_hit[l]  = (sym_data[l] == group_marker[lane_group[l]]) & (sym_k[l] == group_marker_k[lane_group[l]]);
     assign nonempty[l]    = (write_ptr[l] != read_ptr[l]);
@@ -70,7 +71,7 @@ module sdt_deskew
     assign wants_push[l]  = sym_valid[l] & lane_lock[l] & (~lane_grouped[l] | collecting[l] | marker_hit[l]);
     assign lock_change[l] = lane_grouped[l] & (lane_lock[l] ^ lock_seen[l]);
     assign flush[l]       = lane_restart[l] | (lane_grouped[l] & restart[lane_group[l]]);
-    assign pop[l]         = ~flush[l] & (lane_grouped[l] ? release_ready[lane_group[l]] : nonempty[l]);
+    assign pop[l]         = ~flush[l] & (lane_grouped[l] ? (lock_seen[l] & release_ready[lane_group[l]]) : nonempty[l]);
     assign push[l]        = ~flush[l] & wants_push[l];
   end
 

@@ -43,10 +43,19 @@ module sdt_group_port
   output logic                           cfg_ack,
   output logic                           cfg_err,
   output logic [31:0]                    cfg_rdata,
-  input  logic                           hist_freeze
+  input  logic                           hist_freeze,
+
+  // Answers of the ports further south
+  input  logic                           chain_ack,
+  input  logic                           chain_err,
+  input  logic [31:0]                    chain_rdata
 );
 
   logic request_clk;
+
+  // The answers of all partitions merge on one chain, which runs north
+  // one port per cycle. A single request is outstanding at a time, so a
+  // port passes on whatever comes from the south and adds its own.
 
   // ==========================================================================
   // Input registers
@@ -71,9 +80,9 @@ module sdt_group_port
       sym_derr  <= part_sym_derr;
       lane_lock <= part_lane_lock;
       term_hit  <= part_term_hit;
-      cfg_ack   <= part_cfg_ack;
-      cfg_err   <= part_cfg_err;
-      cfg_rdata <= part_cfg_rdata;
+      cfg_ack   <= part_cfg_ack | chain_ack;
+      cfg_err   <= (part_cfg_ack & part_cfg_err) | chain_err;
+      cfg_rdata <= (part_cfg_rdata & {32{part_cfg_ack}}) | chain_rdata;
     end
   end
 

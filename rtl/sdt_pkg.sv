@@ -38,6 +38,13 @@ package sdt_pkg;
   localparam int COUNT_BITS     = 16;
   localparam int TIMEOUT_BITS   = 24;
 
+  // Fields of a stage's register block
+  localparam logic [2:0] STAGE_HIT_MASK   = 3'd0;
+  localparam logic [2:0] STAGE_ERROR_MASK = 3'd3;
+  localparam logic [2:0] STAGE_COUNT      = 3'd4;
+  localparam logic [2:0] STAGE_TIMEOUT    = 3'd5;
+  localparam logic [2:0] STAGE_MODE       = 3'd6;
+
   // ==========================================================================
   // Deskew
   // ==========================================================================

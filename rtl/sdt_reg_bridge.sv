@@ -24,16 +24,14 @@ module sdt_reg_bridge
   output logic                                cfg_we,
   output logic [CFG_ADDR_BITS-1:0]            cfg_addr,
   output logic [31:0]                         cfg_wdata,
-  input  logic [PARTITIONS-1:0]               cfg_ack,
-  input  logic [PARTITIONS-1:0]               cfg_err,
-  input  logic [PARTITIONS-1:0][31:0]         cfg_rdata,
+  input  logic                                cfg_ack,
+  input  logic                                cfg_err,
+  input  logic [31:0]                         cfg_rdata,
 
   // Sequence engine
-  output logic [STAGES-1:0][HITS-1:0]         stage_hit_mask,
-  output logic [STAGES-1:0][ERRORS-1:0]       stage_error_mask,
-  output logic [STAGES-1:0][COUNT_BITS-1:0]   stage_count,
-  output logic [STAGES-1:0][TIMEOUT_BITS-1:0] stage_timeout,
-  output logic [STAGES-1:0]                   stage_all,
+  output logic                                stage_req,
+  input  logic                                stage_ack,
+  input  logic [31:0]                         stage_rdata,
   output logic [2:0]                          last_stage,
   output logic                                rearm,
   output logic                                freeze_on_trigger,
@@ -85,11 +83,6 @@ module sdt_reg_bridge
   localparam logic [5:0] REG_EVT_STATUS   = 6'h08;
   localparam logic [5:0] REG_GROUP_STATUS = 6'h18;
 
-  localparam logic [2:0] FIELD_ERR_MASK   = 3'd3;
-  localparam logic [2:0] FIELD_COUNT      = 3'd4;
-  localparam logic [2:0] FIELD_TIMEOUT    = 3'd5;
-  localparam logic [2:0] FIELD_MODE       = 3'd6;
-
   localparam int         TERM_FIRST       = 4;
   localparam int         TERM_END         = 4 + 4 * N_TERMS;
 
@@ -118,7 +111,6 @@ module sdt_reg_bridge
   logic [31:0]                time_low;
   logic                       new_grouped;
   logic [1:0]                 new_group;
-  logic [2:0]                 stage_index;
   logic [2:0]                 field;
   logic                       mapped;
   logic                       read_only;
@@ -133,8 +125,6 @@ module sdt_reg_bridge
   logic [31:0]                complete_data;
   logic                       response_clk;
 
-  logic [HIT_WORDS*32-1:0]    hit_words;
-  logic [STAGES-1:0]          stage_write;
   logic [LANES-1:0]           lane_group_write;
   logic [GROUPS-1:0]          group_ctrl_write;
   logic [GROUPS-1:0]          group_touched;
@@ -211,8 +201,10 @@ module sdt_reg_bridge
     end
   end
 
-  assign sub_ack        = event_region ? evt_read_ack : cfg_ack[partition];
-  assign sub_error      = ~event_region & cfg_err[partition];
+  // Only one request is ever outstanding, so the partitions' answers
+  // arrive merged on one chain through the group ports
+  assign sub_ack        = event_region ? evt_read_ack : stage_region ? stage_ack : cfg_ack;
+  assign sub_error      = ~event_region & ~stage_region & cfg_err;
   assign complete_error = decode ? refused : sub_error;
 
   always_comb begin
@@ -222,8 +214,10 @@ module sdt_reg_bridge
       complete_data = read_value;
     end else if (event_region) begin
       complete_data = evt_read_data;
+    end else if (stage_region) begin
+      complete_data = stage_rdata;
     end else begin
-      complete_data = cfg_rdata[partition];
+      complete_data = cfg_rdata;
     end
   end
 
@@ -246,9 +240,7 @@ module sdt_reg_bridge
   assign time_low         = time_now[31:0];
   assign new_grouped      = access_data[4];
   assign new_group        = access_data[1:0];
-  assign stage_index      = access_address[7:5];
   assign field            = access_address[4:2];
-  assign hit_words        = (HIT_WORDS*32)'(stage_hit_mask[stage_index]);
 
   always_comb begin
     mapped     = 1'b0;
@@ -301,32 +293,17 @@ module sdt_reg_bridge
       endcase
     end
 
-    // Sequence engine stages
+    // Sequence engine stages, held in the sequencer
     if (stage_region) begin
-      mapped   = 1'b1;
-      lockable = 1'b1;
-      if (32'(field) < HIT_WORDS) begin
-        read_value = hit_words[32*field +: 32];
-      end else begin
-        case (field)
-          FIELD_ERR_MASK: begin
-            read_value = stage_error_mask[stage_index];
-          end
-          FIELD_COUNT: begin
-            read_value = 32'(stage_count[stage_index]);
-          end
-          FIELD_TIMEOUT: begin
-            read_value = 32'(stage_timeout[stage_index]);
-          end
-          FIELD_MODE: begin
-            read_value = 32'(stage_all[stage_index]);
-          end
-          default: begin
-            mapped   = 1'b0;
-            lockable = 1'b0;
-          end
-        endcase
-      end
+      case (field)
+        STAGE_HIT_MASK, STAGE_ERROR_MASK, STAGE_COUNT, STAGE_TIMEOUT, STAGE_MODE: begin
+          mapped   = 1'b1;
+          lockable = 1'b1;
+        end
+        default: begin
+          mapped = 1'b0;
+        end
+      endcase
     end
 
     // Deskew and lane groups
@@ -364,7 +341,7 @@ module sdt_reg_bridge
   end
 
   assign refused    = ~mapped | (access_write & read_only) | (access_write & lockable & armed);
-  assign needs_wait = ~refused & (event_region | partition_region);
+  assign needs_wait = ~refused & (event_region | stage_region | partition_region);
   assign write_now  = decode & access_write & ~refused;
 
   // ==========================================================================
@@ -372,13 +349,15 @@ module sdt_reg_bridge
   // ==========================================================================
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_req  <= '0;
-      evt_read <= 1'b0;
+      cfg_req   <= '0;
+      stage_req <= 1'b0;
+      evt_read  <= 1'b0;
     end else begin
       for (int g = 0; g < PARTITIONS; g++) begin
         cfg_req[g] <= decode & needs_wait & partition_region & (partition == 2'(g));
       end
-      evt_read <= decode & needs_wait & event_region;
+      stage_req <= decode & needs_wait & stage_region;
+      evt_read  <= decode & needs_wait & event_region;
     end
   end
 
@@ -478,121 +457,6 @@ module sdt_reg_bridge
     end else begin
       time_high <= time_now[47:32];
     end
-  end
-
-  // ==========================================================================
-  // Stage registers
-  // ==========================================================================
-  for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    logic                    error_mask_clk;
-    logic                    count_clk;
-    logic                    timeout_clk;
-    logic                    mode_clk;
-    logic [ERRORS-1:0]       error_mask;
-    logic [COUNT_BITS-1:0]   count;
-    logic [TIMEOUT_BITS-1:0] timeout;
-    logic                    mode_all;
-
-    assign stage_write[s] = write_now & stage_region & (stage_index == 3'(s));
-
-    for (genvar w = 0; w < HIT_WORDS; w++) begin : g_hit_word
-      localparam int LOW   = 32 * w;
-      localparam int WIDTH = (HITS - LOW < 32) ? HITS - LOW : 32;
-
-      logic             hit_clk;
-      logic [WIDTH-1:0] hit_mask;
-
-      sdt_clock_gate u_hit_gate (
-        .clk       (clk),
-        .reset_n   (rst_n),
-        .enable    (stage_write[s] & (field == 3'(w))),
-        .scan_en   (scan_en),
-        .gated_clk (hit_clk)
-      );
-
-      always_ff @(posedge hit_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          hit_mask <= '0;
-        end else begin
-          hit_mask <= access_data[WIDTH-1:0];
-        end
-      end
-
-      assign stage_hit_mask[s][LOW +: WIDTH] = hit_mask;
-    end
-
-    // Error mask
-    sdt_clock_gate u_error_mask_gate (
-      .clk       (clk),
-      .reset_n   (rst_n),
-      .enable    (stage_write[s] & (field == FIELD_ERR_MASK)),
-      .scan_en   (scan_en),
-      .gated_clk (error_mask_clk)
-    );
-
-    always_ff @(posedge error_mask_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        error_mask <= '0;
-      end else begin
-        error_mask <= access_data[ERRORS-1:0];
-      end
-    end
-
-    // Occurrence count
-    sdt_clock_gate u_count_gate (
-      .clk       (clk),
-      .reset_n   (rst_n),
-      .enable    (stage_write[s] & (field == FIELD_COUNT)),
-      .scan_en   (scan_en),
-      .gated_clk (count_clk)
-    );
-
-    always_ff @(posedge count_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        count <= '0;
-      end else begin
-        count <= access_data[COUNT_BITS-1:0];
-      end
-    end
-
-    // Timeout
-    sdt_clock_gate u_timeout_gate (
-      .clk       (clk),
-      .reset_n   (rst_n),
-      .enable    (stage_write[s] & (field == FIELD_TIMEOUT)),
-      .scan_en   (scan_en),
-      .gated_clk (timeout_clk)
-    );
-
-    always_ff @(posedge timeout_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        timeout <= '0;
-      end else begin
-        timeout <= access_data[TIMEOUT_BITS-1:0];
-      end
-    end
-
-    // Mode
-    sdt_clock_gate u_mode_gate (
-      .clk       (clk),
-      .reset_n   (rst_n),
-      .enable    (stage_write[s] & (field == FIELD_MODE)),
-      .scan_en   (scan_en),
-      .gated_clk (mode_clk)
-    );
-
-    always_ff @(posedge mode_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        mode_all <= 1'b0;
-      end else begin
-        mode_all <= access_data[0];
-      end
-    end
-
-    assign stage_error_mask[s] = error_mask;
-    assign stage_count[s]      = count;
-    assign stage_timeout[s]    = timeout;
-    assign stage_all[s]        = mode_all;
   end
 
   // ==========================================================================

@@ -13,12 +13,15 @@ module sdt_sequencer
   input  logic [HITS-1:0]                     released_hits,
   input  logic [ERRORS-1:0]                   released_errors,
 
+  // Stage registers, on the configuration bus
+  input  logic                                cfg_req,
+  input  logic                                cfg_we,
+  input  logic [5:0]                          cfg_addr,
+  input  logic [31:0]                         cfg_wdata,
+  output logic                                cfg_ack,
+  output logic [31:0]                         cfg_rdata,
+
   // Configuration
-  input  logic [STAGES-1:0][HITS-1:0]         stage_hit_mask,
-  input  logic [STAGES-1:0][ERRORS-1:0]       stage_error_mask,
-  input  logic [STAGES-1:0][COUNT_BITS-1:0]   stage_count,
-  input  logic [STAGES-1:0][TIMEOUT_BITS-1:0] stage_timeout,
-  input  logic [STAGES-1:0]                   stage_all,
   input  logic [2:0]                          last_stage,
   input  logic                                rearm,
   input  logic                                freeze_on_trigger,
@@ -39,6 +42,18 @@ module sdt_sequencer
   output logic [2:0]                          event_stage
 );
 
+  logic [STAGES-1:0][HITS-1:0]         stage_hit_mask;
+  logic [STAGES-1:0][ERRORS-1:0]       stage_error_mask;
+  logic [STAGES-1:0][COUNT_BITS-1:0]   stage_count;
+  logic [STAGES-1:0][TIMEOUT_BITS-1:0] stage_timeout;
+  logic [STAGES-1:0]                   stage_all;
+
+  logic [2:0]              stage_index;
+  logic [2:0]              field;
+  logic [STAGES-1:0]       stage_write;
+  logic [31:0]             read_value;
+  logic                    read_clk;
+
   logic [STAGES-1:0]       condition;
   logic [LANES-1:0]        condition_lanes;
   logic [HITS-1:0]         last_hit_mask;
@@ -54,6 +69,157 @@ module sdt_sequencer
   logic                    fire;
   logic                    start;
   logic                    lanes_clk;
+
+  // ==========================================================================
+  // Stage registers
+  // ==========================================================================
+  // The bridge decodes the address and refuses writes while armed, so a
+  // request that arrives here is always carried out. The registers sit
+  // beside the engine to keep their 840 bits off the long column wires.
+  assign stage_index = cfg_addr[5:3];
+  assign field       = cfg_addr[2:0];
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic                    hit_mask_clk;
+    logic                    error_mask_clk;
+    logic                    count_clk;
+    logic                    timeout_clk;
+    logic                    mode_clk;
+    logic [HITS-1:0]         hit_mask;
+    logic [ERRORS-1:0]       error_mask;
+    logic [COUNT_BITS-1:0]   count;
+    logic [TIMEOUT_BITS-1:0] timeout;
+    logic                    mode_all;
+
+    assign stage_write[s] = cfg_req & cfg_we & (stage_index == 3'(s));
+
+    // Hit mask
+    sdt_clock_gate u_hit_mask_gate (
+      .clk       (clk),
+      .reset_n   (rst_n),
+      .enable    (stage_write[s] & (field == STAGE_HIT_MASK)),
+      .scan_en   (scan_en),
+      .gated_clk (hit_mask_clk)
+    );
+
+    always_ff @(posedge hit_mask_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hit_mask <= '0;
+      end else begin
+        hit_mask <= cfg_wdata[HITS-1:0];
+      end
+    end
+
+    // Error mask
+    sdt_clock_gate u_error_mask_gate (
+      .clk       (clk),
+      .reset_n   (rst_n),
+      .enable    (stage_write[s] & (field == STAGE_ERROR_MASK)),
+      .scan_en   (scan_en),
+      .gated_clk (error_mask_clk)
+    );
+
+    always_ff @(posedge error_mask_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        error_mask <= '0;
+      end else begin
+        error_mask <= cfg_wdata[ERRORS-1:0];
+      end
+    end
+
+    // Occurrence count
+    sdt_clock_gate u_count_gate (
+      .clk       (clk),
+      .reset_n   (rst_n),
+      .enable    (stage_write[s] & (field == STAGE_COUNT)),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= cfg_wdata[COUNT_BITS-1:0];
+      end
+    end
+
+    // Timeout
+    sdt_clock_gate u_timeout_gate (
+      .clk       (clk),
+      .reset_n   (rst_n),
+      .enable    (stage_write[s] & (field == STAGE_TIMEOUT)),
+      .scan_en   (scan_en),
+      .gated_clk (timeout_clk)
+    );
+
+    always_ff @(posedge timeout_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        timeout <= '0;
+      end else begin
+        timeout <= cfg_wdata[TIMEOUT_BITS-1:0];
+      end
+    end
+
+    // Mode
+    sdt_clock_gate u_mode_gate (
+      .clk       (clk),
+      .reset_n   (rst_n),
+      .enable    (stage_write[s] & (field == STAGE_MODE)),
+      .scan_en   (scan_en),
+      .gated_clk (mode_clk)
+    );
+
+    always_ff @(posedge mode_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mode_all <= 1'b0;
+      end else begin
+        mode_all <= cfg_wdata[0];
+      end
+    end
+
+    assign stage_hit_mask[s]   = hit_mask;
+    assign stage_error_mask[s] = error_mask;
+    assign stage_count[s]      = count;
+    assign stage_timeout[s]    = timeout;
+    assign stage_all[s]        = mode_all;
+  end
+
+  // Read data, registered for the return trip to the bridge
+  always_comb begin
+    case (field)
+      STAGE_HIT_MASK:   read_value = 32'(stage_hit_mask[stage_index]);
+      STAGE_ERROR_MASK: read_value = 32'(stage_error_mask[stage_index]);
+      STAGE_COUNT:      read_value = 32'(stage_count[stage_index]);
+      STAGE_TIMEOUT:    read_value = 32'(stage_timeout[stage_index]);
+      STAGE_MODE:       read_value = 32'(stage_all[stage_index]);
+      default:          read_value = '0;
+    endcase
+  end
+
+  sdt_clock_gate u_read_gate (
+    .clk       (clk),
+    .reset_n   (rst_n),
+    .enable    (cfg_req),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+    end else begin
+      cfg_rdata <= read_value;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_ack <= 1'b0;
+    end else begin
+      cfg_ack <= cfg_req;
+    end
+  end
 
   // ==========================================================================
   // Stage conditions

@@ -77,9 +77,12 @@ module sdt_top
   logic                                           cfg_we;
   logic [CFG_ADDR_BITS-1:0]                       cfg_addr;
   logic [31:0]                                    cfg_wdata;
-  logic [PARTITIONS-1:0]                          cfg_ack;
-  logic [PARTITIONS-1:0]                          cfg_err;
-  logic [PARTITIONS-1:0][31:0]                    cfg_rdata;
+  logic [PARTITIONS:0]                            cfg_ack;
+  logic [PARTITIONS:0]                            cfg_err;
+  logic [PARTITIONS:0][31:0]                      cfg_rdata;
+  logic                                           stage_req;
+  logic                                           stage_ack;
+  logic [31:0]                                    stage_rdata;
 
   logic [LANES-1:0][7:0]                          sym_data;
   logic [LANES-1:0]                               sym_k;
@@ -105,11 +108,6 @@ module sdt_top
   logic [PARTITIONS-1:0][31:0]                    part_cfg_rdata;
   logic [PARTITIONS-1:0]                          part_hist_freeze;
 
-  logic [STAGES-1:0][HITS-1:0]                    stage_hit_mask;
-  logic [STAGES-1:0][ERRORS-1:0]                  stage_error_mask;
-  logic [STAGES-1:0][COUNT_BITS-1:0]              stage_count;
-  logic [STAGES-1:0][TIMEOUT_BITS-1:0]            stage_timeout;
-  logic [STAGES-1:0]                              stage_all;
   logic [2:0]                                     last_stage;
   logic                                           rearm;
   logic                                           freeze_on_trigger;
@@ -231,14 +229,12 @@ module sdt_top
     .cfg_we            (cfg_we),
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
-    .cfg_ack           (cfg_ack),
-    .cfg_err           (cfg_err),
-    .cfg_rdata         (cfg_rdata),
-    .stage_hit_mask    (stage_hit_mask),
-    .stage_error_mask  (stage_error_mask),
-    .stage_count       (stage_count),
-    .stage_timeout     (stage_timeout),
-    .stage_all         (stage_all),
+    .cfg_ack           (cfg_ack[0]),
+    .cfg_err           (cfg_err[0]),
+    .cfg_rdata         (cfg_rdata[0]),
+    .stage_req         (stage_req),
+    .stage_ack         (stage_ack),
+    .stage_rdata       (stage_rdata),
     .last_stage        (last_stage),
     .rearm             (rearm),
     .freeze_on_trigger (freeze_on_trigger),
@@ -275,6 +271,10 @@ module sdt_top
   // ==========================================================================
   // Partition boundary registers
   // ==========================================================================
+  assign cfg_ack[PARTITIONS]   = 1'b0;
+  assign cfg_err[PARTITIONS]   = 1'b0;
+  assign cfg_rdata[PARTITIONS] = '0;
+
   for (genvar g = 0; g < PARTITIONS; g++) begin : g_port
     sdt_group_port u_group_port (
       .clk              (clk),
@@ -309,7 +309,10 @@ module sdt_top
       .cfg_ack          (cfg_ack[g]),
       .cfg_err          (cfg_err[g]),
       .cfg_rdata        (cfg_rdata[g]),
-      .hist_freeze      (hist_freeze)
+      .hist_freeze      (hist_freeze),
+      .chain_ack        (cfg_ack[g+1]),
+      .chain_err        (cfg_err[g+1]),
+      .chain_rdata      (cfg_rdata[g+1])
     );
   end
 
@@ -451,11 +454,12 @@ module sdt_top
     .scan_en           (scan_en),
     .released_hits     (released_hits),
     .released_errors   ({released_derr, released_cerr}),
-    .stage_hit_mask    (stage_hit_mask),
-    .stage_error_mask  (stage_error_mask),
-    .stage_count       (stage_count),
-    .stage_timeout     (stage_timeout),
-    .stage_all         (stage_all),
+    .cfg_req           (stage_req),
+    .cfg_we            (cfg_we),
+    .cfg_addr          (cfg_addr[5:0]),
+    .cfg_wdata         (cfg_wdata),
+    .cfg_ack           (stage_ack),
+    .cfg_rdata         (stage_rdata),
     .last_stage        (last_stage),
     .rearm             (rearm),
     .freeze_on_trigger (freeze_on_trigger),
