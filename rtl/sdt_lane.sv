@@ -259,6 +259,7 @@ module sdt_lane
   logic [OFFSET_BITS-1:0]              pick_offset [1:PICKS-1];
   logic [OFFSET_BITS-1:0]              mid_offset  [0:PAIRS-1];
   logic signed [LOOP_BITS-1:0]         loop_offset [7:10];
+  logic [3:0]                          half_excess;
   logic                                phase_floor;
 
   assign excess = (PERIOD_BITS-2)'(period - PERIOD_MIN);
@@ -274,6 +275,7 @@ module sdt_lane
       for (int n = 7; n <= 10; n++) begin
         loop_offset[n] <= '0;
       end
+      half_excess <= '0;
       phase_floor <= 1'b0;
     end else begin
       for (int k = 1; k < PICKS; k++) begin
@@ -286,6 +288,7 @@ module sdt_lane
       for (int n = 7; n <= 10; n++) begin
         loop_offset[n] <= LOOP_BITS'(n * 32'(period)) - WORD_LENGTH;
       end
+      half_excess <= 4'(32'(excess) >> 7);
       phase_floor <= (period < PERIOD_FLOOR);
     end
   end
@@ -385,12 +388,20 @@ module sdt_lane
     assign pick_bits_next[k] = candidates[index];
   end
 
-  // Boundary slot of pair p: edges left of it say late, right of it early
+  // Boundary slot of pair p: edges left of it say late, right of it early.
+  // Above 4 samples a bit, two pairs a side leave the edges next to the picks
+  // unseen, so a jitter-free stream could hold the phase there. A third pair
+  // is added on each side where it still lies short of that side's pick.
   for (genvar p = 0; p < PAIRS; p++) begin : g_vote
     localparam int REACH = (p == 0) ? 6 : (95 + 26 * p) / 16;
     logic [15:0] late_candidates;
     logic [15:0] early_candidates;
+    logic [15:0] late_outer;
+    logic [15:0] early_outer;
     logic [3:0]  index;
+    logic [3:0]  fraction;
+    logic        late_wide;
+    logic        early_wide;
 
     for (genvar i = 0; i < 16; i++) begin : g_candidate
       if (i <= REACH) begin : g_used
@@ -400,11 +411,26 @@ module sdt_lane
         assign late_candidates[i]  = 1'b0;
         assign early_candidates[i] = 1'b0;
       end
+
+      if (i <= REACH && 4 * p + i >= 1) begin : g_late_outer
+        assign late_outer[i] = edge_window[4*p+i-1];
+      end else begin : g_late_none
+        assign late_outer[i] = 1'b0;
+      end
+
+      if (i <= REACH && 4 * p + 3 + i <= SAMPLES + 1) begin : g_early_outer
+        assign early_outer[i] = edge_window[4*p+3+i];
+      end else begin : g_early_none
+        assign early_outer[i] = 1'b0;
+      end
     end
 
     assign index              = mid_sum[p][7:4];
-    assign vote_late_next[p]  = late_candidates[index];
-    assign vote_early_next[p] = early_candidates[index];
+    assign fraction           = mid_sum[p][3:0];
+    assign late_wide          = (fraction < half_excess);
+    assign early_wide         = (5'(fraction) + 5'(half_excess) >= 5'd16);
+    assign vote_late_next[p]  = late_candidates[index] | (late_wide & late_outer[index]);
+    assign vote_early_next[p] = early_candidates[index] | (early_wide & early_outer[index]);
   end
 
   // Phase loop

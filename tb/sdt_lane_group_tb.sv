@@ -614,6 +614,8 @@ module sdt_lane_group_tb;
     sdt_source_fc_idle   high_idle;
     sdt_source_random    high_random;
     sdt_source_random    wander_source [LANE_COUNT];
+    sdt_source_random    clean_source [LANE_COUNT];
+    real                 clean_rate [LANE_COUNT] = '{1.0, 1.02, 1.0625, 1.25};
     low_random  = new("random data with commas", seed + 1, 64, 6, 5);
     low_idle    = new("1000BASE-X idle", seed + 2);
     high_idle   = new("Fibre Channel idle", seed + 3);
@@ -652,6 +654,31 @@ module sdt_lane_group_tb;
     for (int l = 0; l < LANE_COUNT; l++)
       if (lane_check[l].unlocks != 0)
         fail($sformatf("lane %0d lost lock %0d times under 0.25 UI phase steps", l, lane_check[l].unlocks));
+
+    // Jitter-free streams at 0 ppm keep every edge at one sample phase, so a
+    // lane whose picks start near the edges gets no jitter to move it off.
+    // The lane is off while its stream is moved, and comes back at a new
+    // offset each round, in steps of 1/16 bit over the whole bit.
+    for (int round = 0; round < 16; round++) begin
+      for (int l = 0; l < LANE_COUNT; l++) disable_lane(l);
+      for (int l = 0; l < LANE_COUNT; l++)
+        if (round == 0 || (round == 8 && l == 3)) begin
+          clean_source[l] = new("random data with commas", seed + 20 + l + round, 64, 8, 5);
+          replace_lane(l, clean_source[l], (round == 8) ? 1.3 : clean_rate[l], 0.0, 0.0, 0.0);
+        end else begin
+          gen[l].phase += real'(round) * gen[l].unit_interval / 16.0;
+        end
+      for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+      wait_locked(4'hF);
+      run(300);
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        if (lane_check[l].unlocks != 0)
+          fail($sformatf("lane %0d lost lock %0d times on a jitter-free stream", l, lane_check[l].unlocks));
+        if (lane_check[l].code_errors_delivered != 0)
+          fail($sformatf("lane %0d delivered %0d code errors on a jitter-free stream", l,
+                         lane_check[l].code_errors_delivered));
+      end
+    end
   endtask
 
   task automatic test_lock();
