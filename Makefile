@@ -39,7 +39,7 @@ TECH_INPUTS    := flow/tech/generate.tcl \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
-                  $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+                  $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 tech:
 	@$(STAMP) $(TECH)/generate.stamp $(TECH_INPUTS) -- tclsh flow/tech/generate.tcl $(TECH)

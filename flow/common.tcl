@@ -68,6 +68,40 @@ proc read_list {path} {
 }
 
 # ============================================================================
+# Clock gate latency
+# ============================================================================
+
+# Ahead of the tree every clock pin is ideal, but the built tree clocks each
+# gate early, by 0.42 ns plus 0.30 ns for each factor of 8 in the registers
+# behind it (0.98 ns for a lane pipeline gate in run 11; the top's tree in
+# run 12 agrees within 0.08 ns). Gates get that lead as a negative latency,
+# and their outputs are set back to zero so the gated registers stay with
+# the others. A pin latency also overrides a propagated clock, so it is
+# removed once the tree is built.
+set gate_lead_ns       0.42
+set gate_lead_level_ns 0.30
+
+proc set_gate_latency {} {
+  global gate_lead_ns gate_lead_level_ns
+  set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set gated_clock [$inst findITerm GCLK]
+    if {$gated_clock eq "NULL" || [$gated_clock getNet] eq "NULL"} { continue }
+    set input  [sta::find_pin [$inst getName]/CLK]
+    set output [sta::find_pin [$inst getName]/GCLK]
+    if {$tree_built} {
+      unset_clock_latency $input
+      unset_clock_latency $output
+      continue
+    }
+    set registers [expr {max(1, [llength [[$gated_clock getNet] getITerms]] - 1)}]
+    set lead [expr {$gate_lead_ns + $gate_lead_level_ns * max(0.0, log($registers / 8.0) / log(8.0))}]
+    set_clock_latency [expr {-$lead}] $input
+    set_clock_latency 0.0 $output
+  }
+}
+
+# ============================================================================
 # Stage database
 # ============================================================================
 
@@ -79,6 +113,7 @@ proc apply_setup {} {
   set sdc_messages [sta::redirect_string_end]
   puts -nonewline $sdc_messages
   source $tech_dir/layer_rc.tcl
+  set_gate_latency
   set_dont_use [read_list $tech_dir/dont_use.txt]
 }
 

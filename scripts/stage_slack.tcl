@@ -34,6 +34,7 @@ if {[info exists ::env(SLACK_STAGE)]} {
   read_sdc constraints/${level}_func.sdc
   source $tech_dir/layer_rc.tcl
   set_layers
+  set_gate_latency
 
   switch $stage {
     7_detail_place - 8_cts { estimate_parasitics -placement }

@@ -19,11 +19,11 @@ foreach variable {PDK_ROOT FLOW_HOME} {
   }
 }
 
-set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
-set corner_names {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
-set cell_lef     $kit_dir/lef/sg13g2_stdcell.lef
-set tech_lef     $kit_dir/lef/sg13g2_tech.lef
-set platform_rc  $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set kit_dir          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set corner_names     {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+set cell_lef         $kit_dir/lef/sg13g2_stdcell.lef
+set tech_lef         $kit_dir/lef/sg13g2_tech.lef
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 proc read_text {path} {
   if {![file readable $path]} {
@@ -223,47 +223,98 @@ write_list $output_dir/antenna_cells.txt "Antenna diodes" {
 # RC table
 # ============================================================================
 
-# Layers that the platform's table lacks take the LEF's sheet values at
-# minimum width, with both edges counted.
-set platform_text [read_text $platform_rc]
-set tech_text     [read_text $tech_lef]
-set layer_lines   {}
-set known_layers  {}
-foreach line [split $platform_text "\n"] {
-  if {[regexp {^\s*set_layer_rc\s+-(layer|via)\s+(\S+)\s+(.*)$} $line -> kind name values]} {
-    lappend layer_lines [format "set_layer_rc -%-5s %-9s %s" $kind $name [string trim $values]]
-    lappend known_layers $name
-  } elseif {[regexp {^\s*set_wire_rc\s+(.*)$} $line -> values]} {
-    lappend layer_lines "set_wire_rc $values"
-  }
-}
-if {[llength $known_layers] == 0} {
-  puts stderr "error: no set_layer_rc line in $platform_rc"
-  exit 1
-}
+# Wire resistance is the figure at each layer's drawn width in the rules
+# that the final stage extracts with. It reads directly as kOhm/um, and the
+# routed partition's extraction gives the same 0.44 ohm/um on Metal2 to
+# Metal5. Via resistance is the LEF's per cut, raised by 15% because the
+# global route has 13.9 vias on a net over 100 um where the detailed route
+# of run 11 has 16.0.
+set via_count_ratio 1.15
+set rules_text [read_text $extraction_rules]
+set tech_text  [read_text $tech_lef]
+set metal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set cut_layers   {Via1 Via2 Via3 Via4 TopVia1 TopVia2}
 
-foreach layer {TopMetal1 TopMetal2} {
-  if {[lsearch -exact $known_layers $layer] >= 0} { continue }
-  if {![regexp "LAYER $layer\\s.*?END $layer" $tech_text block]} {
-    puts stderr "error: $layer is not in $tech_lef"
+proc lef_layer {layer} {
+  if {![regexp "LAYER $layer\\s.*?END $layer" $::tech_text block]} {
+    puts stderr "error: $layer is not in $::tech_lef"
     exit 1
   }
+  return $block
+}
+
+set wire_resistance [dict create]
+foreach layer $metal_layers {
+  set index [expr {[lsearch -exact $metal_layers $layer] + 1}]
+  set pattern "\nMetal $index RESOVER 0\\s+DIST count \\d+ width \\S+\\s+\\S+ \\S+ \\S+ (\\S+)"
+  if {![regexp $pattern $rules_text -> value] || ![string is double -strict $value]} {
+    puts stderr "error: no resistance of metal $index ($layer) in $extraction_rules"
+    exit 1
+  }
+  dict set wire_resistance $layer $value
+}
+
+set via_resistance [dict create]
+foreach layer $cut_layers {
+  if {![regexp {\n\s*RESISTANCE\s+([0-9.]+)\s*;} [lef_layer $layer] -> value]} {
+    puts stderr "error: $layer has no RESISTANCE in $tech_lef"
+    exit 1
+  }
+  dict set via_resistance $layer [expr {$via_count_ratio * $value / 1000.0}]
+}
+
+# Capacitance of global-route wires is per um of the estimate's own length,
+# fitted by least squares to OpenRCX's net capacitance on the nets over
+# 100 um of run 11's routed partition, then scaled to the same total. The
+# estimate runs 9% longer than the routed wires (60% on Metal2, where it
+# reaches the pins), and that length is folded in. The other layers carry
+# no partition signal and take the LEF's sheet and edge values at minimum
+# width, which are not correlated.
+set route_capacitance {
+  Metal2  1.360E-04
+  Metal3  1.356E-04
+  Metal4  1.239E-04
+  Metal5  1.480E-04
+}
+
+set layer_capacitance [dict create]
+foreach layer $metal_layers {
+  if {[dict exists $route_capacitance $layer]} {
+    dict set layer_capacitance $layer [dict get $route_capacitance $layer]
+    continue
+  }
+  set block [lef_layer $layer]
   regexp {\n\s*WIDTH\s+([0-9.]+)\s*;} $block -> width
-  regexp {RPERSQ\s+([0-9.Ee+-]+)} $block -> sheet_resistance
   regexp {CPERSQDIST\s+([0-9.Ee+-]+)} $block -> area_capacitance
   regexp {EDGECAPACITANCE\s+([0-9.Ee+-]+)} $block -> edge_capacitance
-  set resistance  [expr {$sheet_resistance / $width / 1000.0}]
-  set capacitance [expr {$area_capacitance * $width + 2.0 * $edge_capacitance}]
-  lappend layer_lines [format "set_layer_rc -%-5s %-9s -resistance %.5E -capacitance %.5E" \
-    layer $layer $resistance $capacitance]
+  dict set layer_capacitance $layer [expr {$area_capacitance * $width + 2.0 * $edge_capacitance}]
+}
+
+# Placement wires have neither layer nor vias. Their capacitance is
+# OpenRCX's per um of Steiner length on the same nets, over the placed and
+# clock-tree databases together. Vias carry four fifths of the extracted
+# resistance of those nets, mostly in the stacks at the pins, so the
+# resistance is set instead to match OpenRCX's mean wire delay, with the
+# placed database 4% under and the clock-tree database 3% over.
+set placement_rc {
+  signal  {1.205E-03 1.575E-04}
+  clock   {1.640E-03 1.365E-04}
 }
 
 set channel [open $output_dir/layer_rc.tcl w]
 puts $channel "# Layer and via RC for placement and global routing (kOhm/um, pF/um)"
-puts $channel "# Rule: the platform's correlated table, with TopMetal1 and TopMetal2 from the LEF"
-puts $channel "# Generated from $platform_rc and $tech_lef"
-foreach line $layer_lines {
-  puts $channel $line
+puts $channel "# Rule: wire resistance from the extraction rules, via resistance from the LEF,"
+puts $channel "# capacitance and placement wire RC correlated to OpenRCX on the routed partition"
+puts $channel "# Generated from $extraction_rules and $tech_lef"
+foreach layer $metal_layers {
+  puts $channel [format "set_layer_rc -layer %-9s -resistance %.5E -capacitance %.5E" $layer \
+    [dict get $wire_resistance $layer] [dict get $layer_capacitance $layer]]
+}
+foreach layer $cut_layers {
+  puts $channel [format "set_layer_rc -via   %-9s -resistance %.5E" $layer [dict get $via_resistance $layer]]
+}
+dict for {kind values} $placement_rc {
+  puts $channel [format "set_wire_rc -%-6s -resistance %.5E -capacitance %.5E" $kind {*}$values]
 }
 close $channel
 
