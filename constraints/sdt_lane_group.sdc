@@ -21,8 +21,12 @@ source constraints/sdt_lane_group_interface.sdc
 # Test controls
 # ============================================================================
 
-# scan_en and test_mode change only between shift and capture, which the
-# 40 ns shift clock paces. The flow times their fan-out from the clock edge
-# with no outside delay, so each tree still settles within one core period
-# without a functional budget taken from it.
+# scan_en and test_mode change only between shift and capture, while the
+# tester holds them for at least one 40 ns shift period, so their fan-out is
+# bounded by that period from the port and hold is not checked, as at the
+# top. Timed from the clock edge instead, hold repair padded the scan
+# enable tree against the clock tree's insertion delay.
+set shift_period 40.0
 set_input_delay 0.0 -clock clk [get_ports {scan_en test_mode}]
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+set_false_path -hold -from [get_ports {scan_en test_mode}]
