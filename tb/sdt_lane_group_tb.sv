@@ -113,6 +113,7 @@ module sdt_lane_group_tb;
   int               acks_expected = 0;
   int               hit_count [LANE_COUNT][N_TERMS];
   int               count_base [LANE_COUNT];
+  bit               same_stream = 0;
 
   // Output history, one entry per cycle, in the format of a history word
   bit [31:0]        record0 [RING];
@@ -183,6 +184,12 @@ module sdt_lane_group_tb;
           if (sym_valid[l] && term_hit[N_TERMS*l + t]) hit_count[l][t]++;
       end
       share_latency();
+
+      if (same_stream)
+        for (int l = 1; l < LANE_COUNT; l++)
+          if (history_half(l) != history_half(0) || term_hit[N_TERMS*l +: N_TERMS] != term_hit[0 +: N_TERMS])
+            fail($sformatf("lane %0d gives %04h hits %b on the samples of lane 0, which gives %04h hits %b",
+                 l, history_half(l), term_hit[N_TERMS*l +: N_TERMS], history_half(0), term_hit[0 +: N_TERMS]));
     end
 
     for (int l = 0; l < LANE_COUNT; l++) smp_data[40*l +: 40] = gen[l].next_word();
@@ -1153,6 +1160,76 @@ module sdt_lane_group_tb;
     run(50);
   endtask
 
+  // After a reset every lane is in one state. At a PERIOD of 5.0 samples a
+  // word holds exactly eight bits, so a lane's phase stands still while its
+  // input has no edges, and lanes enabled in different cycles meet the
+  // stream in one state. Lanes fed the same samples must then agree in
+  // every cycle. The stream drifts by 300 ppm with 0.25 UI phase steps, so
+  // its symbol ends cross the word boundaries, where a lane's picks show
+  // its phase to a fraction of a sample.
+  task automatic check_same_stream(real ppm, real phase, int unsigned stream_seed, int cycles);
+    sdt_source_random common [LANE_COUNT];
+    bit               lock;
+    bit [3:0]         align [LANE_COUNT];
+    bit [3:0]         align_after;
+    bit [7:0]         count;
+    int               off_ack;
+    int               latency;
+    int               paused [LANE_COUNT];
+    int               moved;
+    int               step;
+
+    for (int l = 0; l < LANE_COUNT; l++) lane_check[l].disable_lane(cycle + 2);
+    reset_dut();
+    @(negedge clk);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      failures     += lane_check[l].failures;
+      common[l]     = new("random data with commas", stream_seed, 64, 8, 5);
+      gen[l]        = new($sformatf("gen%0d", l), common[l], 1.1, ppm, 0.25, 40.0 * 30 + phase, stream_seed);
+      gen[l].set_wander(1.0 / 64.0);
+      lane_check[l] = new($sformatf("lane%0d", l), gen[l], N_TERMS);
+      lane_check[l].disable_lane(cycle + 1);
+      restarted[l]  = 1'b1;
+    end
+    $display("lanes 0 to 3: one stream at 1.1000 Gb/s, %0.0f ppm, 0.25 UI phase steps, PERIOD 0x%04h", ppm, gen[0].period);
+
+    // The stream starts 30 cycles on, while every lane settles
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+    same_stream = 1'b1;
+    wait_locked(4'hF);
+    run(cycles);
+    same_stream = 1'b0;
+
+    // A disabled lane's pipeline is stopped and misses the eight bits of
+    // every word, so an off time that is not a multiple of five cycles moves
+    // the code group boundary by 8 x off time bits, modulo 10, in the comma
+    // search window.
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      read_status(l, lock, align[l], count);
+      disable_lane(l);
+      off_ack = last_ack;
+      latency = last_ack - last_request;
+
+      // Off time of 3 cycles modulo 5, so a write that answers a cycle
+      // sooner or later still leaves the boundary moved
+      run(5 + ((12 - latency) % 5));
+      enable_lane(l);
+      paused[l] = last_ack - off_ack;
+      if (paused[l] % 5 == 0) fail($sformatf("lane %0d was off for %0d cycles, a multiple of five", l, paused[l]));
+    end
+    wait_locked(4'hF);
+    run(20);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      read_status(l, lock, align_after, count);
+      moved = (int'(align_after) - int'(align[l]) + 10) % 10;
+      step  = (8 * paused[l]) % 10;
+      if (!lock || (moved != step && moved != (10 - step) % 10))
+        fail($sformatf("lane %0d ALIGN %0d after a pause, was %0d, expected a move of %0d bits either way",
+             l, align_after, align[l], step));
+    end
+    run(20);
+  endtask
+
   task automatic test_reset();
     sdt_source_1000basex idle;
     sdt_source_random    mixed;
@@ -1212,6 +1289,8 @@ module sdt_lane_group_tb;
     for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
     wait_locked(4'hF);
     run(300);
+
+    check_same_stream(300.0, 4.5, 7, 400);
   endtask
 
   // ==========================================================================
