@@ -49,7 +49,12 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_dfrbp* $name]} { incr flops }
 }
 set scan_growth   [expr {$flops * ([master_area sg13g2_sdfrbpq_1] - [master_area sg13g2_dfrbpq_1])}]
-set repair_growth 1.15
+
+# The top's registers wait for the partitions' own insertion delay in
+# delay buffers, and its tree and repair grew the cell area by 49% in run
+# 12 (323,522 um2 after scan replacement, 482,431 um2 after the tree),
+# where the partition's grew by 15%.
+set repair_growth 1.49
 set sized_area    [expr {($cell_area + $scan_growth) * $repair_growth + $sram_area}]
 set region_area   [expr {$sized_area / $floorplan_utilization}]
 
