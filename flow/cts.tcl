@@ -147,7 +147,12 @@ repair_timing -setup -setup_margin $setup_margin(cts) -sequence "unbuffer,sizeup
 if {[remove_buffer_chains] > 0} {
   repair_timing -setup -setup_margin $setup_margin(cts) -sequence "unbuffer,sizeup,swap" {*}$repair_scope
 }
-repair_timing -hold -hold_margin $hold_margin(cts)
+# At the top the deskew's gated entries are clocked 0.5 ns after the free
+# group port registers that feed them, and the event SRAM's data pins
+# need 0.87 ns of hold, so hold repair needs more buffers than the
+# default limit of a fifth of the instance count.
+set hold_scope [expr {$level eq "sdt_top" ? {-max_buffer_percent 40} : {}}]
+repair_timing -hold -hold_margin $hold_margin(cts) {*}$hold_scope
 
 # At the top the tree's delay buffers near the clock root stand in the
 # channel between partitions, which has no rows, and the nearest free

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Hold repair on the routed database
+# eco.tcl  Setup and hold repair on the routed database
 # ============================================================================
 
 source flow/common.tcl
@@ -12,17 +12,22 @@ report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
 # ============================================================================
-# Hold buffers
+# Setup and hold repair
 # ============================================================================
 
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin(route)
+# Sign-off's extraction gave the partition's reset recovery path 0.13 ns
+# less than this one in run 13, so setup is repaired to that margin here.
+set eco_setup_margin 0.15
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
+set hold_scope [expr {$level eq "sdt_top" ? {-max_buffer_percent 40} : {}}]
+repair_timing -hold -hold_margin $hold_margin(route) {*}$hold_scope
 detailed_placement
 check_placement -verbose
 
@@ -30,7 +35,7 @@ check_placement -verbose
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} { continue }
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} { continue }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }

@@ -65,7 +65,8 @@ repair_timing -setup -setup_margin $setup_margin(route) -sequence "unbuffer,size
 if {[remove_buffer_chains] > 0} {
   repair_timing -setup -setup_margin $setup_margin(route) -sequence "unbuffer,sizeup,swap" {*}$repair_scope
 }
-repair_timing -hold -hold_margin $hold_margin(route)
+set hold_scope [expr {$level eq "sdt_top" ? {-max_buffer_percent 40} : {}}]
+repair_timing -hold -hold_margin $hold_margin(route) {*}$hold_scope
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_congestion_incremental.rpt
 
