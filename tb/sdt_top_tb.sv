@@ -2065,6 +2065,7 @@ module sdt_top_tb;
     for (int g = 0; g < 4; g++) wr(a_group_ctrl(g), 32'h0);
     deep_skew(3);
     deep_skew(0);
+    unlocked_members();
   endtask
 
   // At 1.02 Gb/s a symbol takes 53.9 samples, 1.35 cycles. The trailing
@@ -2131,6 +2132,135 @@ module sdt_top_tb;
 
     disarm();
     for (int l = 0; l < 16; l++) begin
+      lane_enable(l, 1'b0);
+      gen_on[l] = 1'b0;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Grouped lanes without lock
+  // --------------------------------------------------------------------------
+  // A lane that is not locked holds and releases nothing, so its depth
+  // never moves while it stays unlocked.
+  task automatic check_unlocked_depth(string what, int lane, inout int held);
+    logic [31:0] value;
+    rd(a_lane_depth(lane), value);
+    if (value[4:0] > 5'd16)
+      fail($sformatf("%s: LANE_DEPTH of unlocked lane %0d is %0d, beyond its 16 entries", what, lane, value[4:0]));
+    else if (held >= 0 && int'(value[4:0]) != held)
+      fail($sformatf("%s: LANE_DEPTH of unlocked lane %0d moved from %0d to %0d", what, lane, held, value[4:0]));
+    held = int'(value[4:0]);
+  endtask
+
+  // Group 2 holds lanes 8 to 11. Lane 11 has no input and never locks, and
+  // lane 10 loses lock to code errors and later regains it. Term 1 of every
+  // lane has a zero mask, so it hits on every symbol from the fourth after
+  // lock, and a released entry of an unlocked lane would show as a hit.
+  // Markers are stopped around each change of membership, so that the
+  // restart is seen as ALIGNED low and no member aligns on a later marker.
+  task automatic unlocked_members();
+    sdt_tb_stream stream;
+    hits_t        unlocked_hits;
+    int           held_lane10;
+    int           held_lane11;
+    string        what;
+
+    stream = data_stream(8, 16);
+    lane_start(8, stream, 1.25, 120.0, 0.2, 4.0);
+    lane_start(9, stream, 1.25, 120.0, 0.2, 17.0);
+    lane_start(10, stream, 1.25, 120.0, 0.2, 30.0);
+    lane_rate[11] = 1.25;
+    for (int l = 8; l < 12; l++) begin
+      lane_enable(l, 1'b1);
+      set_term(l, 0, K280_VALUE, K280_MASK, K280_K);
+      set_term(l, 1, 32'd0, 32'd0, 32'd0);
+      wr(a_lane_group(l), 32'h12);
+    end
+    wr(a_group_ctrl(2), 32'h17C);
+    wait_lock(16'h0700);
+    expect_rd(A_LANE_LOCK, 32'h0, 32'h0800, "lane 11 without input");
+    stream.source.set_marker(8'h7C, 1'b1, 96);
+    wait_status(A_GROUP_STATUS, 32'h4, 32'h4, 1500, "group 2 aligned with lane 11 never locked");
+    set_seq_cfg(0, 1'b1, 1'b0);
+
+    // Lane 11 grouped and never locked
+    what        = "lane 11 grouped and never locked";
+    held_lane11 = 0;
+    set_stage(0, hit_bit(8, 0) | hit_bit(9, 0) | hit_bit(10, 0), 32'd0, 24, 0, 1'b1);
+    arm();
+    clocks(40);
+    fork
+      burst_phase({what, ", ALL over lanes 8 to 10"}, stream, 16'h0700, 3);
+      repeat (6) begin
+        check_unlocked_depth(what, 11, held_lane11);
+        clocks(30);
+      end
+    join
+
+    // Lane 10 leaves the group
+    what = "lane 10 unlocked by code errors";
+    disarm();
+    stream.source.set_marker(8'h7C, 1'b1, 0);
+    clocks(60);
+    gen[10].inject_code_error(1500);
+    wait_status(A_LANE_LOCK, 32'h0700, 32'h0300, 200, what);
+    clocks(20);
+    expect_rd(A_GROUP_STATUS, 32'h0, 32'h4, {what, ": group 2 restarted, no marker sent"});
+    expect_rd(a_lane_depth(8), 32'h0, 32'h1F, {what, ": member 8 drops symbols while aligning"});
+    expect_rd(a_lane_depth(9), 32'h0, 32'h1F, {what, ": member 9 drops symbols while aligning"});
+    held_lane10 = -1;
+    check_unlocked_depth(what, 10, held_lane10);
+    stream.source.set_marker(8'h7C, 1'b1, 96);
+    wait_status(A_GROUP_STATUS, 32'h4, 32'h4, 400, {what, ": group 2 realigned"});
+
+    set_stage(0, hit_bit(8, 0) | hit_bit(9, 0), 32'd0, 24, 0, 1'b1);
+    arm();
+    clocks(40);
+    fork
+      burst_phase({what, ", ALL over lanes 8 and 9"}, stream, 16'h0300, 2);
+      repeat (6) begin
+        check_unlocked_depth(what, 10, held_lane10);
+        check_unlocked_depth(what, 11, held_lane11);
+        clocks(30);
+      end
+    join
+
+    // No hit or error flag of an unlocked lane reaches a stage
+    disarm();
+    unlocked_hits = hit_bit(10, 0) | hit_bit(10, 1) | hit_bit(11, 0) | hit_bit(11, 1);
+    set_stage(0, unlocked_hits, 32'h0C00_0C00, 1, 0, 1'b0);
+    set_seq_cfg(0, 1'b0, 1'b0);
+    clear_events();
+    arm();
+    clocks(40);
+    void'(send_burst(stream, 24));
+    clocks(300);
+    if (trig_cycles.size() != 0)
+      fail($sformatf("%s: a hit or error flag of lane 10 or 11 completed an ANY stage in cycle %0d", what,
+           trig_cycles[0]));
+    expect_rd(A_STATUS, 32'h1, 32'h1, {what, ": still armed"});
+    expect_rd(A_LANE_LOCK, 32'h0, 32'h0C00, {what, ": lanes 10 and 11 still unlocked"});
+    check_unlocked_depth(what, 10, held_lane10);
+    check_unlocked_depth(what, 11, held_lane11);
+
+    // Lane 10 joins again, and the same stage then fires on its term 1
+    what = "lane 10 relocked";
+    disarm();
+    stream.source.set_marker(8'h7C, 1'b1, 0);
+    wait_status(A_LANE_LOCK, 32'h0700, 32'h0700, 3000, what);
+    clocks(20);
+    expect_rd(A_GROUP_STATUS, 32'h0, 32'h4, {what, ": group 2 restarted, no marker sent"});
+    stream.source.set_marker(8'h7C, 1'b1, 96);
+    wait_status(A_GROUP_STATUS, 32'h4, 32'h4, 400, {what, ": group 2 realigned"});
+    clear_events();
+    arm();
+    wait_trigger_count(1, 140);
+    if (trig_cycles.size() != 1)
+      fail($sformatf("%s: %0d triggers from term 1 of lane 10, expected one", what, trig_cycles.size()));
+    check_unlocked_depth(what, 11, held_lane11);
+
+    disarm();
+    for (int l = 8; l < 12; l++) begin
       lane_enable(l, 1'b0);
       gen_on[l] = 1'b0;
     end
@@ -2225,6 +2355,9 @@ module sdt_top_tb;
     set_stage(0, hit_bit(4, 0) | hit_bit(6, 0), 32'd0, 24, 0, 1'b1);
     arm();
     clocks(40);
+    // Markers keep running through lane 5's lock changes. A restart between
+    // two members' markers flushes the group once, and it then aligns on the
+    // next marker, well within the 300 cycles allowed.
     gen[5].inject_code_error(1500);
     wait_status(A_LANE_LOCK, 32'h0070, 32'h0050, 200, "lane 5 unlocked by code errors");
     wait_status(A_GROUP_STATUS, 32'h2, 32'h2, 300, "group 1 realigned without lane 5");
@@ -2352,6 +2485,7 @@ module sdt_top_tb;
     real                   bit_samples;
     real                   exact_ppm;
     real                   position;
+    real                   clean_rates [5];
 
     // 1000BASE-X idle /I2/, where every comma is 0011111 at negative
     // running disparity
@@ -2400,6 +2534,46 @@ module sdt_top_tb;
     for (int l = 0; l < 16; l++) lane_enable(l, 1'b1);
     wait_lock(16'hFFFF, 400);
     check_clean_lanes("1.0 and 1.0625 Gb/s at 300 ppm and 0.25 UI jitter", 1500);
+    stop_lanes();
+
+    // Jitter-free streams at 0 ppm keep every bit edge at one place against
+    // the samples, so a lane that starts with its picks next to the edges
+    // gets no jitter to move it off. Each round the lanes are off while their
+    // streams move by 1/16 bit, and the 16 lanes start 1/16 bit apart, so
+    // every lane sweeps a whole bit and every round covers one.
+    set_stage(0, '0, 32'hFFFF_FFFF, 1, 0, 1'b0);
+    set_seq_cfg(0, 1'b0, 1'b0);
+    bit_samples = real'(period_code(1.02)) / 1024.0;
+    for (int l = 0; l < 16; l++)
+      lane_start(l, data_stream(l, 16), 1.02, 0.0, 0.0, 3.0 + real'(l) * bit_samples / 16.0);
+    clear_events();
+    arm();
+    for (int round = 0; round < 16; round++) begin
+      if (round > 0) begin
+        for (int l = 0; l < 16; l++) lane_enable(l, 1'b0);
+        for (int l = 0; l < 16; l++) gen[l].phase += bit_samples / 16.0;
+      end
+      for (int l = 0; l < 16; l++) lane_enable(l, 1'b1);
+      wait_lock(16'hFFFF, 400);
+      clocks(120);
+    end
+    if (trig_cycles.size() != 0)
+      fail($sformatf("1.02 Gb/s at 0 ppm and no jitter: a code or disparity error completed the ERR_MASK stage in cycle %0d",
+           trig_cycles[0]));
+    disarm();
+    expect_rd(A_LANE_LOCK, 32'h0000_FFFF, '1, "1.02 Gb/s at 0 ppm and no jitter: LANE_LOCK");
+    for (int l = 0; l < 16; l++)
+      expect_rd(a_lane_status(l), 32'h1, 32'hFF00_0001,
+                $sformatf("1.02 Gb/s at 0 ppm and no jitter: lane %0d locked, CERR_COUNT zero", l));
+    stop_lanes();
+
+    // The five rates of the workload, jitter-free, delays spread over a word
+    clean_rates = '{1.0, 1.0625, 1.2288, 1.25, 1.3};
+    for (int l = 0; l < 16; l++)
+      lane_start(l, data_stream(l, 16), clean_rates[l % 5], 0.0, 0.0, 3.0 + 2.5 * real'(l));
+    for (int l = 0; l < 16; l++) lane_enable(l, 1'b1);
+    wait_lock(16'hFFFF, 400);
+    check_clean_lanes("1.0 to 1.3 Gb/s at 0 ppm and no jitter", 1000);
     stop_lanes();
   endtask
 
@@ -2974,21 +3148,27 @@ module sdt_top_tb;
     wait_status(A_LANE_LOCK, 32'h0000_FFFF, 32'd0, 150, "every lane unlocked by four code errors");
     wait_lock(16'hFFFF);
 
-    // Each partition as a group aligns on its marker
-    for (int g = 0; g < 4; g++) partition_stream[g].source.set_marker(8'h7C, 1'b1, 48);
+    // Each partition as a group aligns on its marker. Groups are restarted
+    // only while their link sends no marker, because a restart that falls
+    // between two members' markers aligns them on different markers.
     for (int l = 0; l < 16; l++) wr(a_lane_group(l), 32'h10 | (l / 4));
     for (int g = 0; g < 4; g++) wr(a_group_ctrl(g), 32'h17C);
+    expect_rd(A_GROUP_STATUS, 32'h0, 32'h0000_0F0F, "every partition grouped, no marker sent");
+    for (int g = 0; g < 4; g++) partition_stream[g].source.set_marker(8'h7C, 1'b1, 48);
     wait_status(A_GROUP_STATUS, 32'h0000_0F0F, 32'h0000_000F, 1500, "every partition aligned as a group");
+    for (int g = 0; g < 4; g++) partition_stream[g].source.set_marker(8'h7C, 1'b1, 0);
+    clocks(60);
 
     // Lock loss of lane 0 restarts its group, wherever it belongs
     for (int l = 4; l < 16; l++) wr(a_lane_group(l), 32'd0);
     for (int g = 0; g < 4; g++) begin
-      partition_stream[0].source.set_marker(8'h7C, 1'b1, 48);
       wr(a_lane_group(0), 32'h10 | g);
       wr(a_lane_group(1), 32'h10 | g);
       wr(a_lane_group(2), 32'd0);
       wr(a_lane_group(3), 32'd0);
       wait_lock(16'h0003);
+      expect_rd(A_GROUP_STATUS, 32'd0, 32'(1) << g, $sformatf("lanes 0 and 1 joined group %0d, no marker sent", g));
+      partition_stream[0].source.set_marker(8'h7C, 1'b1, 48);
       wait_status(A_GROUP_STATUS, 32'(1) << g, 32'(1) << g, 1500, $sformatf("lanes 0 and 1 aligned in group %0d", g));
       partition_stream[0].source.set_marker(8'h7C, 1'b1, 0);
       clocks(60);
