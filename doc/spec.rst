@@ -46,9 +46,11 @@ Unit                       Level      Function
 ``sdt_lane_group``         partition  four lanes, history and registers
 ``sdt_axi_slave``          top        AXI4-Lite slave and the ``aclk`` half of the register bridge
 ``sdt_reg_bridge``         top        core half of the bridge, address decode, configuration bus master
-``sdt_group_port``         top        input registers and configuration bus stage of one partition
+``sdt_group_port``         top        input registers, configuration bus stage and answer chain of one
+                                      partition
 ``sdt_deskew``             top        per-lane symbol buffers and group release
-``sdt_sequencer``          top        eight ordered stages with counters and timeouts
+``sdt_sequencer``          top        eight ordered stages with counters and timeouts, and their stage
+                                      registers
 ``sdt_timestamp``          top        48-bit time in core cycles
 ``sdt_event_log``          top        trigger log in the event SRAM
 ``sdt_sram_2p256x32``      both       SRAM wrapper, delay inputs tied to 1, BIST tied off
@@ -182,6 +184,12 @@ east strip beside the partitions. The east strip holds each partition's group po
 deskew, sequence engine and time at mid-height, and the output registers under the east pins. A column
 15 um wide along the west edge holds one buffer per sample bit.
 
+Nothing can cross the partitions below TopMetal2, so every north-south bus runs in the east strip. The
+stage registers therefore sit in the sequencer on the configuration bus, and the partitions' answers
+return to the bridge on one registered chain through the group ports, one port a cycle. The strip's width
+follows from the top's region at 54% of its sized area, where the sized area counts the top's measured
+growth of 49% for its clock tree and repair (the partition's is 15%).
+
 The partition routes signals on Metal1 to Metal5 and has its power grid on Metal5 and TopMetal1 with its
 supply pins on TopMetal1. The SRAMs block Metal1 to Metal4, so the Metal5 straps over them are spaced to
 leave tracks for the west-to-east wires. The top routes signals up to TopMetal1 and uses TopMetal2 for
@@ -201,3 +209,11 @@ The design is fully scanned. Each partition has four chains, and the top has thr
 flip-flops and one of ``aclk`` flip-flops. Every clock gate is the ``sdt_clock_gate`` wrapper, whose
 test enable is ``scan_en``. ``test_mode`` bypasses the reset synchronizers and holds the history SRAMs
 disabled, so that shifting does not write them.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at commit bd8d2f3, with line and branch coverage of 100% and 99.56% in the partition
+bench and 99.80% and 99.51% in the top bench. A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, named in its commit message. Coverage and mutants of both benches run in CI
+(``make ci``).

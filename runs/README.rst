@@ -371,6 +371,90 @@ remaining overflow needs the floorplan to give the vertical buses room: the sequ
 registers beside the sequencer, the partitions' read data multiplexed before it leaves the column, or a
 wider east strip. The top has no routed database, GDS or sign-off run.
 
+3.20 Top: the east strip and the stage registers
+------------------------------------------------
+
+The register bridge held the sequence engine's 840 bits of stage registers (hit and error masks, counts,
+timeouts and modes of eight stages) in the north band, and took the four partitions' 32-bit read data
+back on separate buses. Commit bbbf664 moves the stage registers into the sequencer, on the
+configuration bus, and merges the partitions' answers on one registered chain through the group ports.
+A global route of the placed database with the top's reserves and 30 congestion iterations, run from a
+scratch script, still overflowed by 4,645 (5,178 before the change). Of that, 4,163 lay in cells of zero
+capacity over ``u_lane_group0`` (x 400 to 1150 um, y 2750 to 3250 um): the router had spilled the demand of
+the strip beside it, where the sequencer (5,083 cells over 1,760 um of height), the bridge, the event
+log and a group port were packed 176 um wide.
+
+The floorplan had sized the top's region with the partition's 15% growth for the tree and repair, and
+run 12 measured 49% at the top (323,522 um2 after scan replacement, 482,431 um2 after the tree), because
+every top register waits in delay buffers for the partitions' own insertion delay. Sized with the measured
+growth at the same 54%, the strip is 230 um wide and the die 1,390.56 um. The same global route of the new
+placement has no overflow, as the table shows. Removing the partition's TopMetal1 blockage in the same
+probe changed nothing, because the global router blocks the whole block on every layer up to its pins.
+
+===============  ===========  ============  ===========
+Placed top       Strip (um)   Overflow      Wire (um)
+===============  ===========  ============  ===========
+Run 12 RTL       176          5,178         n/a
+RTL bbbf664      176          4,645         2,854,195
+RTL bbbf664      230          0             2,307,232
+===============  ===========  ============  ===========
+
+3.21 Lane: a phase band without votes
+-------------------------------------
+
+A jitter-free stream at 1.02 Gb/s and 0 ppm made one lane per top bench run collect code errors and lose
+lock. Each boundary slot of the phase detector voted on the two sample pairs on each side of its estimate
+only, so above four samples a bit a band of phases cast no vote, 0.39 samples wide at 1.02 Gb/s, 0.5 at
+1.0 Gb/s and none from 1.1 Gb/s up. A lane that started in the band never moved its picks. Commit
+bd8d2f3 adds a third pair on each side where it is still short of that side's pick. The partition bench's
+extremes runs sweep jitter-free streams over 16 phases at five rates and fail on the old detector. The
+fix added about 2,000 cells to the partition (synthesis 18,261 to 20,310 cells).
+
+3.22 Layer RC from the extraction rules
+---------------------------------------
+
+The table taken from the flow's platform set wire resistance 3 to 6 times above the extraction rules
+(Metal2 2.54 against 0.44 ohm/um) and via resistance at a tenth of the LEF's 20 ohm a cut, and vias carry
+79% of the extracted resistance of nets over 100 um. Commit e41c986 takes wire resistance from the
+extraction rules, via resistance from the LEF, the global route's capacitance per layer from a fit to
+OpenRCX on run 11, and the placement wire RC from OpenRCX's mean wire delay on the same nets. Measured on
+run 11's databases with ``scripts/correlate.tcl``:
+
+==============  ===================  ===================  ========================
+Estimate        Capacitance mean     Wire delay mean      Nets within 15% (C)
+==============  ===================  ===================  ========================
+Placement       +7.0% to -2.6%       +45.8% to -3.7%      53.3% to 55.1%
+Clock tree      +11.9% to +2.0%      +52.3% to +2.3%      54.2% to 57.7%
+Global route    +14.3% to 0.0%       -0.2% to -2.0%       22.2% to 60.6%
+==============  ===================  ===================  ========================
+
+The means meet the 5% target. The share of nets within 15% cannot reach 95% with any table: extracted
+capacitance per um varies from 0.103 to 0.198 fF/um (5th to 95th percentile) with the neighbouring wires,
+and even the extractor's own per-layer values on the exact routed lengths put only 59% of nets within
+15%. The values were fitted on run 11, which was routed with the old table, and are measured again on
+each new run. Before the tree every clock gate now also gets the lead that the tree will give it, as a
+negative latency, so placement sees the enable checks as they will be (0.42 ns plus 0.30 ns for each
+factor of 8 in its registers, from run 11's tree).
+
+3.23 Partition: reset recovery at sign-off
+------------------------------------------
+
+Run 13's first sign-off run failed one recovery check by 0.003 ns, from ``rst_n`` through five
+``sg13g2_buf_1`` to ``u_regs/g_lane[0].g_term[0].k_value_reg[3]``, where the flow's own extraction gave
++0.123 ns. The ECO on the routed database repaired only hold. It now repairs setup to a 0.15 ns margin
+first, and one resize gave +0.478 ns. The ECO stage ended with a non-zero exit after it had saved its
+database and passed its checks, so the later stages were run with ``make -o sdt_lane_group-eco``.
+
+3.24 Top: hold repair after the tree
+------------------------------------
+
+Hold repair after the top's tree stopped with RSZ-0060 (buffer limit) after 4,294 buffers, with 0.029 ns
+left. Of 1,234 endpoints that missed hold before repair, 889 were deskew entries, clocked 0.5 ns after the
+group port registers that feed them (2.084 ns against 1.579 ns at the fast corner), because their clock
+gates add a stage that the balancing does not take back. The event SRAM's data pins need 0.869 ns of hold
+at the slow corner and their clock is 0.54 ns late on a leaf buffer copy 570 um away, so each needs about
+1.4 ns of delay. The top's hold repair may now add buffers up to 40% of its instances.
+
 4. Timing paths for the RTL
 ===========================
 
