@@ -68,6 +68,29 @@ proc read_list {path} {
 }
 
 # ============================================================================
+# Hold repair
+# ============================================================================
+
+# The kit's delay gates are kept out of synthesis and setup repair, so hold
+# repair would pad with sg13g2_buf_1 alone. At the top, where run 14's tree
+# needed 4,803 of them and packed the east strip past what the router could
+# reach, the delay gates of the hold list are released for hold repair only.
+# The partition needs a few dozen buffers and keeps its plain buffers.
+proc repair_hold {margin args} {
+  global level tech_dir
+  set delay_cells {}
+  if {$level eq "sdt_top"} {
+    set delay_cells [lsearch -all -inline [read_list $tech_dir/hold_cells.txt] sg13g2_dlygate*]
+    if {[llength $delay_cells] == 0} { error "no delay gate in $tech_dir/hold_cells.txt" }
+    unset_dont_use $delay_cells
+  }
+  repair_timing -hold -hold_margin $margin {*}$args
+  if {[llength $delay_cells] > 0} {
+    set_dont_use $delay_cells
+  }
+}
+
+# ============================================================================
 # Clock gate latency
 # ============================================================================
 

@@ -152,7 +152,7 @@ if {[remove_buffer_chains] > 0} {
 # need 0.87 ns of hold, so hold repair needs more buffers than the
 # default limit of a fifth of the instance count.
 set hold_scope [expr {$level eq "sdt_top" ? {-max_buffer_percent 40} : {}}]
-repair_timing -hold -hold_margin $hold_margin(cts) {*}$hold_scope
+repair_hold $hold_margin(cts) {*}$hold_scope
 
 # At the top the tree's delay buffers near the clock root stand in the
 # channel between partitions, which has no rows, and the nearest free

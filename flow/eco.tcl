@@ -27,7 +27,7 @@ global_route -start_incremental
 set eco_setup_margin 0.15
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
 set hold_scope [expr {$level eq "sdt_top" ? {-max_buffer_percent 40} : {}}]
-repair_timing -hold -hold_margin $hold_margin(route) {*}$hold_scope
+repair_hold $hold_margin(route) {*}$hold_scope
 detailed_placement
 check_placement -verbose
 

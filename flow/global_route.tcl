@@ -66,7 +66,7 @@ if {[remove_buffer_chains] > 0} {
   repair_timing -setup -setup_margin $setup_margin(route) -sequence "unbuffer,sizeup,swap" {*}$repair_scope
 }
 set hold_scope [expr {$level eq "sdt_top" ? {-max_buffer_percent 40} : {}}]
-repair_timing -hold -hold_margin $hold_margin(route) {*}$hold_scope
+repair_hold $hold_margin(route) {*}$hold_scope
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_congestion_incremental.rpt
 
