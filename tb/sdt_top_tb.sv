@@ -2478,6 +2478,102 @@ module sdt_top_tb;
     end
   endtask
 
+  // After a core reset every lane is in one state. At 1.1 Gb/s a word holds
+  // exactly eight bits of 5.0 samples, so a lane's phase stands still while
+  // its input has no edges, and lanes enabled in different cycles meet the
+  // stream in one state. Lanes fed the same samples must then deliver the
+  // same symbols in the same cycles. The stream drifts by 300 ppm with
+  // 0.25 UI phase steps, so its symbol ends cross the word boundaries, where
+  // the cycle that delivers a symbol shows the lane's phase to a fraction of
+  // a sample. Term 0 of every lane keeps its reset mask of zero and hits on
+  // every symbol, so every logged trigger must name all 16 lanes. Phase
+  // steps beyond the tracking limit bring edges next to the picks. What the
+  // lanes then deliver is not specified, but it is the same on every lane.
+  task automatic same_stream_lanes(real jitter_ui);
+    sdt_source_random source;
+    sdt_tb_stream     stream;
+    hits_t            hits;
+    int unsigned      jitter_seed;
+    logic [31:0]      value;
+    logic [31:0]      count;
+    logic [31:0]      first;
+    longint           start;
+    int               entries;
+    int               partial;
+    string            what;
+    bit               clean;
+
+    what  = $sformatf("one stream on every lane, %0.2f UI phase steps", jitter_ui);
+    clean = (jitter_ui <= 0.25);
+    reset_phase();
+    reset_pulse(RESET_CORE);
+    wait_out_of_reset();
+
+    // Every lane's term 0 in stage 0, rearmed after each trigger
+    hits = '0;
+    for (int l = 0; l < 16; l++) hits |= hit_bit(l, 0);
+    set_stage(0, hits, 32'd0, 1, 0, 1'b0);
+    set_seq_cfg(0, 1'b1, 1'b0);
+    for (int l = 0; l < 16; l++) begin
+      lane_rate[l] = 1.1;
+      lane_enable(l, 1'b1);
+    end
+    clocks(50);
+
+    // One stream and one jitter sequence, started on every lane at once
+    source      = new("same stream", rng.next(), 64, 8, 5);
+    stream      = new(source);
+    jitter_seed = rng.next() | 1;
+    for (int l = 0; l < 16; l++) begin
+      lane_start(l, stream, 1.1, 300.0, jitter_ui, 4.5, jitter_seed);
+      gen[l].set_wander(1.0 / 64.0);
+    end
+    clear_events();
+    arm();
+    if (clean) wait_lock(16'hFFFF, 400);
+    start = cycle;
+    while (trig_cycles.size() < 240 && cycle - start < 800) clocks(1);
+    disarm();
+
+    // Lane masks of the logged triggers
+    rd(A_TRIG_COUNT, count);
+    if (count != trig_cycles.size() || count < (clean ? 240 : 100))
+      fail($sformatf("%s: TRIG_COUNT %0d, %0d triggers seen, expected at least %0d", what, count, trig_cycles.size(),
+           clean ? 240 : 100));
+    entries = (count > 256) ? 256 : int'(count);
+    partial = 0;
+    bfm_fast = 1'b1;
+    for (int i = 0; i < entries; i++) begin
+      rd(a_event(i, 1), value);
+      if (value[31:16] != 16'hFFFF) begin
+        partial++;
+        if (partial <= 4)
+          fail($sformatf("%s: event %0d names lanes %04h, expected all 16", what, i, value[31:16]));
+      end
+    end
+    bfm_fast = 1'b0;
+    if (count > 0)
+      $display("%s: %0d triggers in %0d cycles, %0d of %0d events name fewer than 16 lanes", what, count,
+               trig_cycles[$] - trig_cycles[0] + 1, partial, entries);
+
+    // Within the tracking limit every lane stays locked and clean. Beyond
+    // it the input is stopped on every lane at once, so that each lane ends
+    // unlocked on code errors before LOCK and CERR_COUNT are compared.
+    if (clean) begin
+      for (int l = 0; l < 16; l++)
+        expect_rd(a_lane_status(l), 32'h1, 32'hFF00_0001, $sformatf("%s: lane %0d locked, CERR_COUNT zero", what, l));
+    end else begin
+      for (int l = 0; l < 16; l++) gen_on[l] = 1'b0;
+      clocks(40);
+      rd(a_lane_status(0), first);
+      for (int l = 1; l < 16; l++)
+        expect_rd(a_lane_status(l), first, 32'hFF00_0001,
+                  $sformatf("%s: lane %0d LOCK and CERR_COUNT as lane 0", what, l));
+      $display("%s: LANE_STATUS[0] %08h", what, first);
+    end
+    stop_lanes();
+  endtask
+
   task automatic test_lane_streams();
     sdt_source_1000basex   idle;
     sdt_tb_negative_commas commas;
@@ -2575,6 +2671,9 @@ module sdt_top_tb;
     wait_lock(16'hFFFF, 400);
     check_clean_lanes("1.0 to 1.3 Gb/s at 0 ppm and no jitter", 1000);
     stop_lanes();
+
+    same_stream_lanes(0.25);
+    same_stream_lanes(0.4);
   endtask
 
   // --------------------------------------------------------------------------
