@@ -11,8 +11,9 @@ to GDS and read by the top ``sdt_top`` through its abstract LEF and one Liberty 
 written from the routed partition with only that corner loaded. Timing below is at the slow corner
 (1.08 V, 125 C) with 5% derates, 220 ps setup uncertainty, scan flip-flops and the RTL's clock gates.
 Hold is read at the fast corner. Placement figures are against ideal clocks, later ones against the built
-tree. The partition is routed and passes its sign-off run. The top has its clock trees, with the aclk tree
-matched to clk at the register bridge, and stops at global routing, which overflows.
+tree. The partition is routed and passes its sign-off run (run 13). The top has its clock trees, with the
+aclk tree matched to clk at the register bridge, and a global route without overflow (runs 14 and 15). Its
+detailed route did not converge in run 14 and was still running in run 15 when these records were written.
 
 .. image:: sdt_lane_group_routed.png
    :width: 45%
@@ -43,6 +44,9 @@ Run   Level            RTL     Stage reached   WNS       TNS       Hold      Ove
 10    sdt_lane_group   N=2 R   final, ECO      +0.401    0.000     +0.056    0          0      357,789
 11    sdt_lane_group   N=2 R   final, ECO      +0.423    0.000     +0.053    0          0      358,212
 12    sdt_top          N=2 D   global route    -0.556    -19.869   -0.536    17,312     n/a    482,431
+13    sdt_lane_group   N=2 F   final, ECO      +0.384    0.000     +0.044    0          0      370,776
+14    sdt_top          N=2 F   detail route    +0.077    0.000     -0.021    0          15,744 489,603
+15    sdt_top          N=2 F   global route    -0.054    -0.054    -0.023    0          n/a    480,333
 ====  ===============  ======  ==============  ========  ========  ========  =========  =====  ============
 
 N is the RTL's ``N_TERMS``, which the RTL set to 2 between runs 2 and 3. R marks the RTL in which every
@@ -51,7 +55,10 @@ clock gate is held open while its domain is in reset, which replaced the earlier
 entry gates no longer wait for the group-wide flush (record 3.16); the partition's RTL is unchanged by
 it. Run 10 rebuilt run 8 from a clean build folder and gave the same databases and the same sign-off
 figures. Runs 11 and 12 are the current state, run 11 from commit 191ea74 and run 12 from commit ac37a7e.
-Run 12's slack and area are those of its clock-tree stage, and its overflow is that of its global-route
+F marks the frozen RTL of commit bd8d2f3 (records 3.20 and 3.21). Run 13's figures are sign-off's, from
+the flow of commit 35885a0. Runs 14 and 15 use the same flow, run 15 with the delay gates for hold repair
+of commit c1ae1a1, and give the figures of their global-route stage. Run 14's DRC column is the detailed
+router's count after its second iteration, where it was stopped (record 3.25). Run 12's slack and area are those of its clock-tree stage, and its overflow is that of its global-route
 stage with the top's layer reserves of record 3.19, which stopped with GRT-0116 after 19 minutes. After the
 clock tree, run 8 had +0.088 ns setup and +0.077 ns hold on placement parasitics, and +0.785 ns and
 +0.122 ns on the global route's estimate. The shift mode has more than 16 ns of setup slack at both levels
@@ -83,15 +90,16 @@ partition column. The sizes and placed utilizations are listed below.
 ================  ===================  ===================  ===============  ================
 Level             Core (um)            Die (um)             Sized / target   Placed
 ================  ===================  ===================  ===============  ================
-sdt_lane_group    1129.92 x 869.40     1139.52 x 884.52     0.540 / 0.54     51.5%
-sdt_top           1321.92 x 3768.66    1331.52 x 3783.78    0.539 / 0.54     54.4% of region
+sdt_lane_group    1148.16 x 884.52     1157.76 x 899.64     0.540 / 0.54     55.5% routed
+sdt_top           1394.88 x 3829.14    1404.48 x 3844.26    0.540 / 0.54     42.9% of region placed
 ================  ===================  ===================  ===============  ================
 
-The partition holds 18,179 cells after synthesis (459,000 um2 with its two SRAMs of 96,266 um2 each), of which the four
+At the first synthesis (runs 3 and 4) the partition held 18,179 cells (459,000 um2 with its two SRAMs of 96,266 um2 each), of which the four
 lanes take 3,909 to 4,002 each, the registers 2,158 and the history unit 166. It has 2,533 flip-flops and
 19,810 cells after scan replacement and repair. The top holds 15,288 cells of its own after synthesis, of
 which the deskew takes 7,607, the register bridge 3,268 and the sequencer 2,597, and 3,307 flip-flops. Its
-region is the core less the partition column: a north band 166.5 um tall and an east strip 171.84 um wide.
+region is the core less the partition column: a north band 166.5 um tall and an east strip, 171.84 um wide
+then and 226.56 um wide in runs 14 and 15 (record 3.20).
 
 Each level passes its own floorplan and scan check and its cell-list check, and ``signoff run --early``
 gives SIGNOFF PARTIAL with nothing failing at both levels (lock, sdc, constrained and exceptions pass).
@@ -387,9 +395,11 @@ log and a group port were packed 176 um wide.
 The floorplan had sized the top's region with the partition's 15% growth for the tree and repair, and
 run 12 measured 49% at the top (323,522 um2 after scan replacement, 482,431 um2 after the tree), because
 every top register waits in delay buffers for the partitions' own insertion delay. Sized with the measured
-growth at the same 54%, the strip is 230 um wide and the die 1,390.56 um. The same global route of the new
+growth at the same 54%, the strip is 230 um wide and the die 1,390.56 um with run 11's partition views
+(226.56 um and 1,404.48 um with run 13's). The same global route of the new
 placement has no overflow, as the table shows. Removing the partition's TopMetal1 blockage in the same
-probe changed nothing, because the global router blocks the whole block on every layer up to its pins.
+probe gave the same figures to the last digit, and why the global router did not use the freed layer over
+the partitions was not established.
 
 ===============  ===========  ============  ===========
 Placed top       Strip (um)   Overflow      Wire (um)
@@ -455,6 +465,24 @@ gates add a stage that the balancing does not take back. The event SRAM's data p
 at the slow corner and their clock is 0.54 ns late on a leaf buffer copy 570 um away, so each needs about
 1.4 ns of delay. The top's hold repair may now add buffers up to 40% of its instances.
 
+3.25 Top: detailed routing
+--------------------------
+
+Run 14's detailed route reported 23,907 violations after its first iteration and 15,744 after its second
+(8,631 Metal2 shorts and 3,971 Metal2 spacing errors), at about 21 minutes an iteration on 8 threads. It
+was stopped there as not converging in the time left. The placed top had no 40 um bin of the east strip
+above 90% cell area, but after the tree 67 to 75 bins were, with 1,851 ``sg13g2_buf_16`` clock and delay
+buffers and the hold buffers in the strip. Hold repair had used ``sg13g2_buf_1`` alone, because the kit's
+delay gates are on the don't-use list for synthesis and setup repair. Commit c1ae1a1 releases them for
+the top's hold repair, and run 15 needed 1,592 hold buffers where run 14 needed 4,803. The dense bins
+remain (67 above 90%), so the clock tree's buffer size and the strip's density after the tree are the
+next causes to work on. Raising the global route's Metal2 and Metal3 reserves to 0.55 and 0.45 on run 14's
+tree gave 5,021 overflow, so the reserves cannot take the difference.
+
+The aclk match reached 0.163 ns of worst skew at the bridge on placement parasitics in runs 14 and 15
+(0.101 ns in run 12), above the 150 ps limit. The limit is judged on the final database, which the top
+does not have yet.
+
 4. Timing paths for the RTL
 ===========================
 
@@ -477,9 +505,9 @@ clock to output, +1.106 ns), and the phase-select loop is not among the worst pa
 5. Not run or not checked
 =========================
 
-The partition's full sign-off run (run 8) is kept in ``sdt_lane_group_signoff.rpt``. The top has no clock
-tree, global route, detailed route, GDS or sign-off run, so its hold misses and the inter-tree skew at the
-register bridge are not yet measured on a built tree (``scripts/bridge_skew.tcl`` needs the top's final
-database). The layer RC table has not been correlated to OpenRCX on this design. The partition's timing
-views are written from its own extraction with one RC corner, and the top's supply feed points in its
-sign-off configuration follow the current die outline.
+The partition's full sign-off run (run 13) is kept in ``sdt_lane_group_signoff.rpt`` and its own
+measurements in ``sdt_lane_group_measure.rpt``. The top has no detailed route, GDS or sign-off run, so
+its flat timing, static IR drop, bridge skew on the final database and correlation are not measured.
+The partition's stages after run 13 are stale by content, because commit c1ae1a1 changed the shared
+``flow/common.tcl``, and the top's runs 14 and 15 were made with ``make -o`` on every partition stage. The
+partition's flow itself is unchanged by that commit.

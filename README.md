@@ -9,12 +9,13 @@ lane-group partitions (`sdt_lane_group`) sit under the top (`sdt_top`), with nin
 
 ![sdt_lane_group routed](runs/sdt_lane_group_routed.png)
 
-The routed partition `sdt_lane_group` is shown above (run 11). The partition gives **SIGNOFF PASS**. The
-top has its clock trees but overflows in global routing, so it has no routed database, GDS or sign-off run,
-and the block as a whole is **not signed off**. Every figure below names the run that made it in
-`runs/README.rst`. The partition's sign-off run is run 11, made by the flow of commit 191ea74, whose
-partition RTL is that of commit 256e275. The top's run 12 was made by the flow of commit ac37a7e on the RTL
-of commit 54439ca.
+The routed partition `sdt_lane_group` is shown above (run 13). The partition gives **SIGNOFF PASS**.
+The top has its clock trees and a global route without overflow, but its detailed route had not
+converged when this was written (runs 14 and 15), so it has no routed database, GDS or sign-off run, and
+the block as a whole is **not signed off**. Every figure below names the run that made it in
+`runs/README.rst`. The partition's sign-off run is run 13, made by the flow of commit 35885a0 on the RTL
+of commit bd8d2f3. The top's run 14 used the same flow and RTL, and run 15 the flow of commit c1ae1a1.
+The RTL is frozen at commit bd8d2f3 (specification, section 9).
 
 ## Targets and results
 
@@ -22,65 +23,66 @@ The table lists each target of the specification with its measured figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run 11 |
-| Sign-off, top | SIGNOFF PASS | not run: global routing overflows | run 12 |
-| Setup, slow corner, partition | 0 ns | +0.386 ns (sign-off, extracted) | run 11 |
-| Hold, fast corner, partition | 0 ns | +0.052 ns (sign-off, extracted) | run 11 |
-| Setup, slow corner, top | 0 ns | -0.556 ns after the clock tree (placement parasitics) | run 12 |
-| Hold, fast corner, top | 0 ns | -0.536 ns after the clock tree, at the event SRAM's data pins | run 12 |
-| Flat timing across the hierarchy | met in both modes | partition alone met in both modes at both corners; top not run | run 11 |
-| Static IR drop, partition | 1.5% | 0.08% | run 11 |
-| Static IR drop, top | 1.5% | not measured | |
-| Partition cells | ceiling 34,000, about 17,000 planned | 18,261 synthesized, 22,424 placed with tree and repair | run 11 |
-| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 20,063 placed, 25,467 with tree and repair | run 12 |
-| Utilization | 54% | partition 55.8% routed; top 52.0% of its region placed, 64.4% after the tree | runs 11 and 12 |
-| Partition aspect ratio | 1.3 | 1130.88 x 873.18 um core (1.30) | run 11 |
-| Channels between partitions | at most 25 um | 20.16 um | run 12 |
-| Global route overflow, top | 0 | 17,312 (GRT-0116) | run 12 |
-| Symbol throughput | 100% | 100% at both levels | sign-off bench, runs 11 and 12 |
-| Trigger latency beyond deskew | at most 18 cycles | 14 cycles | top bench workload, commit 54439ca |
-| Trigger latency spread | 0 | 0 | top bench workload, commit 54439ca |
-| Coverage, partition | 90% lines and branches | 100% lines, 99.6% branches | run 11 |
-| Mutants, partition | 85% and 70% | 93% and 95% | run 11 |
-| Mutants, top | 85% and 70% | 86.7% (26 of 30) and 100% | bench of commit 2228c9d, run so_top_tb_final |
-| Coverage, top | 90% lines and branches | 99.8% lines, 99.5% branches | bench of commit 2228c9d, run so_top_tb_final |
-| Aclk to clk skew at the bridge | at most 150 ps | 0.101 ns after the match, placement parasitics; final not measured | run 12 |
-| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: +7.0% and +14.3% mean capacitance, 53% and 22% of nets within 15% (placement, global route) | run 11 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 13 |
+| Sign-off, top | SIGNOFF PASS | not run: the detailed route has not converged | runs 14 and 15 |
+| Setup, slow corner, partition | 0 ns | +0.384 ns (sign-off, extracted) | run 13 |
+| Hold, fast corner, partition | 0 ns | +0.044 ns (sign-off, extracted) | run 13 |
+| Setup, slow corner, top | 0 ns | -0.054 ns on the global route's estimate | run 15 |
+| Hold, fast corner, top | 0 ns | -0.023 ns on the global route's estimate | run 15 |
+| Flat timing across the hierarchy | met in both modes | partition alone met in both modes at both corners; top not run | runs 13 and 14 |
+| Static IR drop, partition | 1.5% | 0.08% | run 13 |
+| Static IR drop, top | 1.5% | not measured | run 14 |
+| Partition cells | ceiling 34,000, about 17,000 planned | 20,310 synthesized, 23,942 placed with tree and repair | run 13 |
+| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 19,624 placed, 23,979 with tree and repair | run 15 |
+| Utilization at sizing | 54% | partition 54%, 55.5% routed; top 54% of its sized region | runs 13 and 14 |
+| Partition aspect ratio | 1.3 | 1.30 | run 13 |
+| Channels between partitions | at most 25 um | 20.16 um | run 14 |
+| Global route overflow, top | 0 | 0 | runs 14 and 15 |
+| Symbol throughput | 100% | 100% at both levels | sign-off bench, run 13; top bench of commit 6a2211a |
+| Trigger latency beyond deskew | at most 18 cycles | 14 cycles | top bench workload, commit 6a2211a |
+| Trigger latency spread | 0 | 0 | top bench workload, commit 6a2211a |
+| Coverage, partition | 90% lines and branches | 100% lines, 99.56% branches | run 13 |
+| Mutants, partition | 85% and 70% | 100% and 100% | run 13 |
+| Coverage, top | 90% lines and branches | 99.80% lines, 99.51% branches | top bench of commit 6a2211a |
+| Mutants, top | 85% and 70% | 93.3% (28 of 30) and 100% | top bench of commit 6a2211a |
+| Aclk to clk skew at the bridge | at most 150 ps | 0.163 ns after the match, placement parasitics; final not measured | run 15 |
+| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.3%, +1.5% and -0.1% at placement, tree and global route, 54% to 60% of nets within 15% | run 13 |
 
 ## Closed and open
 
 Closed: the specification (`doc/spec.rst`), the port and register contract (`doc/interface.rst`), the
 design review table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`), RTL of every
-unit at full size with `N_TERMS` = 2 chosen from the first synthesis, the reference model, both
-testbenches, the four-state simulation (`scripts/xcheck.sh`), the scan shift simulation of both levels
-(`scripts/scan_shift.sh`), the technology set-up, constraints by mode, the partition from synthesis to GDS
-with its views and a passing sign-off run, and the top through its clock trees with the `aclk` tree
-matched to `clk` at the bridge.
+unit at full size with `N_TERMS` = 2, frozen at commit bd8d2f3, the reference model, both testbenches, the
+four-state simulation (`scripts/xcheck.sh`), the scan shift simulation of both levels
+(`scripts/scan_shift.sh`), the technology set-up with its RC table fitted to the extraction, constraints by
+mode, the partition from synthesis to GDS with its views and a passing sign-off run, and the top through its
+clock trees and a global route without overflow.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's global route overflows in and beside the east strip, where the register bridge's sequencer
-  configuration, the partitions' read data and the symbol buses all run vertically and nothing crosses
-  the partitions. The floorplan or the placement of the sequencer's configuration registers has to
-  change. The top has no detailed route, GDS, sign-off run or flat timing.
-- The top misses setup by 0.556 ns and hold by 0.536 ns after its tree. Its register latencies spread
-  from 3.9 to 4.6 ns, its clock gates sit about 1 ns ahead of their registers, and the event SRAM's clock
-  pin hangs on a leaf buffer copy 857 um away.
-- Estimated parasitics miss the correlation target, and the placement stage's margin does not cover the
-  clock-gate checks that appear with the tree (`runs/sdt_lane_group_measure.rpt`).
-- RTL freeze has not been declared, because the top's routing may still call for RTL changes to the
-  register bridge's configuration outputs.
+- The top's detailed route does not converge: run 14 stood at 15,744 violations after two iterations,
+  mostly Metal2 shorts in the east strip, which the tree and its repair pack past 90% cell area in 67 bins
+  of 40 um. Run 15 pads hold with delay gates (1,592 buffers where run 14 needed 4,803) and was routing
+  when this was written. The top has no GDS, sign-off run, flat timing, IR drop or final bridge skew.
+- The aclk match leaves 0.163 ns between the trees at the bridge on placement parasitics, above 150 ps.
+- Estimated parasitics meet the 5% mean at every stage, but only 54% to 60% of long nets lie within 15%
+  against 95%. Extracted capacitance per um varies by a factor of two with the neighbouring wires, so no
+  per-layer table can reach that share (`runs/README.rst`, record 3.22).
+- The partition's SRAM endpoints lose 0.70 ns from placement to extraction against the 0.15 ns stage
+  margin, to hold buffers on their enables (`runs/sdt_lane_group_measure.rpt`).
 
 Known weaknesses, found by probes outside the listed runs and not yet fixed: the 48-cycle comma hold after
-a lane is enabled does not cover every start state (2 of 360 sweep runs locked one comma early), a lane at
-1.0 Gb/s with uniform 0.25 UI jitter showed code errors on a clean stream in one probe, and two partition
-mutants in the phase correction and the edge window survive with no stimulus found yet. Two RTL defects are open from the top bench's development: a jitter-free stream at 1.02 Gb/s made one
-lane per run lose lock (the bench's deep-skew check runs at 0.2 UI of jitter instead), and a grouped lane
-that is not locked still releases entries when its group releases. Both stand in `signoff/pending`. At the
-top, four mutants survive: the timestamp's middle carry at 2^16 cycles of its low count, and three in the lanes' edge
-window and phase pick, the same family as the partition's. The partition's
-flow constraints time `scan_en` and `test_mode` from the clock edge, so its hold repair pads the scan
-enable tree by the partition's insertion delay.
+a lane is enabled does not cover every start state (2 of 360 sweep runs locked one comma early), and a
+lane at 1.0 Gb/s with uniform 0.25 UI jitter showed code errors on a clean stream in one probe. The
+partition bench's new same-stream stage catches the phase-detector mutants with one stream seed, phase
+and offset chosen by a sweep (7 of 80 settings caught all four within 400 cycles), so a later lane change
+can move those catches. At PERIOD 4.0 samples (1.375 Gb/s, outside the specified range) a probe saw every
+lane fail latency learning. At the top, two mutants survive: the timestamp's carry into bits 47 to 32, which needs 2^32 cycles and
+cannot be reached because the time cannot be loaded, and the top bit of one pick sum of lane 4, which an
+argument from the RTL (not a proof) shows is always zero. The top bench's runs took 41 to 50 s against
+the 40 s that the bench budget suggests, on a loaded machine. The partition's ECO stage of
+run 13 ended with a non-zero exit after saving its database, and the later stages were run with
+`make -o sdt_lane_group-eco` (record 3.23).
 
 ## Building and testing
 
