@@ -107,7 +107,7 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),fill,eco,flow/fill.t
 # database, from parasitics extracted in a session of their own
 define eco_rule
 $(1)-eco: $(1)-detail_route
-	@$(STAMP) $(BUILD)/$(1)/eco.stamp flow/eco.tcl flow/extract.tcl $(call COMMON_INPUTS,$(1)) \
+	@$(STAMP) $(BUILD)/$(1)/eco.stamp flow/eco.tcl flow/extract.tcl flow/clock_match.tcl flow/bridge_balance.tcl $(call COMMON_INPUTS,$(1)) \
 	  $(BUILD)/$(1)/11_detail_route.odb -- \
 	  bash -c 'LEVEL=$(1) STAGE=11_detail_route $(call LEVEL_OPENROAD,$(1)) -log $(BUILD)/$(1)/logs/extract.log flow/extract.tcl > /dev/null && \
 	           LEVEL=$(1) $(call LEVEL_OPENROAD,$(1)) -log $(BUILD)/$(1)/logs/eco.log flow/eco.tcl > /dev/null'

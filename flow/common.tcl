@@ -146,12 +146,22 @@ proc set_layers {} {
   set_routing_layers -signal Metal2-[expr {$level eq "sdt_lane_group" ? "Metal5" : "TopMetal1"}]
 }
 
+# At the top the tree and its hold buffers packed the east strip past 90%
+# cell area in 60 bins of 40 um (run 15), and the detailed router left
+# thousands of Metal2 shorts at the pins there (runs 14 and 15). Every top
+# cell keeps a free site on each side, in global and detailed placement.
+# The partition routed clean without padding and keeps none.
+set cell_padding_sites [expr {$level eq "sdt_top" ? 1 : 0}]
+
 proc open_stage {name} {
-  global build_dir
+  global build_dir cell_padding_sites
   read_libraries
   read_db $build_dir/$name.odb
   apply_setup
   set_layers
+  if {$cell_padding_sites > 0} {
+    set_placement_padding -global -left $cell_padding_sites -right $cell_padding_sites
+  }
 }
 
 proc save_stage {name} {

@@ -36,7 +36,24 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 # eight sinks at most and the root is buffered every 100 um.
 set clock_buffers [read_list $tech_dir/clock_cells.txt]
 set clock_buffers [lsearch -all -inline -not $clock_buffers sg13g2_slgcp_1]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+
+# The tree builder puts the root buffer at every branch point of each
+# clock net's H-tree, and the top has 330 gated clock nets: with
+# sg13g2_buf_16 there, run 15 had 1,744 of them (79,108 um2), a fifth of
+# the densest 40 um bins of the east strip. The branch points drive two
+# loads each, so the top's trees are built of sg13g2_buf_4 and
+# sg13g2_buf_8 (24,970 um2 on run 15's placement, with no slew or
+# capacitance miss). Clock gates count as macro sinks, which the builder
+# clustered four at a time over up to 2,316 um; clusters of eight within
+# 100 um halved the latency-balancing buffers (207 to 101).
+if {$level eq "sdt_top"} {
+  set clock_buffers [lsearch -all -inline -not $clock_buffers sg13g2_buf_16]
+  set tree_options {-root_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_4
+                    -macro_clustering_size 8 -macro_clustering_max_diameter 100}
+} else {
+  set tree_options {-root_buf sg13g2_buf_16}
+}
+clock_tree_synthesis -buf_list $clock_buffers {*}$tree_options \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -balance_levels -apply_ndr none -repair_clock_nets
 

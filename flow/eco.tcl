@@ -22,6 +22,18 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# At the top the clk registers of the register bridge get their leaf
+# delays first, so that setup and hold repair see the final clocks
+if {$level eq "sdt_top"} {
+  source flow/clock_match.tcl
+  source flow/bridge_balance.tcl
+  puts "bridge clk delay buffers: [delay_early_bridge_clocks 0.20 sg13g2_buf_2 3]"
+  puts "aclk centring buffers: [centre_aclk sg13g2_buf_2 0.03 4]"
+  lassign [bridge_skew] worst pair centre crossings
+  puts [format "bridge after balance: worst skew %.3f ns (%s to %s), centre %.3f ns" $worst {*}$pair $centre]
+}
+
 # Sign-off's extraction gave the partition's reset recovery path 0.13 ns
 # less than this one in run 13, so setup is repaired to that margin here.
 set eco_setup_margin 0.15

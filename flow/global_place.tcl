@@ -5,7 +5,8 @@
 source flow/common.tcl
 open_stage 4_pdn
 
-global_placement -density $place_density -timing_driven -routability_driven
+global_placement -density $place_density -timing_driven -routability_driven \
+  -pad_left $cell_padding_sites -pad_right $cell_padding_sites
 
 # Chains follow the placed flip-flops
 source flow/scan_chains.tcl
