@@ -12,8 +12,9 @@ written from the routed partition with only that corner loaded. Timing below is 
 (1.08 V, 125 C) with 5% derates, 220 ps setup uncertainty, scan flip-flops and the RTL's clock gates.
 Hold is read at the fast corner. Placement figures are against ideal clocks, later ones against the built
 tree. The partition is routed and passes its sign-off run (run 13). The top has its clock trees, with the
-aclk tree matched to clk at the register bridge, and a global route without overflow (runs 14 and 15). Its
-detailed route did not converge in run 14 and was still running in run 15 when these records were written.
+aclk tree matched to clk at the register bridge, and a global route without overflow (runs 14 to 16). Its
+detailed route did not converge in run 14; in run 16 it had come down to 23 violations and was still
+running when these records were written. The top's picture is run 16's placement.
 
 .. image:: sdt_lane_group_routed.png
    :width: 45%
@@ -47,6 +48,7 @@ Run   Level            RTL     Stage reached   WNS       TNS       Hold      Ove
 13    sdt_lane_group   N=2 F   final, ECO      +0.384    0.000     +0.044    0          0      370,776
 14    sdt_top          N=2 F   detail route    +0.077    0.000     -0.021    0          15,744 489,603
 15    sdt_top          N=2 F   global route    -0.054    -0.054    -0.023    0          n/a    480,333
+16    sdt_top          N=2 F   detail route    -0.228    -1.665    -0.027    0          23     423,439
 ====  ===============  ======  ==============  ========  ========  ========  =========  =====  ============
 
 N is the RTL's ``N_TERMS``, which the RTL set to 2 between runs 2 and 3. R marks the RTL in which every
@@ -57,7 +59,10 @@ it. Run 10 rebuilt run 8 from a clean build folder and gave the same databases a
 figures. Runs 11 and 12 are the current state, run 11 from commit 191ea74 and run 12 from commit ac37a7e.
 F marks the frozen RTL of commit bd8d2f3 (records 3.20 and 3.21). Run 13's figures are sign-off's, from
 the flow of commit 35885a0. Runs 14 and 15 use the same flow, run 15 with the delay gates for hold repair
-of commit c1ae1a1, and give the figures of their global-route stage. Run 14's DRC column is the detailed
+of commit c1ae1a1, and give the figures of their global-route stage. Run 16 is the flow of commit
+d65516f (lighter clock trees and cell padding at the top, record 3.26); its figures are those of its
+antenna stage on the global route's estimate, and its DRC column is the detailed router's count after its
+ninth iteration, where it was still running (record 3.26). Run 14's DRC column is the detailed
 router's count after its second iteration, where it was stopped (record 3.25). Run 12's slack and area are those of its clock-tree stage, and its overflow is that of its global-route
 stage with the top's layer reserves of record 3.19, which stopped with GRT-0116 after 19 minutes. After the
 clock tree, run 8 had +0.088 ns setup and +0.077 ns hold on placement parasitics, and +0.785 ns and
@@ -99,7 +104,7 @@ lanes take 3,909 to 4,002 each, the registers 2,158 and the history unit 166. It
 19,810 cells after scan replacement and repair. The top holds 15,288 cells of its own after synthesis, of
 which the deskew takes 7,607, the register bridge 3,268 and the sequencer 2,597, and 3,307 flip-flops. Its
 region is the core less the partition column: a north band 166.5 um tall and an east strip, 171.84 um wide
-then and 226.56 um wide in runs 14 and 15 (record 3.20).
+then and 226.56 um wide in runs 14 to 16 (record 3.20).
 
 Each level passes its own floorplan and scan check and its cell-list check, and ``signoff run --early``
 gives SIGNOFF PARTIAL with nothing failing at both levels (lock, sdc, constrained and exceptions pass).
@@ -483,6 +488,58 @@ The aclk match reached 0.163 ns of worst skew at the bridge on placement parasit
 (0.101 ns in run 12), above the 150 ps limit. The limit is judged on the final database, which the top
 does not have yet.
 
+3.26 Top: clock tree cells, padding and the detailed route
+---------------------------------------------------------
+
+Run 15's tree stage held 1,744 ``sg13g2_buf_16`` (79,108 um2), 905 of them driving two loads each: the
+tree builder puts the root buffer at every branch point of each of the top's 330 gated clock nets. In the
+densest 40 um bins of the east strip they were 20% to 50% of the cell area. Trial trees on run 15's
+placement (clock cells only, no repair) gave:
+
+==================================================  ============  ===========  ===========
+Tree cells                                          Clock area    Delay bufs   Setup (ns)
+==================================================  ============  ===========  ===========
+root sg13g2_buf_16 (run 15)                         78,790 um2    180          -0.333
+root sg13g2_buf_16, sink sg13g2_buf_4, gates by 8   63,528 um2    101          -0.184
+root sg13g2_buf_8, sink sg13g2_buf_4, gates by 8    36,488 um2    102          -0.183
+root sg13g2_buf_4, sink sg13g2_buf_4, gates by 8    24,970 um2    86           -0.136
+==================================================  ============  ===========  ===========
+
+"Gates by 8" clusters the clock gates, which the builder treats as macro sinks, eight at a time within
+100 um, where it had clustered four at a time over up to 2,316 um. None of the trials had a slew,
+capacitance or fanout miss. Commit d65516f builds the top's trees from ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` with the last settings, and gives every top cell a free site on each side in global and
+detailed placement. The partition's flow is unchanged.
+
+Run 16 (that commit) placed with +0.117 ns setup and no 40 um bin above 90% cell area (3 above 75%).
+After the tree and its repair it had 350 hold buffers (run 15: 1,592), 414,220 um2 of cells (run 15:
+480,333 um2 at global route) and 5 bins above 90% (run 15: 60). The global route has no overflow, with
+-0.228 ns setup, -1.665 ns TNS and -0.027 ns hold on its estimate. The worst path runs from the lane
+configuration register ``u_reg_bridge/g_lane[6].group[0]``, behind its clock gate and clocked 0.65 ns
+after the deskew register it feeds, through one ``sg13g2_nand3_1`` that drives 0.070 pF in 0.871 ns.
+
+The detailed router converges. On 8 threads its iterations gave:
+
+=========  ==========  ============
+Iteration  Violations  Time (min)
+=========  ==========  ============
+1          18,364      10.1
+2          9,624       8.9
+3          9,556       11.7
+4          1,275       16.0
+5          399         4.2
+6          134         3.6
+7          45
+8          23
+9          23
+=========  ==========  ============
+
+After the second iteration they were 5,036 Metal2 shorts, 2,358 Metal2 spacing errors and 1,549 Metal4
+shorts. Run 14 had 23,907 and 15,744 after its first two iterations, in 21 minutes each. The router's log
+is written in blocks, so its last lines lag the run. Raising the global route's reserves to 0.50 on Metal2,
+0.40 on Metal3 and 0.10 above on run 16's tree gave 12,619 overflow, so the top keeps 0.30, 0.30 and 0. On
+the global route's estimate the bridge skew is 0.109 ns (placement parasitics: 0.259 ns).
+
 4. Timing paths for the RTL
 ===========================
 
@@ -507,7 +564,9 @@ clock to output, +1.106 ns), and the phase-select loop is not among the worst pa
 
 The partition's full sign-off run (run 13) is kept in ``sdt_lane_group_signoff.rpt`` and its own
 measurements in ``sdt_lane_group_measure.rpt``. The top has no detailed route, GDS or sign-off run, so
-its flat timing, static IR drop, bridge skew on the final database and correlation are not measured.
+its flat timing, static IR drop, bridge skew on the final database and correlation are not measured, and
+the ECO stage's bridge balancing (commit d65516f) has run only as a trial on run 16's global route, where
+it found nothing to delay.
 The partition's stages after run 13 are stale by content, because commit c1ae1a1 changed the shared
-``flow/common.tcl``, and the top's runs 14 and 15 were made with ``make -o`` on every partition stage. The
+``flow/common.tcl``, and the top's runs 14 to 16 were made with ``make -o`` on every partition stage. The
 partition's flow itself is unchanged by that commit.
