@@ -3,10 +3,11 @@
 # ============================================================================
 
 # The aclk match at the tree centres aclk on the clk registers of the
-# bridge, but those registers themselves spread: on run 16's global route
-# u_reg_bridge/core_ack was clocked at 4.120 ns and the access_address
-# registers, behind the access_clk gate, at 4.355 ns (slow corner), so no
-# aclk delay brought every crossing within 150 ps (0.259 ns). On the routed
+# bridge, but those registers themselves spread: on run 16's global route,
+# with placement parasitics, u_reg_bridge/core_ack was clocked at 4.120 ns
+# and the access_address registers, behind the access_clk gate, at 4.355 ns
+# (slow corner), so no aclk delay brought every crossing within 150 ps. On
+# run 16's extraction the crossings spread by 0.699 ns. On the routed
 # database the early clk registers at the bridge get a buffer ahead of
 # their clock pins, one for each leaf net, and the aclk root is centred
 # again with small buffers. Needs clock_match.tcl.

@@ -29,7 +29,7 @@ if {$level eq "sdt_top"} {
   source flow/clock_match.tcl
   source flow/bridge_balance.tcl
   puts "bridge clk delay buffers: [delay_early_bridge_clocks 0.20 sg13g2_buf_2 3]"
-  puts "aclk centring buffers: [centre_aclk sg13g2_buf_2 0.03 4]"
+  puts "aclk centring buffers: [centre_aclk sg13g2_buf_2 0.03 12]"
   lassign [bridge_skew] worst pair centre crossings
   puts [format "bridge after balance: worst skew %.3f ns (%s to %s), centre %.3f ns" $worst {*}$pair $centre]
 }
@@ -37,7 +37,13 @@ if {$level eq "sdt_top"} {
 # Sign-off's extraction gave the partition's reset recovery path 0.13 ns
 # less than this one in run 13, so setup is repaired to that margin here.
 set eco_setup_margin 0.15
-repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
+# At the top, run 16's extraction left 578 endpoints failing setup; in the
+# worst path read, the register tree clocks its launch about 1 ns after a
+# gated branch clocks its capture. As in the top's
+# tree and global-route stages, where the repair of every violating endpoint
+# had not ended after 30 minutes, the top repairs the worst 5 percent.
+set repair_scope [expr {$level eq "sdt_top" ? {-repair_tns 5} : {}}]
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" {*}$repair_scope
 set hold_scope [expr {$level eq "sdt_top" ? {-max_buffer_percent 40} : {}}]
 repair_hold $hold_margin(route) {*}$hold_scope
 detailed_placement

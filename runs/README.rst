@@ -13,8 +13,8 @@ written from the routed partition with only that corner loaded. Timing below is 
 Hold is read at the fast corner. Placement figures are against ideal clocks, later ones against the built
 tree. The partition is routed and passes its sign-off run (run 13). The top has its clock trees, with the
 aclk tree matched to clk at the register bridge, and a global route without overflow (runs 14 to 16). Its
-detailed route did not converge in run 14; in run 16 it had come down to 23 violations and was still
-running when these records were written. The top's picture is run 16's placement.
+detailed route did not converge in run 14; run 16's routed without a violation, and its ECO stage was
+running when these records were written (record 3.27). The top's picture is run 16's placement.
 
 .. image:: sdt_lane_group_routed.png
    :width: 45%
@@ -48,7 +48,7 @@ Run   Level            RTL     Stage reached   WNS       TNS       Hold      Ove
 13    sdt_lane_group   N=2 F   final, ECO      +0.384    0.000     +0.044    0          0      370,776
 14    sdt_top          N=2 F   detail route    +0.077    0.000     -0.021    0          15,744 489,603
 15    sdt_top          N=2 F   global route    -0.054    -0.054    -0.023    0          n/a    480,333
-16    sdt_top          N=2 F   detail route    -0.228    -1.665    -0.027    0          23     423,439
+16    sdt_top          N=2 F   detail route    -0.228    -1.665    -0.027    0          0      423,439
 ====  ===============  ======  ==============  ========  ========  ========  =========  =====  ============
 
 N is the RTL's ``N_TERMS``, which the RTL set to 2 between runs 2 and 3. R marks the RTL in which every
@@ -61,8 +61,7 @@ F marks the frozen RTL of commit bd8d2f3 (records 3.20 and 3.21). Run 13's figur
 the flow of commit 35885a0. Runs 14 and 15 use the same flow, run 15 with the delay gates for hold repair
 of commit c1ae1a1, and give the figures of their global-route stage. Run 16 is the flow of commit
 d65516f (lighter clock trees and cell padding at the top, record 3.26); its figures are those of its
-antenna stage on the global route's estimate, and its DRC column is the detailed router's count after its
-ninth iteration, where it was still running (record 3.26). Run 14's DRC column is the detailed
+antenna stage on the global route's estimate, and its DRC column is the detailed router's final count (records 3.26 and 3.27). Run 14's DRC column is the detailed
 router's count after its second iteration, where it was stopped (record 3.25). Run 12's slack and area are those of its clock-tree stage, and its overflow is that of its global-route
 stage with the top's layer reserves of record 3.19, which stopped with GRT-0116 after 19 minutes. After the
 clock tree, run 8 had +0.088 ns setup and +0.077 ns hold on placement parasitics, and +0.785 ns and
@@ -532,6 +531,7 @@ Iteration  Violations  Time (min)
 7          45
 8          23
 9          23
+10         0
 =========  ==========  ============
 
 After the second iteration they were 5,036 Metal2 shorts, 2,358 Metal2 spacing errors and 1,549 Metal4
@@ -539,6 +539,32 @@ shorts. Run 14 had 23,907 and 15,744 after its first two iterations, in 21 minut
 is written in blocks, so its last lines lag the run. Raising the global route's reserves to 0.50 on Metal2,
 0.40 on Metal3 and 0.10 above on run 16's tree gave 12,619 overflow, so the top keeps 0.30, 0.30 and 0. On
 the global route's estimate the bridge skew is 0.109 ns (placement parasitics: 0.259 ns).
+
+3.27 Top: the routed tree against its estimate
+---------------------------------------------
+
+Run 16's detailed route ended with no violation after ten iterations (80 minutes on 8 threads). Antenna
+repair then added 214 diodes, a second detailed route of five iterations (17 minutes) ended clean, and 18
+nets still broke the antenna rule on the flow's own check. On the flow's extraction the routed top reads
+-1.563 ns setup (578 failing endpoints) and -0.114 ns hold, against -0.228 ns and -0.027 ns on the
+global route's estimate.
+
+The clock tree's estimate is one cause that was read; the worst setup endpoint,
+``u_reg_bridge/core_read_data[21]``, was not. Over the top's 3,341 flip-flops the clock arrives 0.345 ns
+later on the extraction than on the placement estimate at the median, from -0.031 ns to +0.696 ns, and
+the arrivals spread over 1.09 ns (4.004 to 5.096 ns) against 0.73 ns. The worst recovery path read runs
+from ``u_core_reset/chain[3]``, clocked at 4.694 ns on the register tree, to a sequencer count register
+behind its clock gate, clocked at 3.718 ns: -0.608 ns. The register tree's latency-balancing chain of
+``sg13g2_buf_4`` crosses the die, and one of them drives 0.201 pF. The small tree buffers of record 3.26
+therefore trade density for a tree whose latency follows the wire estimate less closely; stronger trunk
+buffers or a clock-wire RC taken from the routed tree come before the next top run.
+
+The bridge's crossings spread by 0.699 ns on the extraction. The ECO stage's bridge step put a
+``sg13g2_buf_2`` ahead of three early clk leaf nets in each of two rounds and six at the aclk root, and
+left 0.104 ns of worst skew, from ``u_axi_slave/request_address[5]`` to
+``u_reg_bridge/access_address[5]``, on the extraction before the ECO's reroute. The ECO's setup repair
+of the worst 5% of endpoints took setup to -0.756 ns (167 endpoints failing), and 101 hold buffers took
+hold to +0.100 ns, both before the reroute of the 2,212 nets it touched.
 
 4. Timing paths for the RTL
 ===========================

@@ -10,8 +10,8 @@ lane-group partitions (`sdt_lane_group`) sit under the top (`sdt_top`), with nin
 ![sdt_lane_group routed](runs/sdt_lane_group_routed.png)
 
 The routed partition `sdt_lane_group` is shown above (run 13). The partition gives **SIGNOFF PASS**.
-The top has its clock trees and a global route without overflow, but its detailed route had not
-finished when this was written (runs 14 to 16), so it has no routed database, GDS or sign-off run, and
+The top is routed without a violation (run 16), but its ECO stage had not finished when this was
+written, so it has no routed database, GDS or sign-off run, and
 the block as a whole is **not signed off**. Every figure below names the run that made it in
 `runs/README.rst`. The partition's sign-off run is run 13, made by the flow of commit 35885a0 on the RTL
 of commit bd8d2f3. The top's run 14 used the same flow and RTL, run 15 the flow of commit c1ae1a1 and run 16 that of commit
@@ -28,8 +28,8 @@ The table lists each target of the specification with its measured figure.
 | Sign-off, top | SIGNOFF PASS | not run: the detailed route has not converged | runs 14 to 16 |
 | Setup, slow corner, partition | 0 ns | +0.384 ns (sign-off, extracted) | run 13 |
 | Hold, fast corner, partition | 0 ns | +0.044 ns (sign-off, extracted) | run 13 |
-| Setup, slow corner, top | 0 ns | -0.228 ns on the global route's estimate | run 16 |
-| Hold, fast corner, top | 0 ns | -0.027 ns on the global route's estimate | run 16 |
+| Setup, slow corner, top | 0 ns | -1.563 ns routed, flow's extraction (-0.228 ns on the global route's estimate) | run 16 |
+| Hold, fast corner, top | 0 ns | -0.114 ns routed, flow's extraction (-0.027 ns on the global route's estimate) | run 16 |
 | Flat timing across the hierarchy | met in both modes | partition alone met in both modes at both corners; top not run | runs 13 and 14 |
 | Static IR drop, partition | 1.5% | 0.08% | run 13 |
 | Static IR drop, top | 1.5% | not measured | run 14 |
@@ -46,7 +46,7 @@ The table lists each target of the specification with its measured figure.
 | Mutants, partition | 85% and 70% | 100% and 100% | run 13 |
 | Coverage, top | 90% lines and branches | 99.80% lines, 99.51% branches | top bench of commit 6a2211a |
 | Mutants, top | 85% and 70% | 93.3% (28 of 30) and 100% | top bench of commit 6a2211a |
-| Aclk to clk skew at the bridge | at most 150 ps | 0.109 ns on the global route's estimate (0.259 ns on placement parasitics); final not measured | run 16 |
+| Aclk to clk skew at the bridge | at most 150 ps | 0.104 ns after the ECO's bridge step, on the extraction before its reroute (0.699 ns before it); final not measured | run 16 |
 | Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.3%, +1.5% and -0.1% at placement, tree and global route, 54% to 60% of nets within 15% | run 13 |
 
 ## Closed and open
@@ -61,16 +61,14 @@ clock trees and a global route without overflow.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's detailed route has not finished. Run 14 stood at 15,744 violations after two iterations,
-  mostly Metal2 shorts in the east strip, which the tree and its repair packed past 90% cell area in 60
-  to 67 bins of 40 um. Run 16 builds the trees from small buffers (clock cell area 79,108 to 24,970 um2)
-  and pads every top cell by a site on each side: 5 dense bins, 350 hold buffers, and a detailed route
-  that came down to 23 violations by its ninth iteration and was still running when this was written
-  (`runs/README.rst`, record 3.26). The top has no GDS, sign-off run, flat timing, IR drop or final
-  bridge skew.
-- The bridge skew is 0.109 ns on run 16's global route but 0.259 ns on its placement parasitics; the
-  150 ps limit is judged on the final database. The ECO stage delays the early clk registers at the
-  bridge when the extracted arrivals spread by more than 0.2 ns; that step has not run on a routed top.
+- The top is routed without a violation (run 16, after ten iterations), but it has no GDS or sign-off run
+  yet: its ECO stage was running when this was written. On the flow's extraction the routed top reads
+  -1.563 ns setup and -0.114 ns hold; its clock tree's latency grew by up to 0.70 ns over its estimate
+  and its arrivals spread over 1.09 ns; the ECO's repair had reached -0.756 ns and
+  +0.100 ns before its reroute (`runs/README.rst`, records 3.26 and 3.27). Flat timing, IR drop and the
+  final bridge skew are not measured.
+- The bridge skew was 0.699 ns on run 16's extraction; the ECO stage's bridge step brought it to 0.104 ns
+  before its reroute. The 150 ps limit is judged on the final database, which the top does not have.
 - Estimated parasitics meet the 5% mean at every stage, but only 54% to 60% of long nets lie within 15%
   against 95%. Extracted capacitance per um varies by a factor of two with the neighbouring wires, so no
   per-layer table can reach that share (`runs/README.rst`, record 3.22).
