@@ -14,11 +14,13 @@ Hold is read at the fast corner. Placement figures are against ideal clocks, lat
 tree. The partition is routed and passes its sign-off run (run 13). The top has its clock trees, with the
 aclk tree matched to clk at the register bridge, and a global route without overflow (runs 14 to 16). Its
 detailed route did not converge in run 14; run 16's routed without a violation, and its ECO stage was
-running when these records were written (record 3.27). The top's picture is run 16's placement.
+running when these records were written (record 3.27). The top's pictures are run 16's placement and its detailed route before the ECO.
 
 .. image:: sdt_lane_group_routed.png
    :width: 45%
 .. image:: sdt_top_placed.png
+   :width: 25%
+.. image:: sdt_top_routed.png
    :width: 25%
 
 1. Run table

@@ -13,7 +13,7 @@ import klayout.lay as lay
 level = os.environ["LEVEL"]
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 stage = os.environ.get("STAGE", "7_detail_place")
-picture = f"runs/{level}_{'routed' if stage == '13_final' else 'placed'}.png"
+picture = f"runs/{level}_{'routed' if stage in ('11_detail_route', '13_final') else 'placed'}.png"
 definition = f"build/{level}/{stage}.def"
 lefs = [
     f"{kit}/sg13g2_stdcell/lef/sg13g2_tech.lef",

@@ -7,9 +7,9 @@ sliding 32-bit field against value and mask terms, deskews the lanes of a link o
 an eight-stage ordered sequence engine that raises a time-stamped trigger, at 137.5 MHz. Four hardened
 lane-group partitions (`sdt_lane_group`) sit under the top (`sdt_top`), with nine SRAMs in all.
 
-![sdt_lane_group routed](runs/sdt_lane_group_routed.png)
+![sdt_lane_group routed](runs/sdt_lane_group_routed.png) ![sdt_top routed](runs/sdt_top_routed.png)
 
-The routed partition `sdt_lane_group` is shown above (run 13). The partition gives **SIGNOFF PASS**.
+The routed partition `sdt_lane_group` (run 13) and the top's detailed route before its ECO (run 16) are shown above. The partition gives **SIGNOFF PASS**.
 The top is routed without a violation (run 16), but its ECO stage had not finished when this was
 written, so it has no routed database, GDS or sign-off run, and
 the block as a whole is **not signed off**. Every figure below names the run that made it in
