@@ -561,6 +561,15 @@ behind its clock gate, clocked at 3.718 ns: -0.608 ns. The register tree's laten
 therefore trade density for a tree whose latency follows the wire estimate less closely; stronger trunk
 buffers or a clock-wire RC taken from the routed tree come before the next top run.
 
+The correlation script, pointed at the detailed route and the ECO stage's extraction
+(``REFERENCE=11_detail_route``), shows the top's estimates low on its 3,702 to 4,954 compared nets over 100 um: mean
+capacitance -26.0%, -24.6% and -29.7% at placement, tree and global route, mean wire delay -7.9%, -7.7%
+and -43.4%, with 19.4% to 23.1% of nets within 15% in capacitance and 15.5% to 22.3% in wire delay
+(``sdt_top_correlate.rpt``). The partition's were within
+2.3% in capacitance on the same table (record 3.22), so the top's wires are heavier per estimate than the
+partition's; why (detours, or neighbours in the crowded strip) was not read. The top needs its own
+correction before its next tree.
+
 The bridge's crossings spread by 0.699 ns on the extraction. The ECO stage's bridge step put a
 ``sg13g2_buf_2`` ahead of three early clk leaf nets in each of two rounds and six at the aclk root, and
 left 0.104 ns of worst skew, from ``u_axi_slave/request_address[5]`` to

@@ -2,7 +2,11 @@
 # correlate.tcl  Estimated against extracted parasitics on long nets
 # ============================================================================
 #
-# Usage: LEVEL=sdt_lane_group openroad -exit -no_init -threads 4 scripts/correlate.tcl
+# Usage: LEVEL=sdt_lane_group [REFERENCE=13_final] openroad -exit -no_init -threads 4 scripts/correlate.tcl
+#
+# The extracted side is the final database with its SPEF, or with
+# REFERENCE=11_detail_route the detailed route with the SPEF that the ECO
+# stage's extraction writes.
 
 proc stop {message} {
   puts "correlate: FAIL: $message"
@@ -14,6 +18,8 @@ set level $::env(LEVEL)
 if {$level ni {sdt_lane_group sdt_top}} { stop "unknown level $level" }
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/measure/$level"}]
 set threads    [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set ref_stage  [expr {[info exists ::env(REFERENCE)] ? $::env(REFERENCE) : "13_final"}]
+if {$ref_stage ni {11_detail_route 13_final}} { stop "unknown reference stage $ref_stage" }
 
 # Each database is read in a session of its own, because a session holds
 # one. The first session runs the others and joins their net tables.
@@ -35,14 +41,14 @@ if {[info exists ::env(CORRELATE_STAGE)]} {
       if {![grt::have_routes]} { stop "$build_dir/$stage.odb holds no global route" }
       estimate_parasitics -global_routing
     }
-    13_final { read_spef $build_dir/13_final.spef }
+    11_detail_route - 13_final { read_spef $build_dir/$stage.spef }
     default  { stop "no parasitics source for stage $stage" }
   }
   sta::find_delays
 
   # Routed length comes from the detailed route, where there is one
   set routed_length [dict create]
-  if {$stage eq "13_final"} {
+  if {$stage eq $ref_stage} {
     set length_file $report_dir/correlate_wire_length.txt
     report_wire_length -net * -detailed_route -file $length_file
     set channel [open $length_file r]
@@ -112,8 +118,8 @@ set estimates {
   8_cts          placement
   9_global_route global_routing
 }
-set stages [concat [dict keys $estimates] 13_final]
-foreach path [concat [lmap stage $stages {string cat build/$level/$stage.odb}] build/$level/13_final.spef \
+set stages [concat [dict keys $estimates] $ref_stage]
+foreach path [concat [lmap stage $stages {string cat build/$level/$stage.odb}] build/$level/$ref_stage.spef \
                 build/tech/layer_rc.tcl] {
   if {![file readable $path]} { stop "cannot read $path" }
 }
@@ -170,7 +176,7 @@ proc within {estimated extracted} {
   return [expr {abs($estimated - $extracted) <= $tolerance * $extracted}]
 }
 
-set final [dict get $nets 13_final]
+set final [dict get $nets $ref_stage]
 set long_final {}
 set final_unannotated 0
 dict for {name row} $final {
@@ -185,8 +191,8 @@ set report_file $report_dir/correlate.rpt
 set report [open $report_file w]
 puts $report "Estimated against extracted parasitics, $level, slow corner, nets over $length_limit um"
 puts $report "Wire capacitance and wire delay are OpenSTA's. Wire delay is the wire arc delay from the driver pin"
-puts $report "to each load pin, the largest per net, before derates. The extracted figures are 13_final.odb with"
-puts $report "13_final.spef."
+puts $report "to each load pin, the largest per net, before derates. The extracted figures are $ref_stage.odb with"
+puts $report "$ref_stage.spef."
 puts $report ""
 puts $report [format "%-28s %d" "extracted nets over limit" [llength $long_final]]
 puts $report [format "%-28s %d" "extracted, not annotated" $final_unannotated]

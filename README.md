@@ -47,7 +47,7 @@ The table lists each target of the specification with its measured figure.
 | Coverage, top | 90% lines and branches | 99.80% lines, 99.51% branches | top bench of commit 6a2211a |
 | Mutants, top | 85% and 70% | 93.3% (28 of 30) and 100% | top bench of commit 6a2211a |
 | Aclk to clk skew at the bridge | at most 150 ps | 0.104 ns after the ECO's bridge step, on the extraction before its reroute (0.699 ns before it); final not measured | run 16 |
-| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.3%, +1.5% and -0.1% at placement, tree and global route, 54% to 60% of nets within 15% | run 13 |
+| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.3%, +1.5% and -0.1% at placement, tree and global route, 54% to 60% of nets within 15% (run 13); top: -26.0%, -24.6% and -29.7%, 19% to 23% within 15%, against the detailed route before the ECO (run 16) | runs 13 and 16 |
 
 ## Closed and open
 
@@ -69,7 +69,9 @@ Open, each listed in `signoff/pending` with its figure:
   final bridge skew are not measured.
 - The bridge skew was 0.699 ns on run 16's extraction; the ECO stage's bridge step brought it to 0.104 ns
   before its reroute. The 150 ps limit is judged on the final database, which the top does not have.
-- Estimated parasitics meet the 5% mean at every stage, but only 54% to 60% of long nets lie within 15%
+- At the top, the estimates lie 25% to 30% below the extraction in mean capacitance on long nets (run 16,
+  `runs/sdt_top_correlate.rpt`), which the top's next tree and repair must allow for.
+- In the partition, estimated parasitics meet the 5% mean at every stage, but only 54% to 60% of long nets lie within 15%
   against 95%. Extracted capacitance per um varies by a factor of two with the neighbouring wires, so no
   per-layer table can reach that share (`runs/README.rst`, record 3.22).
 - The partition's SRAM endpoints lose 0.70 ns from placement to extraction against the 0.15 ns stage
