@@ -46,6 +46,11 @@ set repair_scope [expr {$level eq "sdt_top" ? {-repair_tns 5} : {}}]
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" {*}$repair_scope
 set hold_scope [expr {$level eq "sdt_top" ? {-max_buffer_percent 40} : {}}]
 repair_hold $hold_margin(route) {*}$hold_scope
+# The top's padding gives each routed cell a free site on each side. Kept in
+# the ECO, it moved neighbours of every new cell (7,222 um in all on run 16)
+# and its reroute started at 36,885 violations on 2,212 nets. New cells take
+# the free sites instead, so that fewer routed cells move.
+set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
 
