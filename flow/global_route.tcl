@@ -67,10 +67,6 @@ if {[remove_buffer_chains] > 0} {
 }
 set hold_scope [expr {$level eq "sdt_top" ? {-max_buffer_percent 40} : {}}]
 repair_hold $hold_margin(route) {*}$hold_scope
-# New cells take the free sites that the top's padding left, as in the ECO
-# stage: with the padding kept, run 17's legalization here moved cells by
-# 11,736 um in all and its incremental route ended congested.
-set_placement_padding -global -left 0 -right 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_congestion_incremental.rpt
 
