@@ -168,13 +168,6 @@ proc source_layer_rc {} {
   if {$commands == 0} { error "no RC command in $tech_dir/layer_rc.tcl" }
 }
 
-# The kit's Liberty allows 2.5 ns of slew. On the top's worst setup path
-# of run 17's placement (a bridge register through u_deskew to a read
-# pointer, -1.327 ns), one sg13g2_nand3_1 drove 0.114 pF with a 1.54 ns
-# slew and took 1.34 ns, and the same endpoint was the worst after run 16's
-# ECO. The top's stages repair to 0.75 ns, about a tenth of the period.
-set top_max_transition_ns 0.75
-
 # Constraints, RC and cell restrictions come back with every database
 proc apply_setup {} {
   global level tech_dir sdc_messages
@@ -185,9 +178,6 @@ proc apply_setup {} {
   source_layer_rc
   set_gate_latency
   set_dont_use [read_list $tech_dir/dont_use.txt]
-  if {$level eq "sdt_top"} {
-    set_max_transition $::top_max_transition_ns [current_design]
-  }
 }
 
 # Partition signals stay on Metal1 to Metal5, the top's reach TopMetal1
