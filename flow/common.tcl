@@ -128,46 +128,6 @@ proc set_gate_latency {} {
 # Stage database
 # ============================================================================
 
-# ============================================================================
-# RC estimate
-# ============================================================================
-
-# The RC table is correlated on the routed partition, whose long nets it
-# estimates within 2.3% in mean capacitance. On the top's run 16 detailed
-# route the same table put the mean capacitance of nets over 100 um 26.0%,
-# 24.6% and 29.7% low at placement, tree and global route (runs record
-# 3.27): extracted over estimated 1.35, 1.33 and 1.42. The top therefore
-# scales the capacitance of placement wires by 1.34 and of global-route
-# layers by 1.42. Placement wire delay was only 7.9% low, so placement
-# resistance is divided by the same 1.34 and that delay stays where it was;
-# global-route wire delay was 43% low and its layer resistance is kept.
-set top_placement_rc_scale 1.34
-set top_layer_c_scale      1.42
-
-proc source_layer_rc {} {
-  global level tech_dir top_placement_rc_scale top_layer_c_scale
-  set channel [open $tech_dir/layer_rc.tcl r]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set commands 0
-  foreach line $lines {
-    if {[string trim $line] eq "" || [string index $line 0] eq "#"} { continue }
-    if {$level eq "sdt_top"} {
-      if {[regexp {^set_wire_rc -(\S+)\s+-resistance (\S+) -capacitance (\S+)$} $line -> kind r c]} {
-        set line [format "set_wire_rc -%s -resistance %.5E -capacitance %.5E" $kind \
-          [expr {$r / $top_placement_rc_scale}] [expr {$c * $top_placement_rc_scale}]]
-      } elseif {[regexp {^(set_layer_rc -layer \S+\s+-resistance \S+) -capacitance (\S+)$} $line -> head c]} {
-        set line [format "%s -capacitance %.5E" $head [expr {$c * $top_layer_c_scale}]]
-      } elseif {![regexp {^set_layer_rc -via } $line]} {
-        error "unparsed line in $tech_dir/layer_rc.tcl: $line"
-      }
-    }
-    eval $line
-    incr commands
-  }
-  if {$commands == 0} { error "no RC command in $tech_dir/layer_rc.tcl" }
-}
-
 # Constraints, RC and cell restrictions come back with every database
 proc apply_setup {} {
   global level tech_dir sdc_messages
@@ -175,7 +135,7 @@ proc apply_setup {} {
   read_sdc constraints/$level.sdc
   set sdc_messages [sta::redirect_string_end]
   puts -nonewline $sdc_messages
-  source_layer_rc
+  source $tech_dir/layer_rc.tcl
   set_gate_latency
   set_dont_use [read_list $tech_dir/dont_use.txt]
 }

@@ -32,7 +32,7 @@ if {[info exists ::env(SLACK_STAGE)]} {
   # Every database from the clock tree on is timed with its built tree
   if {$stage ne "7_detail_place"} { set ::clock_tree_built 1 }
   read_sdc constraints/${level}_func.sdc
-  source_layer_rc
+  source $tech_dir/layer_rc.tcl
   set_layers
   set_gate_latency
 
