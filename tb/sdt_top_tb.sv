@@ -195,20 +195,6 @@ module sdt_top_tb;
 
   localparam realtime NEVER = 1.0e15;
 
-  // Power-on reset: both resets fall 1 ps after time zero and stay low until
-  // the first reset_both() releases them. A flip-flop model whose
-  // asynchronous reset is edge-triggered clears on that edge, as a reset
-  // held from power-up clears the chip, before the first clock edge. Without
-  // it the gate-level runs of the top started from random register values
-  // and a lane's pick-count assertion fired at 4.0 ns, before any reset.
-  initial begin
-    rst_n   = 1'b1;
-    aresetn = 1'b1;
-    #0.001;
-    rst_n   = 1'b0;
-    aresetn = 1'b0;
-  end
-
   initial begin
     core_fall         = NEVER;
     core_rise         = NEVER;
