@@ -57,6 +57,23 @@ output_pct = [0.0, 50.0]
 # Scan and resets
 # ============================================================================
 
+# ============================================================================
+# Structure
+# ============================================================================
+
+# The port and register contract: responses are OKAY or SLVERR only, so the
+# low bit of each response is zero; registers are 32-bit words, so the two
+# low address bits are not decoded; the protection type is ignored
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, so bit 0 of each response is always zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "registers are 32-bit words at word addresses, so the two low address bits are not decoded, and the protection type is ignored (port and register contract)"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
