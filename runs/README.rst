@@ -51,6 +51,8 @@ Run   Level            RTL     Stage reached   WNS       TNS       Hold      Ove
 14    sdt_top          N=2 F   detail route    +0.077    0.000     -0.021    0          15,744 489,603
 15    sdt_top          N=2 F   global route    -0.054    -0.054    -0.023    0          n/a    480,333
 16    sdt_top          N=2 F   detail route    -0.228    -1.665    -0.027    0          0      423,439
+16    sdt_top          N=2 F   final, no ECO   -2.027    -285.5    +0.038    0          0      424,604
+17    sdt_top          N=2 F   clock tree      -0.426    -13.985   +0.021    n/a        n/a    433,614
 ====  ===============  ======  ==============  ========  ========  ========  =========  =====  ============
 
 N is the RTL's ``N_TERMS``, which the RTL set to 2 between runs 2 and 3. R marks the RTL in which every
@@ -63,7 +65,9 @@ F marks the frozen RTL of commit bd8d2f3 (records 3.20 and 3.21). Run 13's figur
 the flow of commit 35885a0. Runs 14 and 15 use the same flow, run 15 with the delay gates for hold repair
 of commit c1ae1a1, and give the figures of their global-route stage. Run 16 is the flow of commit
 d65516f (lighter clock trees and cell padding at the top, record 3.26); its figures are those of its
-antenna stage on the global route's estimate, and its DRC column is the detailed router's final count (records 3.26 and 3.27). Run 14's DRC column is the detailed
+antenna stage on the global route's estimate, and its DRC column is the detailed router's final count (records 3.26 and 3.27). The second run 16 row is its final database without the ECO, with sign-off's figures
+(record 3.30). Run 17 (record 3.29) gives the figures of its clock-tree stage; its global route stage
+ended with GRT-0116. Run 14's DRC column is the detailed
 router's count after its second iteration, where it was stopped (record 3.25). Run 12's slack and area are those of its clock-tree stage, and its overflow is that of its global-route
 stage with the top's layer reserves of record 3.19, which stopped with GRT-0116 after 19 minutes. After the
 clock tree, run 8 had +0.088 ns setup and +0.077 ns hold on placement parasitics, and +0.785 ns and
@@ -577,6 +581,88 @@ left 0.104 ns of worst skew, from ``u_axi_slave/request_address[5]`` to
 of the worst 5% of endpoints took setup to -0.756 ns (167 endpoints failing), and 101 hold buffers took
 hold to +0.100 ns, both before the reroute of the 2,212 nets it touched.
 
+3.28 Top: the ECO's reroute without padding
+-------------------------------------------
+
+Run 16's first ECO kept the top's one-site padding in its legalization, moved the neighbours of every new
+cell (7,222 um in all) and began its reroute of 2,212 nets at 36,885 violations, 37 minutes into the
+first iteration. With the padding set to zero for the ECO's legalization alone (commit ce7109e) the
+same repair moved cells by 1,688 um, touched 1,181 nets, and the reroute counted 14,787, 4,472, 4,172,
+1,808, 1,387, 1,042, 849, 606, 481, 365, 229 and 177 violations in its first twelve iterations. From the
+ninth on, the router's cpu time equalled its elapsed time (24 minutes per iteration on 8 threads): the
+violations sit in few regions and the iterations run on one thread. The reroute had not ended when the
+records below were written, so the top has no ECO database; the sign-off run of record 3.30 is made on
+run 16's detailed route without it. The ECO's repair reached the same -0.756 ns setup (167 endpoints
+failing, the worst ``u_deskew/g_lane[14].read_pointer[4]``) and +0.100 ns hold as before, on the
+extraction before the reroute.
+
+3.29 Top: run 17, an RC estimate and slew limit of its own
+----------------------------------------------------------
+
+Run 17 rebuilt the top from its global placement with three changes (commits 511c30f, 2155503 and
+f987aff): the top's placement wire capacitance scaled by 1.34 and its layer capacitance by 1.42, the
+ratios of record 3.27; a slew limit of 0.75 ns in every top stage; and no padding for the repair cells
+of the global-route stage. With the scaled RC alone the repaired placement read -1.327 ns, on a path of
+30 cells from ``u_reg_bridge/g_lane[5].group[1]`` through the deskew's marker, overflow and restart logic
+to ``u_deskew/g_lane[14].read_pointer[4]``, on which one ``sg13g2_nand3_1`` drove 0.114 pF with a 1.54 ns
+slew (the kit allows 2.5 ns). With the slew limit, repair buffered 158 nets (796 buffers) and the
+placement read +0.144 ns setup, 21,307 cells. After the tree: -0.426 ns setup, +0.021 ns hold, 24,119
+cells, 433,614 um2. At global route the scaled estimate put the same read-pointer path at -2.112 ns
+(-1.902 ns after repair), hold repair took -0.417 ns to -0.116 ns, and the incremental global route
+then ended with GRT-0116 (congestion), with the padding (11,736 um of legalization moves) and without it
+(2,841 um). The three commits were reverted (commit 1e18244), so that the flow up to the detailed route
+is again run 16's and make rebuilds the top that is signed off. The read-pointer path is one cycle from
+the group's configuration and every member's marker compare to the read pointer of every lane in the
+group; it sets the top's margin whatever the estimate.
+
+3.30 Top: the first full sign-off run
+-------------------------------------
+
+The top's fill, final, GDS and full sign-off stages were run on run 16's detailed route, copied as the
+ECO stage's database because the ECO had not ended (record 3.28), with the flow of commit 1e18244 and
+``make -o`` on every stage up to the ECO. Fill placed 59,692 cells. The flow's extraction of the final
+database reads -1.563 ns setup. Sign-off (``sdt_top_signoff.rpt``) gives SIGNOFF OPEN, 25 checks passed: among them
+lock, bench, coverage, mutants, equivalence, RTL comparison, structure (after the AXI allowances of
+commit cee9ce0), crossings, placement, macros, grid, routing, power, IR drop, DRC (31 minutes), LVS,
+corners and parasitics. A first run had failed DRC, LVS, power, IR and levels for want of the
+partition's sign-off report in its build folder, and listed pending rows under which nothing failed;
+the recorded run follows both fixes. Open, each with its pending row:
+
+- slack: setup -2.027 ns at the slow corner (``u_reg_bridge/access_address[2]`` to
+  ``core_read_data[1]``, 487 of 8,270 endpoints), recovery -0.909 ns (``u_core_reset/chain[3]`` to a
+  sequencer count, 97 endpoints), hold -0.168 ns at the slow corner and -0.006 ns at the typical one, on
+  the partitions' ``sym_data`` outputs into the group ports (23 endpoints). The flow repairs hold at the
+  fast corner only, where sign-off finds none.
+- electrical: slew into the event SRAM's data inputs up to 0.921 ns against 0.595 ns, 27 pins over
+  300 fF (``place9467/X``, 430 fF) and ``clkbuf_0_u_event_log/entry_clk`` with a fanout of 16.
+- clocks: 0.582 ns port skew at ``u_reg_bridge/cfg_wdata[30]`` against 0.5 ns, and 254.6 ps clock slew
+  at the typical corner on 13 ``ts_out`` register pins against 150 ps.
+- antenna: 18 nets over the ratio on Metal4, worst ``cfg_wdata[8]`` at 301.5 against 200.
+- gate-level simulation: every run of both netlists stops at 4.0 ns, the first clock edge, on a
+  partition lane's pick-count assertion, with values that change with the seed (synthesized netlist:
+  ``u_lane_group1`` lane 0 at phase 7746 and period 7500 with seed 1, ``u_lane_group0`` lane 0 with seed
+  2; final netlist: ``u_lane_group3`` lane 0), where the RTL bench passes. In these runs the partitions
+  are simulated from their RTL, and their reset comes from the top's netlist. The assertion samples the
+  lane's enable at every clock edge and leaves the reset out. The likely cause, not confirmed, is that
+  the partitions' RTL registers keep their random start values until the first clock edge, because
+  their reset has no falling edge. A power-on reset edge in the top bench did not change it (commit
+  8067067, reverted in commit e30eaed). The fix would touch the assertion in the frozen RTL.
+
+The project's own measurements on the same database (``sdt_top_measure.rpt``): utilization 46.9% of the
+top's placeable area, channels 20.16 um, bridge skew 0.699 ns, 44 endpoint-group and stage pairs beyond
+their stage margin, and flat timing of -2.198 ns setup and -1.016 ns recovery in the functional mode at
+the slow corner, with functional hold at the fast corner (+0.005 ns) and both shift-mode checks passing.
+The correlation against the final database gives the figures of record 3.27, since its wires are the
+detailed route's.
+
+3.31 Partition: rebuilt from a clean folder
+-------------------------------------------
+
+The partition was rebuilt from synthesis to GDS in an empty build folder with the flow of commit
+1e18244 (``make sdt_lane_group``, 4 threads). Its databases, DEF and netlist are byte for byte those of
+run 13, its SPEF differs only in the date line, and KLayout's layout comparison finds its GDS identical.
+The partition's stages, stale by content since commit c1ae1a1, therefore rebuild run 13.
+
 4. Timing paths for the RTL
 ===========================
 
@@ -600,10 +686,9 @@ clock to output, +1.106 ns), and the phase-select loop is not among the worst pa
 =========================
 
 The partition's full sign-off run (run 13) is kept in ``sdt_lane_group_signoff.rpt`` and its own
-measurements in ``sdt_lane_group_measure.rpt``. The top has no detailed route, GDS or sign-off run, so
-its flat timing, static IR drop, bridge skew on the final database and correlation are not measured, and
-the ECO stage's bridge balancing (commit d65516f) has run only as a trial on run 16's global route, where
-it found nothing to delay.
-The partition's stages after run 13 are stale by content, because commit c1ae1a1 changed the shared
-``flow/common.tcl``, and the top's runs 14 to 16 were made with ``make -o`` on every partition stage. The
-partition's flow itself is unchanged by that commit.
+measurements in ``sdt_lane_group_measure.rpt``; the top's full sign-off run and its own measurements
+(record 3.30) in ``sdt_top_signoff.rpt`` and ``sdt_top_measure.rpt``. The top's ECO stage has no
+database (record 3.28), so its repair and the bridge balancing it holds have not been signed off, and
+the top's sign-off database is the detailed route filled and finished without it. The correlation script,
+run again on the final database, gives the figures of record 3.27, whose wires are the same. The layout
+picture of the top is the detailed route's, before fill.

@@ -9,13 +9,15 @@ lane-group partitions (`sdt_lane_group`) sit under the top (`sdt_top`), with nin
 
 ![sdt_lane_group routed](runs/sdt_lane_group_routed.png) ![sdt_top routed](runs/sdt_top_routed.png)
 
-The routed partition `sdt_lane_group` (run 13) and the top's detailed route before its ECO (run 16) are shown above. The partition gives **SIGNOFF PASS**.
-The top is routed without a violation (run 16), but its ECO stage had not finished when this was
-written, so it has no routed database, GDS or sign-off run, and
+The routed partition `sdt_lane_group` (run 13) and the top's detailed route (run 16) are shown above. The partition gives **SIGNOFF PASS**.
+The top has a GDS and a full sign-off run, made on run 16's detailed route without its ECO, whose
+reroute had not ended (records 3.28 and 3.30). It gives **SIGNOFF OPEN** (25 checks passed, DRC and LVS among them): timing, electrical limits,
+clock limits, antenna and gate-level simulation stay open, so
 the block as a whole is **not signed off**. Every figure below names the run that made it in
 `runs/README.rst`. The partition's sign-off run is run 13, made by the flow of commit 35885a0 on the RTL
 of commit bd8d2f3. The top's run 14 used the same flow and RTL, run 15 the flow of commit c1ae1a1 and run 16 that of commit
-d65516f.
+d65516f up to its detailed route; run 16's fill, final and GDS stages and the top's sign-off run used the
+flow of commit 1e18244 and the sign-off configuration of commit cee9ce0.
 The RTL is frozen at commit bd8d2f3 (specification, section 9).
 
 ## Targets and results
@@ -25,17 +27,17 @@ The table lists each target of the specification with its measured figure.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 13 |
-| Sign-off, top | SIGNOFF PASS | not run: the detailed route has not converged | runs 14 to 16 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed: slack, electrical, clocks, antenna and gate-level simulation open (`runs/sdt_top_signoff.rpt`) | run 16 without its ECO |
 | Setup, slow corner, partition | 0 ns | +0.384 ns (sign-off, extracted) | run 13 |
 | Hold, fast corner, partition | 0 ns | +0.044 ns (sign-off, extracted) | run 13 |
-| Setup, slow corner, top | 0 ns | -1.563 ns routed, flow's extraction (-0.228 ns on the global route's estimate) | run 16 |
-| Hold, fast corner, top | 0 ns | -0.114 ns routed, flow's extraction (-0.027 ns on the global route's estimate) | run 16 |
-| Flat timing across the hierarchy | met in both modes | partition alone met in both modes at both corners; top not run | runs 13 and 14 |
+| Setup, slow corner, top | 0 ns | -2.027 ns (sign-off, extracted); -1.563 ns on the flow's extraction, -0.228 ns on the global route's estimate | run 16 without its ECO |
+| Hold, fast corner, top | 0 ns | +0.038 ns at the fast corner; -0.168 ns at the slow corner and -0.006 ns at the typical one (sign-off, extracted) | run 16 without its ECO |
+| Flat timing across the hierarchy | met in both modes | top: functional setup -2.198 ns and recovery -1.016 ns at the slow corner; functional hold at the fast corner (+0.005 ns) and both shift checks met (`runs/sdt_top_measure.rpt`) | run 16 without its ECO |
 | Static IR drop, partition | 1.5% | 0.08% | run 13 |
-| Static IR drop, top | 1.5% | not measured | run 14 |
+| Static IR drop, top | 1.5% | 0.107% on VDD, 0.101% on VSS (sign-off) | run 16 without its ECO |
 | Partition cells | ceiling 34,000, about 17,000 planned | 20,310 synthesized, 23,942 placed with tree and repair | run 13 |
 | Top cells (own logic) | ceiling 26,000, about 13,000 planned | 19,901 placed, 23,781 with tree and repair | run 16 |
-| Utilization at sizing | 54% | partition 54%, 55.5% routed; top 54% of its sized region | runs 13 and 14 |
+| Utilization at sizing | 54% | partition 54%, 55.5% routed; top 54% of its sized region, 46.9% of its placeable area on the final database | runs 13, 14 and 16 |
 | Partition aspect ratio | 1.3 | 1.30 | run 13 |
 | Channels between partitions | at most 25 um | 20.16 um | run 14 |
 | Global route overflow, top | 0 | 0 | runs 14 to 16 |
@@ -46,8 +48,8 @@ The table lists each target of the specification with its measured figure.
 | Mutants, partition | 85% and 70% | 100% and 100% | run 13 |
 | Coverage, top | 90% lines and branches | 99.80% lines, 99.51% branches | top bench of commit 6a2211a |
 | Mutants, top | 85% and 70% | 93.3% (28 of 30) and 100% | top bench of commit 6a2211a |
-| Aclk to clk skew at the bridge | at most 150 ps | 0.104 ns after the ECO's bridge step, on the extraction before its reroute (0.699 ns before it); final not measured | run 16 |
-| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.3%, +1.5% and -0.1% at placement, tree and global route, 54% to 60% of nets within 15% (run 13); top: -26.0%, -24.6% and -29.7%, 19% to 23% within 15%, against the detailed route before the ECO (run 16) | runs 13 and 16 |
+| Aclk to clk skew at the bridge | at most 150 ps | 0.699 ns on the final database without the ECO; 0.104 ns after the ECO's bridge step, on the extraction before its reroute | run 16 |
+| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.3%, +1.5% and -0.1% at placement, tree and global route, 54% to 60% of nets within 15% (run 13); top: -26.0%, -24.6% and -29.7%, 19% to 23% within 15%, against the final database without the ECO (run 16) | runs 13 and 16 |
 
 ## Closed and open
 
@@ -57,20 +59,30 @@ unit at full size with `N_TERMS` = 2, frozen at commit bd8d2f3, the reference mo
 four-state simulation (`scripts/xcheck.sh`), the scan shift simulation of both levels
 (`scripts/scan_shift.sh`), the technology set-up with its RC table fitted to the extraction, constraints by
 mode, the partition from synthesis to GDS with its views and a passing sign-off run, and the top through its
-clock trees and a global route without overflow.
+clock trees and a global route without overflow, the top's detailed route without a violation, its
+GDS and a full sign-off run, and the top's flat timing. A rebuild of the partition from an empty build
+folder gives run 13's databases byte for byte (record 3.31).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top is routed without a violation (run 16, after ten iterations), but it has no GDS or sign-off run
-  yet: its ECO stage was running when this was written. On the flow's extraction the routed top reads
-  -1.563 ns setup and -0.114 ns hold; its clock tree's latency grew by up to 0.70 ns over its estimate
-  and its arrivals spread over 1.09 ns; the ECO's repair had reached -0.756 ns and
-  +0.100 ns before its reroute (`runs/README.rst`, records 3.26 and 3.27). Flat timing, IR drop and the
-  final bridge skew are not measured.
-- The bridge skew was 0.699 ns on run 16's extraction; the ECO stage's bridge step brought it to 0.104 ns
-  before its reroute. The 150 ps limit is judged on the final database, which the top does not have.
-- At the top, the estimates lie 25% to 30% below the extraction in mean capacitance on long nets (run 16,
-  `runs/sdt_top_correlate.rpt`), which the top's next tree and repair must allow for.
+- Top timing: sign-off reads -2.027 ns setup on the register bridge's read multiplexer, -0.909 ns
+  recovery from the core reset synchronizer and -0.168 ns hold at the slow corner on the partitions'
+  `sym_data` outputs, which the flow does not repair because it repairs hold at the fast corner only
+  (record 3.30). The deskew's read-pointer path (record 3.29) follows at about -1.3 ns.
+- The top's ECO was rerouting at 177 violations after twelve iterations, on one thread from the
+  ninth, when this was written (record 3.28); the sign-off run is on the detailed route without it.
+- Top electrical and clock limits: slew into the event SRAM's data inputs, 27 pins over 300 fF, a clock
+  buffer with a fanout of 16, 0.582 ns port skew and 254.6 ps clock slew at the typical corner; 18
+  nets over the antenna ratio.
+- The top's gate-level runs stop at 4.0 ns, the first clock edge, on a partition lane's assertion, with
+  values that change with the seed; the partitions run from their RTL there, and the likely cause, not
+  confirmed, is RTL registers that keep their random start values until that edge (record 3.30).
+- The bridge skew is 0.699 ns on the final database against 150 ps; the ECO's bridge step had brought
+  it to 0.104 ns before its reroute.
+- The top's estimates lie 25% to 30% below the extraction in mean capacitance on long nets; run 17
+  scaled them and repaired to a 0.75 ns slew, but its global route ended congested and was reverted
+  (record 3.29). The top's cells fill 46.9% of its placeable area against 54%, and 44 endpoint-group
+  and stage pairs lose more than their stage margin (`runs/sdt_top_measure.rpt`).
 - In the partition, estimated parasitics meet the 5% mean at every stage, but only 54% to 60% of long nets lie within 15%
   against 95%. Extracted capacitance per um varies by a factor of two with the neighbouring wires, so no
   per-layer table can reach that share (`runs/README.rst`, record 3.22).
@@ -88,7 +100,9 @@ cannot be reached because the time cannot be loaded, and the top bit of one pick
 argument from the RTL (not a proof) shows is always zero. The top bench's runs took 41 to 50 s against
 the 40 s that the bench budget suggests, on a loaded machine. The partition's ECO stage of
 run 13 ended with a non-zero exit after saving its database, and the later stages were run with
-`make -o sdt_lane_group-eco` (record 3.23).
+`make -o sdt_lane_group-eco` (record 3.23). The top's signed-off database was made by copying run 16's detailed route as the ECO
+stage's database and running fill, final and GDS with `make -o` on every earlier stage (record 3.30), so
+`make sdt_top` runs the ECO stage first and does not rebuild that database as it stands.
 
 ## Building and testing
 
