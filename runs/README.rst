@@ -648,6 +648,9 @@ the recorded run follows both fixes. Open, each with its pending row:
   their reset has no falling edge. A power-on reset edge in the top bench did not change it (commit
   8067067, reverted in commit e30eaed). The fix would touch the assertion in the frozen RTL.
 
+The ECO stage was later turned off at the top (commit 4e4a917, ``ECO_sdt_top := 0``), so that it passes
+the detailed route on unchanged; make then found the fill, final and GDS stages of this run up to date.
+
 The project's own measurements on the same database (``sdt_top_measure.rpt``): utilization 46.9% of the
 top's placeable area, channels 20.16 um, bridge skew 0.699 ns, 44 endpoint-group and stage pairs beyond
 their stage margin, and flat timing of -2.198 ns setup and -1.016 ns recovery in the functional mode at

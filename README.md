@@ -100,9 +100,9 @@ cannot be reached because the time cannot be loaded, and the top bit of one pick
 argument from the RTL (not a proof) shows is always zero. The top bench's runs took 41 to 50 s against
 the 40 s that the bench budget suggests, on a loaded machine. The partition's ECO stage of
 run 13 ended with a non-zero exit after saving its database, and the later stages were run with
-`make -o sdt_lane_group-eco` (record 3.23). The top's signed-off database was made by copying run 16's detailed route as the ECO
-stage's database and running fill, final and GDS with `make -o` on every earlier stage (record 3.30), so
-`make sdt_top` runs the ECO stage first and does not rebuild that database as it stands.
+`make -o sdt_lane_group-eco` (record 3.23). That ECO stage ran through make in the partition's rebuild of record 3.31. The top's ECO
+stage is off since commit 4e4a917 (`ECO_sdt_top := 0`) and passes the detailed route on unchanged; with it,
+make finds the top's signed-off fill, final and GDS stages up to date on run 16's detailed route.
 
 ## Building and testing
 
