@@ -105,7 +105,7 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),fill,eco,flow/fill.t
 
 # Hold misses that only extraction shows are repaired on the routed
 # database, from parasitics extracted in a session of their own
-# The top's ECO reroute had not ended after twelve iterations and five hours
+# The top's ECO reroute had not ended after twelve iterations and four hours
 # (runs record 3.28), so the top's ECO stage is off and passes the detailed
 # route on unchanged, as in the top's sign-off run (record 3.30).
 # ECO_sdt_top=1 turns it on.

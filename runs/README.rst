@@ -589,8 +589,8 @@ cell (7,222 um in all) and began its reroute of 2,212 nets at 36,885 violations,
 first iteration. With the padding set to zero for the ECO's legalization alone (commit ce7109e) the
 same repair moved cells by 1,688 um, touched 1,181 nets, and the reroute counted 14,787, 4,472, 4,172,
 1,808, 1,387, 1,042, 849, 606, 481, 365, 229 and 177 violations in its first twelve iterations. From the
-ninth on, the router's cpu time equalled its elapsed time (24 minutes per iteration on 8 threads): the
-violations sit in few regions and the iterations run on one thread. The reroute had not ended when the
+tenth on, the router's cpu time was about its elapsed time (21 to 29 minutes per iteration on 8
+threads): the violations sit in few regions and the iterations run on about one thread. The reroute had not ended when the
 records below were written, so the top has no ECO database; the sign-off run of record 3.30 is made on
 run 16's detailed route without it. The ECO's repair reached the same -0.756 ns setup (167 endpoints
 failing, the worst ``u_deskew/g_lane[14].read_pointer[4]``) and +0.100 ns hold as before, on the

@@ -69,8 +69,8 @@ Open, each listed in `signoff/pending` with its figure:
   recovery from the core reset synchronizer and -0.168 ns hold at the slow corner on the partitions'
   `sym_data` outputs, which the flow does not repair because it repairs hold at the fast corner only
   (record 3.30). The deskew's read-pointer path (record 3.29) follows at about -1.3 ns.
-- The top's ECO was rerouting at 177 violations after twelve iterations, on one thread from the
-  ninth, when this was written (record 3.28); the sign-off run is on the detailed route without it.
+- The top's ECO was rerouting at 177 violations after twelve iterations, on about one thread from the
+  tenth, when this was written (record 3.28); the sign-off run is on the detailed route without it.
 - Top electrical and clock limits: slew into the event SRAM's data inputs, 27 pins over 300 fF, a clock
   buffer with a fanout of 16, 0.582 ns port skew and 254.6 ps clock slew at the typical corner; 18
   nets over the antenna ratio.
