@@ -657,6 +657,10 @@ their stage margin, and flat timing of -2.198 ns setup and -1.016 ns recovery in
 the slow corner, with functional hold at the fast corner (+0.005 ns) and both shift-mode checks passing.
 The correlation against the final database gives the figures of record 3.27, since its wires are the
 detailed route's.
+The scan shift simulation of the top's final netlist, with the partitions' final netlists
+(``scripts/scan_shift.sh``), found every scan flip-flop on one of the 20 chains (lengths 93 to 1,083),
+then timed out at its 3000 s limit while shifting them for 2,198 cycles in Icarus, so it gives no
+result and fails.
 
 3.31 Partition: rebuilt from a clean folder
 -------------------------------------------
