@@ -78,7 +78,8 @@ Open, each listed in `signoff/pending` with its figure:
   values that change with the seed; the partitions run from their RTL there, and the likely cause, not
   confirmed, is RTL registers that keep their random start values until that edge (record 3.30).
 - The scan shift simulation of the top's final netlist timed out at its 3000 s limit in Icarus and
-  gives no result (record 3.30); the placed netlists' runs are the ones that passed.
+  gives no result (record 3.30). The earlier passing result in the design review table (DR9) names no
+  netlist; the script's default is the placed one.
 - The bridge skew is 0.699 ns on the final database against 150 ps; the ECO's bridge step had brought
   it to 0.104 ns before its reroute.
 - The top's estimates lie 25% to 30% below the extraction in mean capacitance on long nets; run 17
