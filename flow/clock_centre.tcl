@@ -95,7 +95,10 @@ proc centre_partition_clocks {cells} {
 # fanout limit, and its loads within the clock slew limit. A net over either
 # gets a buffer for each group of its loads, grouped by height along the
 # strip, placed at the group's centre, so that all its loads gain one stage.
-proc split_clock_loads {buffer_cell max_loads max_slew} {
+# A gap of more than max_gap in height starts a new group: equal groups by
+# count put one split buffer between three ts_out registers and others 950
+# um to their south (run 20), which read 660 ps of clock slew at sign-off.
+proc split_clock_loads {buffer_cell max_loads max_slew max_gap} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set split 0
@@ -127,8 +130,19 @@ proc split_clock_loads {buffer_cell max_loads max_slew} {
     }
     set placed [lsort -integer -index 2 $placed]
     set size [expr {int(ceil([llength $placed] / double($groups)))}]
-    for {set first 0} {$first < [llength $placed]} {incr first $size} {
-      set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set dbu [$block getDbUnitsPerMicron]
+    set groups {}
+    set group {}
+    foreach item $placed {
+      if {[llength $group] > 0 && ([llength $group] >= $size
+          || [lindex $item 2] - [lindex $group end 2] > $max_gap * $dbu)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $item
+    }
+    lappend groups $group
+    foreach group $groups {
       set x 0
       set y 0
       foreach item $group {

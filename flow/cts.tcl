@@ -205,7 +205,7 @@ estimate_parasitics -placement
 # loads in run 16.
 if {$level eq "sdt_top"} {
   source flow/clock_centre.tcl
-  split_clock_loads sg13g2_buf_4 8 0.25
+  split_clock_loads sg13g2_buf_4 8 0.25 100
   estimate_parasitics -placement
   centre_partition_clocks {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 }

@@ -254,13 +254,13 @@ foreach layer $metal_layers {
   dict set wire_resistance $layer $value
 }
 
-set via_resistance [dict create]
+set cut_resistance [dict create]
 foreach layer $cut_layers {
   if {![regexp {\n\s*RESISTANCE\s+([0-9.]+)\s*;} [lef_layer $layer] -> value]} {
     puts stderr "error: $layer has no RESISTANCE in $tech_lef"
     exit 1
   }
-  dict set via_resistance $layer [expr {$via_count_ratio * $value / 1000.0}]
+  dict set cut_resistance $layer [expr {$value / 1000.0}]
 }
 
 # Capacitance of global-route wires is per um of the estimate's own length,
@@ -301,21 +301,60 @@ set placement_rc {
   clock   {1.640E-03 1.365E-04}
 }
 
+# The top's wires are heavier per um than the partition's. On run 16's
+# final database its extraction gives 0.193 fF/um at the median against
+# 0.151 on run 13's partition, with 48% of it in coupling against 35%, and
+# the values above leave its estimates 25% to 30% low. The top therefore
+# takes its own capacitance, fitted the same way to run 16. Its detailed
+# route has 1.50 vias for each of the global route's. The via resistance is
+# raised to 1.893 times the LEF's, where the global route's mean wire delay
+# meets OpenRCX's, and the placement resistance is then set to meet it at
+# placement and tree.
+set top_via_ratio 1.893
+set top_route_capacitance {
+  Metal2     1.7348E-04
+  Metal3     1.6849E-04
+  Metal4     2.0336E-04
+  Metal5     1.6808E-04
+  TopMetal1  1.7755E-04
+}
+set top_placement_rc {
+  signal  {9.527E-04 2.1012E-04}
+  clock   {1.4858E-03 1.9591E-04}
+}
+
 set channel [open $output_dir/layer_rc.tcl w]
 puts $channel "# Layer and via RC for placement and global routing (kOhm/um, pF/um)"
 puts $channel "# Rule: wire resistance from the extraction rules, via resistance from the LEF,"
-puts $channel "# capacitance and placement wire RC correlated to OpenRCX on the routed partition"
+puts $channel "# capacitance and placement wire RC correlated to OpenRCX on the routed partition,"
+puts $channel "# and the top's own on the routed top"
 puts $channel "# Generated from $extraction_rules and $tech_lef"
 foreach layer $metal_layers {
   puts $channel [format "set_layer_rc -layer %-9s -resistance %.5E -capacitance %.5E" $layer \
     [dict get $wire_resistance $layer] [dict get $layer_capacitance $layer]]
 }
 foreach layer $cut_layers {
-  puts $channel [format "set_layer_rc -via   %-9s -resistance %.5E" $layer [dict get $via_resistance $layer]]
+  puts $channel [format "set_layer_rc -via   %-9s -resistance %.5E" $layer \
+    [expr {$via_count_ratio * [dict get $cut_resistance $layer]}]]
 }
 dict for {kind values} $placement_rc {
   puts $channel [format "set_wire_rc -%-6s -resistance %.5E -capacitance %.5E" $kind {*}$values]
 }
+
+# The stages source the table where the level is known
+puts $channel "if {\$level eq \"sdt_top\"} {"
+dict for {layer capacitance} $top_route_capacitance {
+  puts $channel [format "  set_layer_rc -layer %-9s -resistance %.5E -capacitance %.5E" $layer \
+    [dict get $wire_resistance $layer] $capacitance]
+}
+foreach layer $cut_layers {
+  puts $channel [format "  set_layer_rc -via   %-9s -resistance %.5E" $layer \
+    [expr {$top_via_ratio * [dict get $cut_resistance $layer]}]]
+}
+dict for {kind values} $top_placement_rc {
+  puts $channel [format "  set_wire_rc -%-6s -resistance %.5E -capacitance %.5E" $kind {*}$values]
+}
+puts $channel "}"
 close $channel
 
 puts "tech: [llength $dont_use] don't-use, [llength $clock] clock, [llength $hold] hold,\
