@@ -50,6 +50,13 @@ set eco_setup_margin 0.15
 # tree and global-route stages, where the repair of every violating endpoint
 # had not ended after 30 minutes, the top repairs the worst 5 percent.
 set repair_scope [expr {$level eq "sdt_top" ? {-repair_tns 5} : {}}]
+# Run 20's extraction read slews up to 2.88 ns and pins up to 372 fF on the
+# top's long strip nets, which its global-route repair had judged on an
+# estimate 40% below extraction, so the top repairs slew and capacitance
+# on the extraction first.
+if {$level eq "sdt_top"} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" {*}$repair_scope
 set hold_scope [expr {$level eq "sdt_top" ? {-max_buffer_percent 40} : {}}]
 repair_hold $hold_margin(route) {*}$hold_scope
@@ -76,6 +83,19 @@ if {[info exists ::clock_slew_nets]} {
   foreach name $::clock_slew_nets {
     set net [$block findNet $name]
     if {$net ne "NULL"} { dict set touched $name $net }
+  }
+}
+puts "ECO nets with new or moved pins: [dict size $touched]"
+# On run 20 the detailed router, given 729 nets without wires, still passed
+# over every net of the top in its first iteration, which took 42 minutes on
+# 2.2 threads on average and left 22,054 violations, and after five
+# iterations (2.5 hours) 1,518 remained (runs record 3.38). The same router
+# from the global route's guides alone, on every net, took 13 minutes for
+# its first iteration and 63 in all (run 20's detailed route). At the top
+# every signal wire is therefore removed and routed again from the guides.
+if {$level eq "sdt_top"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
 dict for {name net} $touched {
