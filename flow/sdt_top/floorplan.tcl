@@ -52,8 +52,12 @@ set scan_growth   [expr {$flops * ([master_area sg13g2_sdfrbpq_1] - [master_area
 
 # The top's registers wait for the partitions' own insertion delay in
 # delay buffers. Run 16 grew the scan-replaced cell area by 31% to its final
-# database (323,522 um2 to 424,604 um2), where the partition's grew by 15%.
-set repair_growth 1.31
+# database (323,522 um2 to 424,604 um2), where the partition's grew by 15%;
+# run 20 grew it by 29% (350,379 um2 to 451,738 um2, 53.21% of its region).
+# The die-area goal of 5,300,000 um2 leaves a growth of 1.28 at most, which
+# puts run 20's cells at about 54.5% of the narrower region, within the
+# 2 points around 54% that the utilization check allows.
+set repair_growth 1.28
 set sized_area    [expr {($cell_area + $scan_growth) * $repair_growth + $sram_area}]
 
 # ============================================================================
