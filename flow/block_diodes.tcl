@@ -50,5 +50,9 @@ proc protect_block_pins {masters} {
   }
   puts "antenna diodes at block pins: $::block_diode_count"
   global_connect
-  detailed_placement
+  # Run 22's narrower strip left the north band full around the event SRAM
+  # after hold repair, and the legalizer's default reach of 500 sites and
+  # 100 rows failed 59 hold buffers there; the top's tree stage legalizes
+  # with the same wider reach.
+  detailed_placement -max_displacement {3000 600}
 }
