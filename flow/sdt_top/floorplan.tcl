@@ -53,11 +53,12 @@ set scan_growth   [expr {$flops * ([master_area sg13g2_sdfrbpq_1] - [master_area
 # The top's registers wait for the partitions' own insertion delay in
 # delay buffers. Run 16 grew the scan-replaced cell area by 31% to its final
 # database (323,522 um2 to 424,604 um2), where the partition's grew by 15%;
-# run 20 grew it by 29% (350,379 um2 to 451,738 um2, 53.21% of its region).
-# The die-area goal of 5,300,000 um2 leaves a growth of 1.28 at most, which
-# puts run 20's cells at about 54.5% of the narrower region, within the
-# 2 points around 54% that the utilization check allows.
-set repair_growth 1.28
+# run 21 grew it by 31% to its global route (350,379 um2 to 457,907 um2).
+# Run 22 sized the region with 1.28 for the die-area goal: its narrower
+# strip took 1,863 hold buffers in place of 1,266, its legalizer moved
+# cells 229,253 um in all and its global route overflowed by 58,120, so
+# the region keeps the measured growth and the goal is met in the frame.
+set repair_growth 1.31
 set sized_area    [expr {($cell_area + $scan_growth) * $repair_growth + $sram_area}]
 
 # ============================================================================
@@ -78,9 +79,12 @@ set sram_halo_x     15.0
 set sram_halo_y     20.0
 set partition_halo  2.0
 
-set core_margin     [expr {10 * $site_width}]
-set core_bottom     [expr {2 * $row_height}]
-set column_left     [expr {32 * $site_width}]
+# The core keeps 5 sites from the east and west die edges and one row from
+# the north and south ones, room for the pins' access, since the outline
+# of runs 20 and 21 (5,317,996 um2) lies 0.3% over the die-area goal.
+set core_margin     [expr {5 * $site_width}]
+set core_bottom     [expr {1 * $row_height}]
+set column_left     [expr {$core_margin + 22 * $site_width}]
 set column_bottom   $core_bottom
 set column_height   [expr {4 * $partition_height + 3 * $channel_height}]
 set column_top      [expr {$column_bottom + $column_height}]
