@@ -7,8 +7,10 @@
 # mean. On run 20's routed top, leaf splitting had put one buffer between
 # three ts_out registers 950 um to its north and the tree's branch, and
 # those pins read 660 ps at the typical corner with their clock 0.88 ns
-# late. A register pin over the limit moves to the nearest leaf of the same
-# gated tree that has room under the fanout limit. A leaf that is left with
+# late. A leaf with a register pin over the limit first gets a larger
+# buffer; a pin still over it moves to the nearest leaf of the same gated
+# tree that has room under the fanout limit and that the clock reaches at
+# nearly the same time. A leaf that is left with
 # no register loses its buffer and its diodes. The nets that change are
 # listed in ::clock_slew_nets for the ECO's reroute.
 
@@ -46,6 +48,20 @@ proc clock_pin_slew {iterm} {
   return [expr {$slew eq "" ? 0.0 : $slew}]
 }
 
+proc clock_pin_arrival {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq ""} { return "" }
+  return [get_property $pin arrival_max_rise]
+}
+
+# The next clock buffer up in drive, or "" at the largest
+proc larger_clock_buffer {master} {
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set index [lsearch -exact $sizes $master]
+  if {$index < 0 || $index == [llength $sizes] - 1} { return "" }
+  return [lindex $sizes [expr {$index + 1}]]
+}
+
 proc is_register_clock {iterm} {
   return [expr {[[$iterm getMTerm] getName] eq "CLK"
                 && [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]}]
@@ -64,6 +80,37 @@ proc repair_clock_slew {max_slew reach max_loads} {
     dict lappend leaves [clock_tree_root $net] $net
   }
 
+  # A leaf whose own pins are over the limit first gets a larger buffer,
+  # which keeps its registers at the same depth of the tree. Run 21's ECO
+  # moved 19 pins that read 0.182 ns to 0.186 ns, some onto a branch of the
+  # gate tree 1.1 ns earlier than their leaf, and setup fell from -0.529 ns
+  # to -2.194 ns at one of them.
+  set resized 0
+  dict for {root nets} $leaves {
+    if {$root eq ""} { continue }
+    foreach net $nets {
+      for {set step 0} {$step < 2} {incr step} {
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] || ![is_register_clock $iterm]} { continue }
+          set worst [expr {max($worst, [clock_pin_slew $iterm])}]
+        }
+        if {$worst <= $max_slew} { break }
+        set inst [[clock_net_driver $net] getInst]
+        set larger [larger_clock_buffer [[$inst getMaster] getName]]
+        if {$larger eq ""} { break }
+        puts [format "clock slew: %s %.3f ns, driver %s from %s to %s" [$net getName] $worst \
+          [$inst getName] [[$inst getMaster] getName] $larger]
+        replace_cell [get_cells [$inst getName]] $larger
+        incr resized
+      }
+    }
+  }
+  puts "clock slew: $resized leaf buffers resized"
+
+  # A pin still over the limit moves to the nearest leaf of its tree that
+  # the clock reaches within 0.05 ns of its own leaf
+  set arrival_window 0.05
   set moved 0
   set removed 0
   set gone [dict create]
@@ -80,6 +127,7 @@ proc repair_clock_slew {max_slew reach max_loads} {
       foreach entry [lsort -real -decreasing -index 0 $late] {
         lassign $entry slew iterm
         lassign [$iterm getAvgXY] found pin_x pin_y
+        set own_arrival [clock_pin_arrival [clock_net_driver $net]]
         set best ""
         set best_distance [expr {$reach * 1000}]
         foreach other $nets {
@@ -92,6 +140,8 @@ proc repair_clock_slew {max_slew reach max_loads} {
             if {![$load isOutputSignal]} { set worst [expr {max($worst, [clock_pin_slew $load])}] }
           }
           if {$worst > 0.8 * $max_slew} { continue }
+          set arrival [clock_pin_arrival [clock_net_driver $other]]
+          if {$own_arrival eq "" || $arrival eq "" || abs($arrival - $own_arrival) > $arrival_window} { continue }
           lassign [[clock_net_driver $other] getAvgXY] found driver_x driver_y
           set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
           if {$distance < $best_distance} {
@@ -100,8 +150,8 @@ proc repair_clock_slew {max_slew reach max_loads} {
           }
         }
         if {$best eq ""} {
-          puts [format "clock slew: %s/CLK %.3f ns on %s, no leaf of its tree within %d um" \
-            [[$iterm getInst] getName] $slew [$net getName] $reach]
+          puts [format "clock slew: %s/CLK %.3f ns on %s, no leaf of its tree within %d um and %.2f ns" \
+            [[$iterm getInst] getName] $slew [$net getName] $reach $arrival_window]
           continue
         }
         $iterm disconnect

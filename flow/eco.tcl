@@ -86,24 +86,31 @@ if {[info exists ::clock_slew_nets]} {
   }
 }
 puts "ECO nets with new or moved pins: [dict size $touched]"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
 # On run 20 the detailed router, given 729 nets without wires, still passed
 # over every net of the top in its first iteration, which took 42 minutes on
 # 2.2 threads on average and left 22,054 violations, and after five
 # iterations (2.5 hours) 1,518 remained (runs record 3.38). The same router
 # from the global route's guides alone, on every net, took 13 minutes for
 # its first iteration and 63 in all (run 20's detailed route). At the top
-# every signal wire is therefore removed and routed again from the guides.
+# every signal wire is therefore removed and routed again from the guides,
+# once the global route has its new guides: removed before it, every net
+# counts as new to the incremental global route, which stopped on run 21
+# with GRT-0232.
 if {$level eq "sdt_top"} {
+  set rerouted 0
   foreach net [$block getNets] {
-    if {![$net isSpecial]} { dict set touched [$net getName] $net }
+    if {[$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rerouted }
   }
+  puts "ECO nets routed again from their guides: $rerouted"
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO nets routed again: [dict size $touched]"
-global_route -end_incremental
 
 detailed_route -output_drc $build_dir/reports/11_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
