@@ -289,8 +289,11 @@ on TopMetal1, but most buses run in the east strip. The stage registers therefor
 the configuration bus, and the partitions' answers return to the bridge on one registered chain through
 the group ports, one port a cycle. The top's placeable area (the strip, the north band and the buffer
 column) is sized at 54% of the top's cells and event SRAM, where the cells count the growth of 31% that
-run 16 measured from the scan-replaced netlist to its final database (the partition's is 15%). That gives
-a strip 188 um wide and a die of 1,366.08 um by 3,844.26 um, 5.25 mm2.
+runs 16 and 21 measured from the scan-replaced netlist to their final database and global route (the
+partition's is 15%). On the RTL changed after the freeze that gives a strip 205.44 um wide. The core
+keeps 2.4 um (5 sites) from the east and west die edges and 3.78 um (one row) from the north and south
+ones, so the die is 1,378.56 um by 3,836.70 um, 5.29 mm2, under the die-area goal of 5.30 mm2. A region
+sized with a growth of 1.28 in place of the frame's cut (run 22) failed global route.
 
 The partition routes signals on Metal1 to Metal5 and has its power grid on Metal5 and TopMetal1 with its
 supply pins on TopMetal1. The SRAMs block Metal1 to Metal4, so the Metal5 straps over them are spaced to

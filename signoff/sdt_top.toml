@@ -113,260 +113,260 @@ lib    = { slow = "build/sdt_lane_group/views/sdt_lane_group_slow.lib", typical 
 # that the sources follow the die outline. The table below is generated.
 [power]
 sources.VDD = [
-  ["TopMetal2", 1.00, 57.56],
-  ["TopMetal2", 1382.36, 57.56],
-  ["TopMetal2", 1.00, 117.56],
-  ["TopMetal2", 1382.36, 117.56],
-  ["TopMetal2", 1.00, 177.56],
-  ["TopMetal2", 1382.36, 177.56],
-  ["TopMetal2", 1.00, 237.56],
-  ["TopMetal2", 1382.36, 237.56],
-  ["TopMetal2", 1.00, 297.56],
-  ["TopMetal2", 1382.36, 297.56],
-  ["TopMetal2", 1.00, 357.56],
-  ["TopMetal2", 1382.36, 357.56],
-  ["TopMetal2", 1.00, 417.56],
-  ["TopMetal2", 1382.36, 417.56],
-  ["TopMetal2", 1.00, 477.56],
-  ["TopMetal2", 1382.36, 477.56],
-  ["TopMetal2", 1.00, 537.56],
-  ["TopMetal2", 1382.36, 537.56],
-  ["TopMetal2", 1.00, 597.56],
-  ["TopMetal2", 1382.36, 597.56],
-  ["TopMetal2", 1.00, 657.56],
-  ["TopMetal2", 1382.36, 657.56],
-  ["TopMetal2", 1.00, 717.56],
-  ["TopMetal2", 1382.36, 717.56],
-  ["TopMetal2", 1.00, 777.56],
-  ["TopMetal2", 1382.36, 777.56],
-  ["TopMetal2", 1.00, 837.56],
-  ["TopMetal2", 1382.36, 837.56],
-  ["TopMetal2", 1.00, 897.56],
-  ["TopMetal2", 1382.36, 897.56],
-  ["TopMetal2", 1.00, 957.56],
-  ["TopMetal2", 1382.36, 957.56],
-  ["TopMetal2", 1.00, 1017.56],
-  ["TopMetal2", 1382.36, 1017.56],
-  ["TopMetal2", 1.00, 1077.56],
-  ["TopMetal2", 1382.36, 1077.56],
-  ["TopMetal2", 1.00, 1137.56],
-  ["TopMetal2", 1382.36, 1137.56],
-  ["TopMetal2", 1.00, 1197.56],
-  ["TopMetal2", 1382.36, 1197.56],
-  ["TopMetal2", 1.00, 1257.56],
-  ["TopMetal2", 1382.36, 1257.56],
-  ["TopMetal2", 1.00, 1317.56],
-  ["TopMetal2", 1382.36, 1317.56],
-  ["TopMetal2", 1.00, 1377.56],
-  ["TopMetal2", 1382.36, 1377.56],
-  ["TopMetal2", 1.00, 1437.56],
-  ["TopMetal2", 1382.36, 1437.56],
-  ["TopMetal2", 1.00, 1497.56],
-  ["TopMetal2", 1382.36, 1497.56],
-  ["TopMetal2", 1.00, 1557.56],
-  ["TopMetal2", 1382.36, 1557.56],
-  ["TopMetal2", 1.00, 1617.56],
-  ["TopMetal2", 1382.36, 1617.56],
-  ["TopMetal2", 1.00, 1677.56],
-  ["TopMetal2", 1382.36, 1677.56],
-  ["TopMetal2", 1.00, 1737.56],
-  ["TopMetal2", 1382.36, 1737.56],
-  ["TopMetal2", 1.00, 1797.56],
-  ["TopMetal2", 1382.36, 1797.56],
-  ["TopMetal2", 1.00, 1857.56],
-  ["TopMetal2", 1382.36, 1857.56],
-  ["TopMetal2", 1.00, 1917.56],
-  ["TopMetal2", 1382.36, 1917.56],
-  ["TopMetal2", 1.00, 1977.56],
-  ["TopMetal2", 1382.36, 1977.56],
-  ["TopMetal2", 1.00, 2037.56],
-  ["TopMetal2", 1382.36, 2037.56],
-  ["TopMetal2", 1.00, 2097.56],
-  ["TopMetal2", 1382.36, 2097.56],
-  ["TopMetal2", 1.00, 2157.56],
-  ["TopMetal2", 1382.36, 2157.56],
-  ["TopMetal2", 1.00, 2217.56],
-  ["TopMetal2", 1382.36, 2217.56],
-  ["TopMetal2", 1.00, 2277.56],
-  ["TopMetal2", 1382.36, 2277.56],
-  ["TopMetal2", 1.00, 2337.56],
-  ["TopMetal2", 1382.36, 2337.56],
-  ["TopMetal2", 1.00, 2397.56],
-  ["TopMetal2", 1382.36, 2397.56],
-  ["TopMetal2", 1.00, 2457.56],
-  ["TopMetal2", 1382.36, 2457.56],
-  ["TopMetal2", 1.00, 2517.56],
-  ["TopMetal2", 1382.36, 2517.56],
-  ["TopMetal2", 1.00, 2577.56],
-  ["TopMetal2", 1382.36, 2577.56],
-  ["TopMetal2", 1.00, 2637.56],
-  ["TopMetal2", 1382.36, 2637.56],
-  ["TopMetal2", 1.00, 2697.56],
-  ["TopMetal2", 1382.36, 2697.56],
-  ["TopMetal2", 1.00, 2757.56],
-  ["TopMetal2", 1382.36, 2757.56],
-  ["TopMetal2", 1.00, 2817.56],
-  ["TopMetal2", 1382.36, 2817.56],
-  ["TopMetal2", 1.00, 2877.56],
-  ["TopMetal2", 1382.36, 2877.56],
-  ["TopMetal2", 1.00, 2937.56],
-  ["TopMetal2", 1382.36, 2937.56],
-  ["TopMetal2", 1.00, 2997.56],
-  ["TopMetal2", 1382.36, 2997.56],
-  ["TopMetal2", 1.00, 3057.56],
-  ["TopMetal2", 1382.36, 3057.56],
-  ["TopMetal2", 1.00, 3117.56],
-  ["TopMetal2", 1382.36, 3117.56],
-  ["TopMetal2", 1.00, 3177.56],
-  ["TopMetal2", 1382.36, 3177.56],
-  ["TopMetal2", 1.00, 3237.56],
-  ["TopMetal2", 1382.36, 3237.56],
-  ["TopMetal2", 1.00, 3297.56],
-  ["TopMetal2", 1382.36, 3297.56],
-  ["TopMetal2", 1.00, 3357.56],
-  ["TopMetal2", 1382.36, 3357.56],
-  ["TopMetal2", 1.00, 3417.56],
-  ["TopMetal2", 1382.36, 3417.56],
-  ["TopMetal2", 1.00, 3477.56],
-  ["TopMetal2", 1382.36, 3477.56],
-  ["TopMetal2", 1.00, 3537.56],
-  ["TopMetal2", 1382.36, 3537.56],
-  ["TopMetal2", 1.00, 3597.56],
-  ["TopMetal2", 1382.36, 3597.56],
-  ["TopMetal2", 1.00, 3657.56],
-  ["TopMetal2", 1382.36, 3657.56],
-  ["TopMetal2", 1.00, 3717.56],
-  ["TopMetal2", 1382.36, 3717.56],
-  ["TopMetal2", 1.00, 3777.56],
-  ["TopMetal2", 1382.36, 3777.56]
+  ["TopMetal2", 1.00, 53.78],
+  ["TopMetal2", 1377.56, 53.78],
+  ["TopMetal2", 1.00, 113.78],
+  ["TopMetal2", 1377.56, 113.78],
+  ["TopMetal2", 1.00, 173.78],
+  ["TopMetal2", 1377.56, 173.78],
+  ["TopMetal2", 1.00, 233.78],
+  ["TopMetal2", 1377.56, 233.78],
+  ["TopMetal2", 1.00, 293.78],
+  ["TopMetal2", 1377.56, 293.78],
+  ["TopMetal2", 1.00, 353.78],
+  ["TopMetal2", 1377.56, 353.78],
+  ["TopMetal2", 1.00, 413.78],
+  ["TopMetal2", 1377.56, 413.78],
+  ["TopMetal2", 1.00, 473.78],
+  ["TopMetal2", 1377.56, 473.78],
+  ["TopMetal2", 1.00, 533.78],
+  ["TopMetal2", 1377.56, 533.78],
+  ["TopMetal2", 1.00, 593.78],
+  ["TopMetal2", 1377.56, 593.78],
+  ["TopMetal2", 1.00, 653.78],
+  ["TopMetal2", 1377.56, 653.78],
+  ["TopMetal2", 1.00, 713.78],
+  ["TopMetal2", 1377.56, 713.78],
+  ["TopMetal2", 1.00, 773.78],
+  ["TopMetal2", 1377.56, 773.78],
+  ["TopMetal2", 1.00, 833.78],
+  ["TopMetal2", 1377.56, 833.78],
+  ["TopMetal2", 1.00, 893.78],
+  ["TopMetal2", 1377.56, 893.78],
+  ["TopMetal2", 1.00, 953.78],
+  ["TopMetal2", 1377.56, 953.78],
+  ["TopMetal2", 1.00, 1013.78],
+  ["TopMetal2", 1377.56, 1013.78],
+  ["TopMetal2", 1.00, 1073.78],
+  ["TopMetal2", 1377.56, 1073.78],
+  ["TopMetal2", 1.00, 1133.78],
+  ["TopMetal2", 1377.56, 1133.78],
+  ["TopMetal2", 1.00, 1193.78],
+  ["TopMetal2", 1377.56, 1193.78],
+  ["TopMetal2", 1.00, 1253.78],
+  ["TopMetal2", 1377.56, 1253.78],
+  ["TopMetal2", 1.00, 1313.78],
+  ["TopMetal2", 1377.56, 1313.78],
+  ["TopMetal2", 1.00, 1373.78],
+  ["TopMetal2", 1377.56, 1373.78],
+  ["TopMetal2", 1.00, 1433.78],
+  ["TopMetal2", 1377.56, 1433.78],
+  ["TopMetal2", 1.00, 1493.78],
+  ["TopMetal2", 1377.56, 1493.78],
+  ["TopMetal2", 1.00, 1553.78],
+  ["TopMetal2", 1377.56, 1553.78],
+  ["TopMetal2", 1.00, 1613.78],
+  ["TopMetal2", 1377.56, 1613.78],
+  ["TopMetal2", 1.00, 1673.78],
+  ["TopMetal2", 1377.56, 1673.78],
+  ["TopMetal2", 1.00, 1733.78],
+  ["TopMetal2", 1377.56, 1733.78],
+  ["TopMetal2", 1.00, 1793.78],
+  ["TopMetal2", 1377.56, 1793.78],
+  ["TopMetal2", 1.00, 1853.78],
+  ["TopMetal2", 1377.56, 1853.78],
+  ["TopMetal2", 1.00, 1913.78],
+  ["TopMetal2", 1377.56, 1913.78],
+  ["TopMetal2", 1.00, 1973.78],
+  ["TopMetal2", 1377.56, 1973.78],
+  ["TopMetal2", 1.00, 2033.78],
+  ["TopMetal2", 1377.56, 2033.78],
+  ["TopMetal2", 1.00, 2093.78],
+  ["TopMetal2", 1377.56, 2093.78],
+  ["TopMetal2", 1.00, 2153.78],
+  ["TopMetal2", 1377.56, 2153.78],
+  ["TopMetal2", 1.00, 2213.78],
+  ["TopMetal2", 1377.56, 2213.78],
+  ["TopMetal2", 1.00, 2273.78],
+  ["TopMetal2", 1377.56, 2273.78],
+  ["TopMetal2", 1.00, 2333.78],
+  ["TopMetal2", 1377.56, 2333.78],
+  ["TopMetal2", 1.00, 2393.78],
+  ["TopMetal2", 1377.56, 2393.78],
+  ["TopMetal2", 1.00, 2453.78],
+  ["TopMetal2", 1377.56, 2453.78],
+  ["TopMetal2", 1.00, 2513.78],
+  ["TopMetal2", 1377.56, 2513.78],
+  ["TopMetal2", 1.00, 2573.78],
+  ["TopMetal2", 1377.56, 2573.78],
+  ["TopMetal2", 1.00, 2633.78],
+  ["TopMetal2", 1377.56, 2633.78],
+  ["TopMetal2", 1.00, 2693.78],
+  ["TopMetal2", 1377.56, 2693.78],
+  ["TopMetal2", 1.00, 2753.78],
+  ["TopMetal2", 1377.56, 2753.78],
+  ["TopMetal2", 1.00, 2813.78],
+  ["TopMetal2", 1377.56, 2813.78],
+  ["TopMetal2", 1.00, 2873.78],
+  ["TopMetal2", 1377.56, 2873.78],
+  ["TopMetal2", 1.00, 2933.78],
+  ["TopMetal2", 1377.56, 2933.78],
+  ["TopMetal2", 1.00, 2993.78],
+  ["TopMetal2", 1377.56, 2993.78],
+  ["TopMetal2", 1.00, 3053.78],
+  ["TopMetal2", 1377.56, 3053.78],
+  ["TopMetal2", 1.00, 3113.78],
+  ["TopMetal2", 1377.56, 3113.78],
+  ["TopMetal2", 1.00, 3173.78],
+  ["TopMetal2", 1377.56, 3173.78],
+  ["TopMetal2", 1.00, 3233.78],
+  ["TopMetal2", 1377.56, 3233.78],
+  ["TopMetal2", 1.00, 3293.78],
+  ["TopMetal2", 1377.56, 3293.78],
+  ["TopMetal2", 1.00, 3353.78],
+  ["TopMetal2", 1377.56, 3353.78],
+  ["TopMetal2", 1.00, 3413.78],
+  ["TopMetal2", 1377.56, 3413.78],
+  ["TopMetal2", 1.00, 3473.78],
+  ["TopMetal2", 1377.56, 3473.78],
+  ["TopMetal2", 1.00, 3533.78],
+  ["TopMetal2", 1377.56, 3533.78],
+  ["TopMetal2", 1.00, 3593.78],
+  ["TopMetal2", 1377.56, 3593.78],
+  ["TopMetal2", 1.00, 3653.78],
+  ["TopMetal2", 1377.56, 3653.78],
+  ["TopMetal2", 1.00, 3713.78],
+  ["TopMetal2", 1377.56, 3713.78],
+  ["TopMetal2", 1.00, 3773.78],
+  ["TopMetal2", 1377.56, 3773.78]
 ]
 sources.VSS = [
-  ["TopMetal2", 1.00, 27.56],
-  ["TopMetal2", 1382.36, 27.56],
-  ["TopMetal2", 1.00, 87.56],
-  ["TopMetal2", 1382.36, 87.56],
-  ["TopMetal2", 1.00, 147.56],
-  ["TopMetal2", 1382.36, 147.56],
-  ["TopMetal2", 1.00, 207.56],
-  ["TopMetal2", 1382.36, 207.56],
-  ["TopMetal2", 1.00, 267.56],
-  ["TopMetal2", 1382.36, 267.56],
-  ["TopMetal2", 1.00, 327.56],
-  ["TopMetal2", 1382.36, 327.56],
-  ["TopMetal2", 1.00, 387.56],
-  ["TopMetal2", 1382.36, 387.56],
-  ["TopMetal2", 1.00, 447.56],
-  ["TopMetal2", 1382.36, 447.56],
-  ["TopMetal2", 1.00, 507.56],
-  ["TopMetal2", 1382.36, 507.56],
-  ["TopMetal2", 1.00, 567.56],
-  ["TopMetal2", 1382.36, 567.56],
-  ["TopMetal2", 1.00, 627.56],
-  ["TopMetal2", 1382.36, 627.56],
-  ["TopMetal2", 1.00, 687.56],
-  ["TopMetal2", 1382.36, 687.56],
-  ["TopMetal2", 1.00, 747.56],
-  ["TopMetal2", 1382.36, 747.56],
-  ["TopMetal2", 1.00, 807.56],
-  ["TopMetal2", 1382.36, 807.56],
-  ["TopMetal2", 1.00, 867.56],
-  ["TopMetal2", 1382.36, 867.56],
-  ["TopMetal2", 1.00, 927.56],
-  ["TopMetal2", 1382.36, 927.56],
-  ["TopMetal2", 1.00, 987.56],
-  ["TopMetal2", 1382.36, 987.56],
-  ["TopMetal2", 1.00, 1047.56],
-  ["TopMetal2", 1382.36, 1047.56],
-  ["TopMetal2", 1.00, 1107.56],
-  ["TopMetal2", 1382.36, 1107.56],
-  ["TopMetal2", 1.00, 1167.56],
-  ["TopMetal2", 1382.36, 1167.56],
-  ["TopMetal2", 1.00, 1227.56],
-  ["TopMetal2", 1382.36, 1227.56],
-  ["TopMetal2", 1.00, 1287.56],
-  ["TopMetal2", 1382.36, 1287.56],
-  ["TopMetal2", 1.00, 1347.56],
-  ["TopMetal2", 1382.36, 1347.56],
-  ["TopMetal2", 1.00, 1407.56],
-  ["TopMetal2", 1382.36, 1407.56],
-  ["TopMetal2", 1.00, 1467.56],
-  ["TopMetal2", 1382.36, 1467.56],
-  ["TopMetal2", 1.00, 1527.56],
-  ["TopMetal2", 1382.36, 1527.56],
-  ["TopMetal2", 1.00, 1587.56],
-  ["TopMetal2", 1382.36, 1587.56],
-  ["TopMetal2", 1.00, 1647.56],
-  ["TopMetal2", 1382.36, 1647.56],
-  ["TopMetal2", 1.00, 1707.56],
-  ["TopMetal2", 1382.36, 1707.56],
-  ["TopMetal2", 1.00, 1767.56],
-  ["TopMetal2", 1382.36, 1767.56],
-  ["TopMetal2", 1.00, 1827.56],
-  ["TopMetal2", 1382.36, 1827.56],
-  ["TopMetal2", 1.00, 1887.56],
-  ["TopMetal2", 1382.36, 1887.56],
-  ["TopMetal2", 1.00, 1947.56],
-  ["TopMetal2", 1382.36, 1947.56],
-  ["TopMetal2", 1.00, 2007.56],
-  ["TopMetal2", 1382.36, 2007.56],
-  ["TopMetal2", 1.00, 2067.56],
-  ["TopMetal2", 1382.36, 2067.56],
-  ["TopMetal2", 1.00, 2127.56],
-  ["TopMetal2", 1382.36, 2127.56],
-  ["TopMetal2", 1.00, 2187.56],
-  ["TopMetal2", 1382.36, 2187.56],
-  ["TopMetal2", 1.00, 2247.56],
-  ["TopMetal2", 1382.36, 2247.56],
-  ["TopMetal2", 1.00, 2307.56],
-  ["TopMetal2", 1382.36, 2307.56],
-  ["TopMetal2", 1.00, 2367.56],
-  ["TopMetal2", 1382.36, 2367.56],
-  ["TopMetal2", 1.00, 2427.56],
-  ["TopMetal2", 1382.36, 2427.56],
-  ["TopMetal2", 1.00, 2487.56],
-  ["TopMetal2", 1382.36, 2487.56],
-  ["TopMetal2", 1.00, 2547.56],
-  ["TopMetal2", 1382.36, 2547.56],
-  ["TopMetal2", 1.00, 2607.56],
-  ["TopMetal2", 1382.36, 2607.56],
-  ["TopMetal2", 1.00, 2667.56],
-  ["TopMetal2", 1382.36, 2667.56],
-  ["TopMetal2", 1.00, 2727.56],
-  ["TopMetal2", 1382.36, 2727.56],
-  ["TopMetal2", 1.00, 2787.56],
-  ["TopMetal2", 1382.36, 2787.56],
-  ["TopMetal2", 1.00, 2847.56],
-  ["TopMetal2", 1382.36, 2847.56],
-  ["TopMetal2", 1.00, 2907.56],
-  ["TopMetal2", 1382.36, 2907.56],
-  ["TopMetal2", 1.00, 2967.56],
-  ["TopMetal2", 1382.36, 2967.56],
-  ["TopMetal2", 1.00, 3027.56],
-  ["TopMetal2", 1382.36, 3027.56],
-  ["TopMetal2", 1.00, 3087.56],
-  ["TopMetal2", 1382.36, 3087.56],
-  ["TopMetal2", 1.00, 3147.56],
-  ["TopMetal2", 1382.36, 3147.56],
-  ["TopMetal2", 1.00, 3207.56],
-  ["TopMetal2", 1382.36, 3207.56],
-  ["TopMetal2", 1.00, 3267.56],
-  ["TopMetal2", 1382.36, 3267.56],
-  ["TopMetal2", 1.00, 3327.56],
-  ["TopMetal2", 1382.36, 3327.56],
-  ["TopMetal2", 1.00, 3387.56],
-  ["TopMetal2", 1382.36, 3387.56],
-  ["TopMetal2", 1.00, 3447.56],
-  ["TopMetal2", 1382.36, 3447.56],
-  ["TopMetal2", 1.00, 3507.56],
-  ["TopMetal2", 1382.36, 3507.56],
-  ["TopMetal2", 1.00, 3567.56],
-  ["TopMetal2", 1382.36, 3567.56],
-  ["TopMetal2", 1.00, 3627.56],
-  ["TopMetal2", 1382.36, 3627.56],
-  ["TopMetal2", 1.00, 3687.56],
-  ["TopMetal2", 1382.36, 3687.56],
-  ["TopMetal2", 1.00, 3747.56],
-  ["TopMetal2", 1382.36, 3747.56],
-  ["TopMetal2", 1.00, 3807.56],
-  ["TopMetal2", 1382.36, 3807.56]
+  ["TopMetal2", 1.00, 23.78],
+  ["TopMetal2", 1377.56, 23.78],
+  ["TopMetal2", 1.00, 83.78],
+  ["TopMetal2", 1377.56, 83.78],
+  ["TopMetal2", 1.00, 143.78],
+  ["TopMetal2", 1377.56, 143.78],
+  ["TopMetal2", 1.00, 203.78],
+  ["TopMetal2", 1377.56, 203.78],
+  ["TopMetal2", 1.00, 263.78],
+  ["TopMetal2", 1377.56, 263.78],
+  ["TopMetal2", 1.00, 323.78],
+  ["TopMetal2", 1377.56, 323.78],
+  ["TopMetal2", 1.00, 383.78],
+  ["TopMetal2", 1377.56, 383.78],
+  ["TopMetal2", 1.00, 443.78],
+  ["TopMetal2", 1377.56, 443.78],
+  ["TopMetal2", 1.00, 503.78],
+  ["TopMetal2", 1377.56, 503.78],
+  ["TopMetal2", 1.00, 563.78],
+  ["TopMetal2", 1377.56, 563.78],
+  ["TopMetal2", 1.00, 623.78],
+  ["TopMetal2", 1377.56, 623.78],
+  ["TopMetal2", 1.00, 683.78],
+  ["TopMetal2", 1377.56, 683.78],
+  ["TopMetal2", 1.00, 743.78],
+  ["TopMetal2", 1377.56, 743.78],
+  ["TopMetal2", 1.00, 803.78],
+  ["TopMetal2", 1377.56, 803.78],
+  ["TopMetal2", 1.00, 863.78],
+  ["TopMetal2", 1377.56, 863.78],
+  ["TopMetal2", 1.00, 923.78],
+  ["TopMetal2", 1377.56, 923.78],
+  ["TopMetal2", 1.00, 983.78],
+  ["TopMetal2", 1377.56, 983.78],
+  ["TopMetal2", 1.00, 1043.78],
+  ["TopMetal2", 1377.56, 1043.78],
+  ["TopMetal2", 1.00, 1103.78],
+  ["TopMetal2", 1377.56, 1103.78],
+  ["TopMetal2", 1.00, 1163.78],
+  ["TopMetal2", 1377.56, 1163.78],
+  ["TopMetal2", 1.00, 1223.78],
+  ["TopMetal2", 1377.56, 1223.78],
+  ["TopMetal2", 1.00, 1283.78],
+  ["TopMetal2", 1377.56, 1283.78],
+  ["TopMetal2", 1.00, 1343.78],
+  ["TopMetal2", 1377.56, 1343.78],
+  ["TopMetal2", 1.00, 1403.78],
+  ["TopMetal2", 1377.56, 1403.78],
+  ["TopMetal2", 1.00, 1463.78],
+  ["TopMetal2", 1377.56, 1463.78],
+  ["TopMetal2", 1.00, 1523.78],
+  ["TopMetal2", 1377.56, 1523.78],
+  ["TopMetal2", 1.00, 1583.78],
+  ["TopMetal2", 1377.56, 1583.78],
+  ["TopMetal2", 1.00, 1643.78],
+  ["TopMetal2", 1377.56, 1643.78],
+  ["TopMetal2", 1.00, 1703.78],
+  ["TopMetal2", 1377.56, 1703.78],
+  ["TopMetal2", 1.00, 1763.78],
+  ["TopMetal2", 1377.56, 1763.78],
+  ["TopMetal2", 1.00, 1823.78],
+  ["TopMetal2", 1377.56, 1823.78],
+  ["TopMetal2", 1.00, 1883.78],
+  ["TopMetal2", 1377.56, 1883.78],
+  ["TopMetal2", 1.00, 1943.78],
+  ["TopMetal2", 1377.56, 1943.78],
+  ["TopMetal2", 1.00, 2003.78],
+  ["TopMetal2", 1377.56, 2003.78],
+  ["TopMetal2", 1.00, 2063.78],
+  ["TopMetal2", 1377.56, 2063.78],
+  ["TopMetal2", 1.00, 2123.78],
+  ["TopMetal2", 1377.56, 2123.78],
+  ["TopMetal2", 1.00, 2183.78],
+  ["TopMetal2", 1377.56, 2183.78],
+  ["TopMetal2", 1.00, 2243.78],
+  ["TopMetal2", 1377.56, 2243.78],
+  ["TopMetal2", 1.00, 2303.78],
+  ["TopMetal2", 1377.56, 2303.78],
+  ["TopMetal2", 1.00, 2363.78],
+  ["TopMetal2", 1377.56, 2363.78],
+  ["TopMetal2", 1.00, 2423.78],
+  ["TopMetal2", 1377.56, 2423.78],
+  ["TopMetal2", 1.00, 2483.78],
+  ["TopMetal2", 1377.56, 2483.78],
+  ["TopMetal2", 1.00, 2543.78],
+  ["TopMetal2", 1377.56, 2543.78],
+  ["TopMetal2", 1.00, 2603.78],
+  ["TopMetal2", 1377.56, 2603.78],
+  ["TopMetal2", 1.00, 2663.78],
+  ["TopMetal2", 1377.56, 2663.78],
+  ["TopMetal2", 1.00, 2723.78],
+  ["TopMetal2", 1377.56, 2723.78],
+  ["TopMetal2", 1.00, 2783.78],
+  ["TopMetal2", 1377.56, 2783.78],
+  ["TopMetal2", 1.00, 2843.78],
+  ["TopMetal2", 1377.56, 2843.78],
+  ["TopMetal2", 1.00, 2903.78],
+  ["TopMetal2", 1377.56, 2903.78],
+  ["TopMetal2", 1.00, 2963.78],
+  ["TopMetal2", 1377.56, 2963.78],
+  ["TopMetal2", 1.00, 3023.78],
+  ["TopMetal2", 1377.56, 3023.78],
+  ["TopMetal2", 1.00, 3083.78],
+  ["TopMetal2", 1377.56, 3083.78],
+  ["TopMetal2", 1.00, 3143.78],
+  ["TopMetal2", 1377.56, 3143.78],
+  ["TopMetal2", 1.00, 3203.78],
+  ["TopMetal2", 1377.56, 3203.78],
+  ["TopMetal2", 1.00, 3263.78],
+  ["TopMetal2", 1377.56, 3263.78],
+  ["TopMetal2", 1.00, 3323.78],
+  ["TopMetal2", 1377.56, 3323.78],
+  ["TopMetal2", 1.00, 3383.78],
+  ["TopMetal2", 1377.56, 3383.78],
+  ["TopMetal2", 1.00, 3443.78],
+  ["TopMetal2", 1377.56, 3443.78],
+  ["TopMetal2", 1.00, 3503.78],
+  ["TopMetal2", 1377.56, 3503.78],
+  ["TopMetal2", 1.00, 3563.78],
+  ["TopMetal2", 1377.56, 3563.78],
+  ["TopMetal2", 1.00, 3623.78],
+  ["TopMetal2", 1377.56, 3623.78],
+  ["TopMetal2", 1.00, 3683.78],
+  ["TopMetal2", 1377.56, 3683.78],
+  ["TopMetal2", 1.00, 3743.78],
+  ["TopMetal2", 1377.56, 3743.78],
+  ["TopMetal2", 1.00, 3803.78],
+  ["TopMetal2", 1377.56, 3803.78]
 ]

@@ -9,26 +9,27 @@ lane-group partitions (`sdt_lane_group`) sit under the top (`sdt_top`), with nin
 
 ![sdt_lane_group routed](runs/sdt_lane_group_routed.png) ![sdt_top routed](runs/sdt_top_routed.png)
 
-The routed partition `sdt_lane_group` (run 13) and the top's final database of run 20 are shown above,
-cells coloured by unit; run 20's global route with its density and usage map is in
-`runs/sdt_top_run20_heatmap.png`. The partition gives **SIGNOFF PASS**: its sign-off run was repeated on
+The routed partition `sdt_lane_group` (run 13) and the top's final database of run 23 without its ECO
+are shown above, cells coloured by unit; run 23's placement density and routing usage map is in
+`runs/sdt_top_heatmap.png`. The partition gives **SIGNOFF PASS**: its sign-off run was repeated on
 run 13's unchanged database with the current RTL, whose lane assertion changed after the freeze while its
 synthesized netlist stayed byte for byte the same (records 3.33 and 3.34). The top's latest full sign-off
-run is run 20 without its ECO, on the RTL changed after the freeze, sized at 54% (record 3.37). It gives
-**SIGNOFF FAIL**: 25 checks pass, DRC, LVS, antennas, IR drop and the gate-level runs among them, while
-setup (-2.566 ns on the register bridge's write selects), a little hold, the ts_out registers' clock slew
-and port skew, slew and capacitance on a few long nets, and the die-area goal stay open; the antenna
-row of `signoff/pending`, which no longer fails and is now removed, and the record check, which compares
-with run 16, failed as well. The
-block as a whole is therefore **not signed off**.
+run is run 23 without its ECO (record 3.42). It gives **SIGNOFF FAIL**: 25 checks pass, DRC, LVS,
+antennas, IR drop, the gate-level runs, the electrical limits and the die-area goal (5,289,123 um2)
+among them; setup (-0.739 ns at 52 endpoints on the register bridge), hold (-0.037 ns on three bridge
+read paths), port skew (0.620 ns) and clock slew (168.3 ps on one pin) stay open, as does the record
+check, which compares with run 16; the electrical and goal checks failed only because their pending
+rows, now removed, no longer had anything to cover. The block as a whole is therefore **not signed
+off**.
 
-Run 20 is run 19's RTL and floorplan with an even placement of the east strip and 30% of Metal2 held
-back at global route (commit 22cfe8d). Its detailed route ended clean in 91 minutes, against run 19's
-unfinished 24 to 32 minutes an iteration. Make builds run 20's flow with the top's ECO stage turned on,
-which adds extraction-based setup and hold repair, the bridge's clock balance and a repair of register
-clock pins over the slew limit (commit 3863f96); that stage has not yet ended on run 20 (see below).
-Every figure names the run that made it in `runs/README.rst`. The partition's database is run 13, made by
-the flow of commit 35885a0 on the RTL of commit bd8d2f3.
+Run 23 is run 20's flow with the top's own RC table of record 3.36 (runs 21 to 23), leaf splitting that
+breaks at a 100 um gap, and the die-area goal met by a core frame of 5 sites and one row in place of 10
+sites and two rows (commit a0f271a), with the ECO stage of commit 6de1566. The top's global-route
+estimate now lies 0.07 to 0.26 ns above extraction per endpoint group, against 1 to 2.7 ns on run 20.
+Run 23's ECO stage repaired setup to -0.015 ns and hold on the flow's extraction, and its reroute had not
+ended at this writing, so it has no sign-off yet. Make builds run 23's flow. Every figure names the run
+that made it in `runs/README.rst`. The partition's database is run 13, made by the flow of commit
+35885a0 on the RTL of commit bd8d2f3, and rebuilt byte for byte by the flow of run 21 (record 3.39).
 
 ## Targets and results
 
@@ -37,21 +38,21 @@ The table lists each target of the specification with its measured figure.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`runs/sdt_lane_group_signoff.rpt`) | run 13's database, current RTL (record 3.34) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed: slack, clocks, electrical and the die-area goal open, the pending antenna row stale and the record check against run 16 failed (`runs/sdt_top_signoff.rpt`) | run 20 without its ECO (record 3.37) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed: slack, clocks and the record check open, the stale electrical and goal rows of `signoff/pending` failed and are removed (`runs/sdt_top_signoff.rpt`) | run 23 without its ECO (record 3.42) |
 | Setup, slow corner, partition | 0 ns | +0.384 ns (sign-off, extracted) | run 13 |
 | Hold, fast corner, partition | 0 ns | +0.044 ns (sign-off, extracted) | run 13 |
-| Setup, slow corner, top | 0 ns | -2.566 ns, 148 endpoints (sign-off, extracted); -2.109 ns on the flow's extraction, -0.001 ns on the global route's estimate | run 20 without its ECO |
-| Hold, top | 0 ns | -0.013 ns at the fast corner, -0.090 ns at the slow one and -0.021 ns at the typical one, on two scan inputs (sign-off, extracted) | run 20 without its ECO |
-| Flat timing across the hierarchy | met in both modes | top: functional setup -2.763 ns at the slow corner, hold -0.027 ns at the fast corner in both modes; shift setup at the slow corner met | run 20 without its ECO |
+| Setup, slow corner, top | 0 ns | -0.739 ns, 52 endpoints (sign-off, extracted); -0.428 ns on the flow's extraction, -0.279 ns on the global route's estimate; -0.015 ns after the ECO's repair step on the flow's extraction, not rerouted | run 23 |
+| Hold, top | 0 ns | -0.037 ns at the fast corner on three bridge read paths (sign-off, extracted) | run 23 without its ECO |
+| Flat timing across the hierarchy | met in both modes | top: functional setup -0.883 ns at the slow corner, hold -0.066 ns at the fast corner in both modes; shift setup at the slow corner met | run 23 without its ECO |
 | Static IR drop, partition | 1.5% | 0.08% | run 13 |
-| Static IR drop, top | 1.5% | 0.146% (sign-off) | run 20 without its ECO |
+| Static IR drop, top | 1.5% | 0.153% (sign-off) | run 23 without its ECO |
 | Partition cells | ceiling 34,000, about 17,000 planned | 20,310 synthesized, 23,942 placed with tree and repair | run 13 |
-| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,300 synthesized, 25,101 placed with tree and repair | run 20 |
-| Utilization at sizing | 54% | partition 54%, 55.5% routed; top 53.21% of its placeable area on run 20's final database | runs 13 and 20 |
-| Die area | partition at most 1,060,000 um2, top at most 5,300,000 um2 | partition 1,041,570 um2; top 5,317,996 um2 | runs 13 and 20 |
+| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,300 synthesized, 25,600 on the final database with tree, repair and diodes | run 23 |
+| Utilization at sizing | 54% | partition 54%, 55.5% routed; top 54.00% of its placeable area on run 23's final database | runs 13 and 23 |
+| Die area | partition at most 1,060,000 um2, top at most 5,300,000 um2 | partition 1,041,570 um2; top 5,289,123 um2 | runs 13 and 23 |
 | Partition aspect ratio | 1.3 | 1.30 | run 13 |
 | Channels between partitions | at most 25 um | 20.16 um | run 14 |
-| Global route overflow, top | 0 | 0 (runs 14 to 16, 19 and 20); 3,401 in run 18 and 3,516 in run 19a before the Metal2 reserve fell to 10% | runs 14 to 20 |
+| Global route overflow, top | 0 | 0 (runs 14 to 16, 19 to 21 and 23); 3,401 in run 18, 3,516 in run 19a and 58,120 in run 22 | runs 14 to 23 |
 | Symbol throughput | 100% | 100% at both levels | sign-off bench, run 13; top bench of commit 6a2211a |
 | Trigger latency beyond deskew | at most 18 cycles | 15 cycles on the RTL changed after the freeze, whose deskew decides a cycle ahead (specification, section 9.1); 14 cycles on the frozen RTL | sign-off bench of run 20; top bench of commit 6a2211a |
 | Trigger latency spread | 0 | 0 | sign-off bench of run 20 |
@@ -59,8 +60,8 @@ The table lists each target of the specification with its measured figure.
 | Mutants, partition | 85% and 70% | 100% and 100% | run 13 |
 | Coverage, top | 90% lines and branches | 99.82% lines, 99.53% branches | `make ci` on commits 7a9fb90 and 2146222 |
 | Mutants, top | 85% and 70% | 93.3% (28 of 30) and 100% | `make ci` on commit 2146222 |
-| Aclk to clk skew at the bridge | at most 150 ps | 0.457 ns on the final database without the ECO (`scripts/bridge_skew.tcl`); the ECO's bridge step reached 0.163 ns on the extraction before its reroute | run 20 |
-| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.3%, +1.5% and -0.1% at placement, tree and global route, 54% to 60% of nets within 15% (run 13); top: -26.0%, -24.6% and -29.7%, 19% to 23% within 15%, against the final database without the ECO (run 16) | runs 13 and 16 |
+| Aclk to clk skew at the bridge | at most 150 ps | 0.896 ns on the final database without the ECO (`scripts/bridge_skew.tcl`); the ECO's bridge step read 0.569 ns on the extraction before its reroute | run 23 |
+| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.3%, +1.5% and -0.1% at placement, tree and global route, 54% to 60% of nets within 15% (run 13); top: +0.0%, +2.4% and -0.3%, wire delay +3.4%, +5.0% and -2.8%, 67% to 76% of nets within 15% in capacitance and 27% to 31% in wire delay (run 23 without its ECO) | runs 13 and 23 |
 
 ## Closed and open
 
@@ -70,11 +71,13 @@ unit at full size with `N_TERMS` = 2, frozen at commit bd8d2f3 and changed since
 specification's section 9.1 (read return by region, reset copies, event readout, deskew and sequencer
 decisions a cycle ahead, the lane assertion), the reference model, both testbenches, the
 four-state simulation (`scripts/xcheck.sh`), the scan shift simulation of both levels' final netlists
-in Verilator (`scripts/scan_shift.sh`, record 3.32, and 20 of 20 chains on run 20's top, `runs/sdt_top_measure.rpt`), the technology set-up with its RC table fitted to the
+in Verilator (`scripts/scan_shift.sh`, record 3.32, and 20 of 20 chains on the final netlists of runs 20 and 23 at the top, `runs/sdt_top_measure.rpt`), the technology set-up with its RC table fitted to the
 extraction, constraints by mode, the hand-off views with a read-back check (`make handoff`,
 `runs/handoff_readback.rpt`), the partition from synthesis to GDS with its views and a passing sign-off run, the top at 54% from
-synthesis to GDS with a detailed route without a violation or an antenna net (run 20), whose sign-off
-passes DRC, LVS, antennas, IR drop, crossings, equivalence and the gate-level runs, the definition of
+synthesis to GDS with a detailed route without a violation or an antenna net (runs 20, 21 and 23), whose
+sign-off on run 23 passes DRC, LVS, antennas, IR drop, crossings, equivalence, the gate-level runs, the
+electrical limits and the die-area goal, the top's own RC table in the flow, with its means within 5%
+of extraction at every stage on run 23, the definition of
 the parasitic correlation (specification, section 10) with its causes measured at both levels, and the
 cell lists checked on every netlist that synthesis and the layout stages write (`make netlist-checks`). A rebuild of the partition from an empty build
 folder gives run 13's databases byte for byte (record 3.31). The top's gate-level runs pass on both
@@ -82,37 +85,39 @@ netlists since the partition's pick-count assertion waits for the first lane res
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Top timing (run 20 without its ECO, record 3.37): sign-off reads -2.566 ns setup at 148 endpoints. The
-  worst paths start at the register bridge's access address, whose buffer drives 17 loads along the strip,
-  and end at the registered write selects; the global route's estimate had read -0.001 ns there, since the
-  top's wire delays lie about 40% below extraction (record 3.36). Hold misses by up to 0.090 ns at the slow
-  corner on two scan inputs, and one scan output path misses by 0.250 ns. The ECO stage, which repairs
-  these on the extraction (setup to -0.373 ns and hold met in its repair step), was rerouting 729 nets
-  when this was written.
-- Top clocks and electrical limits: the ts_out registers' clock reads 660.2 ps of slew at the typical
-  corner and 0.882 ns of port skew, because leaf splitting grouped registers 950 um apart under one
-  buffer; the ECO's clock slew repair moves those pins to nearer leaves of their tree. Slew (2.88 ns) and
-  capacitance (371.9 fF) on a few long nets and the event SRAM's data slew at the typical corner are over
-  their limits.
+- Top timing (run 23 without its ECO, record 3.42): sign-off reads -0.739 ns setup at 52 endpoints, from
+  the register bridge's access address to its configuration requests. The launch registers sit behind
+  the bridge's access clock gate, whose branch the tree builder leaves 1.44 ns later than the capture
+  registers' leaf, so the path has 5.8 ns where the period gives 7.27 ns. Output setup misses by 0.402 ns
+  on `scan_out[2]`, and hold by 0.037 ns at the fast corner on three bridge read-data paths. The ECO
+  stage repaired setup to -0.015 ns and hold on the flow's extraction; its reroute of every net had not
+  ended at this writing (895 violations after eight iterations, far slower than the first detailed
+  route of the same run), so the ECO has no sign-off.
+- Top clocks: port skew 0.620 ns at `u_reg_bridge/core_read_data[26]` and clock slew 168.3 ps at the
+  typical corner on one pin (`u_reg_bridge/log_read[30]`). The ECO's clock slew repair resized that
+  run's leaf buffers over 0.18 ns at the slow corner. Run 21's first ECO version, which moved pins to
+  other leaves, moved some onto branches 1.1 ns earlier and broke setup and hold (record 3.40); it now
+  resizes first and moves a pin only within 0.05 ns of its own clock.
 - The review of the changes after the freeze found no RTL defect. Of its findings (design review,
   section 2), A4 is open: every form of the lane assertion's flag in a plain `always` block that was
   tried changes the partition's synthesized netlist, so the flag is still set in the pass action.
-- The bridge skew is 0.457 ns against 150 ps on run 20's final database; the ECO's bridge step reached
-  0.163 ns before its reroute. Flat timing fails with the same setup and hold paths.
-- The top's die is 5,317,996 um2 against the 5,300,000 um2 goal: the RTL changed after the freeze added
-  21,776 um2 of synthesized cells (record 3.35).
-- The top's clock structure is still the tree builder's with leaf splitting and partition centring.
-  Three versions of a designed trunk with balanced taps were built on run 20's placement and measured
-  at the tree and the global route; none met the port-register, clock slew and bridge limits, and none
-  is in the flow (`runs/clock_structure.rpt`).
+- The bridge skew is 0.896 ns against 150 ps on run 23's final database without the ECO; the ECO's
+  bridge step read 0.569 ns on the extraction. Flat timing fails with the same setup and hold paths.
+- The top's clock structure is still the tree builder's with leaf splitting and partition centring. Its
+  latency balancing inserts 87 to 133 delay buffers at the clk root from run to run (runs 21 to 23), and
+  gated branches such as the bridge's access clock come late. Three versions of a designed trunk with
+  balanced taps were built on run 20's placement and measured at the tree and the global route; none
+  met the port-register, clock slew and bridge limits, and none is in the flow
+  (`runs/clock_structure.rpt`).
 - Correlation: no RC table reaches 95% of nets within 15% at either level, because coupling to the
-  neighbouring wires sets most of the spread; the top's own table, which meets the means on run 16, is
-  not yet in the flow (record 3.36, `runs/correlation_attempts.rpt`).
+  neighbouring wires sets most of the spread (record 3.36, `runs/correlation_attempts.rpt`). With the
+  top's own table in the flow, run 23's means are within 5% at every stage and 67% to 76% of its nets
+  lie within 15% in capacitance (record 3.42).
 - Stage margins are still the starting values; the partition's SRAM endpoints lose 0.70 ns from
   placement to extraction against 0.15 ns, to hold buffers on their enables
-  (`runs/sdt_lane_group_measure.rpt`). On run 20 the top loses 1 to 2.7 ns of setup from its global
-  route to extraction in most endpoint groups (62 group and stage pairs beyond their margins,
-  `runs/sdt_top_measure.rpt`), which is the wire estimate's miss of record 3.36, not a margin to set.
+  (`runs/sdt_lane_group_measure.rpt`). On run 23 eight of the top's endpoint groups lose 0.071 to
+  0.259 ns from the global route to extraction against 0.05 ns, and 37 group and stage pairs exceed
+  their margins in all, most from placement and the tree (`runs/sdt_top_measure.rpt`).
 - The record check compares with run 16's row of `runs/signoff.csv`, which is rewritten after a passing
   run.
 
@@ -132,7 +137,9 @@ argument from the RTL (not a proof) shows is always zero. The top bench's runs t
 the 40 s that the bench budget suggests, on a loaded machine. The partition's ECO stage of
 run 13 ended with a non-zero exit after saving its database, and the later stages were run with
 `make -o sdt_lane_group-eco` (record 3.23). That ECO stage ran through make in the partition's rebuild of record 3.31. The top's ECO
-stage was off from commit 4e4a917 to commit 3863f96, which turns it on again for run 20.
+stage was off from commit 4e4a917 to commit 3863f96, which turns it on again for run 20. The top's die
+goal was met in runs 22 and 23 by two different attempts: a narrower region (run 22, which failed global
+route) and a narrower core frame (run 23).
 
 ## Building and testing
 
