@@ -329,31 +329,31 @@ puts $channel "# Rule: wire resistance from the extraction rules, via resistance
 puts $channel "# capacitance and placement wire RC correlated to OpenRCX on the routed partition,"
 puts $channel "# and the top's own on the routed top"
 puts $channel "# Generated from $extraction_rules and $tech_lef"
+# One table's lines: layer capacitance, via resistance scaled by its ratio,
+# and placement wire RC, each indented by the prefix
+proc write_rc_table {channel prefix capacitance via_ratio wire_rc} {
+  global wire_resistance cut_layers cut_resistance
+  dict for {layer value} $capacitance {
+    puts $channel [format "${prefix}set_layer_rc -layer %-9s -resistance %.5E -capacitance %.5E" $layer \
+      [dict get $wire_resistance $layer] $value]
+  }
+  foreach layer $cut_layers {
+    puts $channel [format "${prefix}set_layer_rc -via   %-9s -resistance %.5E" $layer \
+      [expr {$via_ratio * [dict get $cut_resistance $layer]}]]
+  }
+  dict for {kind values} $wire_rc {
+    puts $channel [format "${prefix}set_wire_rc -%-6s -resistance %.5E -capacitance %.5E" $kind {*}$values]
+  }
+}
+set partition_capacitance [dict create]
 foreach layer $metal_layers {
-  puts $channel [format "set_layer_rc -layer %-9s -resistance %.5E -capacitance %.5E" $layer \
-    [dict get $wire_resistance $layer] [dict get $layer_capacitance $layer]]
+  dict set partition_capacitance $layer [dict get $layer_capacitance $layer]
 }
-foreach layer $cut_layers {
-  puts $channel [format "set_layer_rc -via   %-9s -resistance %.5E" $layer \
-    [expr {$via_count_ratio * [dict get $cut_resistance $layer]}]]
-}
-dict for {kind values} $placement_rc {
-  puts $channel [format "set_wire_rc -%-6s -resistance %.5E -capacitance %.5E" $kind {*}$values]
-}
+write_rc_table $channel "" $partition_capacitance $via_count_ratio $placement_rc
 
 # The stages source the table where the level is known
 puts $channel "if {\$level eq \"sdt_top\"} {"
-dict for {layer capacitance} $top_route_capacitance {
-  puts $channel [format "  set_layer_rc -layer %-9s -resistance %.5E -capacitance %.5E" $layer \
-    [dict get $wire_resistance $layer] $capacitance]
-}
-foreach layer $cut_layers {
-  puts $channel [format "  set_layer_rc -via   %-9s -resistance %.5E" $layer \
-    [expr {$top_via_ratio * [dict get $cut_resistance $layer]}]]
-}
-dict for {kind values} $top_placement_rc {
-  puts $channel [format "  set_wire_rc -%-6s -resistance %.5E -capacitance %.5E" $kind {*}$values]
-}
+write_rc_table $channel "  " $top_route_capacitance $top_via_ratio $top_placement_rc
 puts $channel "}"
 close $channel
 
