@@ -107,9 +107,11 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),fill,eco,flow/fill.t
 # database, from parasitics extracted in a session of their own
 # The top's ECO reroute had not ended after twelve iterations and four hours
 # on run 16 (runs record 3.28), whose extraction failed setup at 578
-# endpoints. Run 20 reaches its detailed route with timing met on the
-# estimate, and its ECO touches hundreds of nets, not thousands.
-# ECO_sdt_top=0 passes the detailed route on unchanged.
+# endpoints. Runs 21 and 23 reach it within 0.53 ns of timing on their
+# extraction and touch hundreds of nets, but the reroute inside the ECO
+# session still converges far more slowly than the first detailed route
+# (runs records 3.40 and 3.42). ECO_sdt_top=0 passes the detailed route on
+# unchanged, as for run 23's sign-off.
 ECO_sdt_lane_group := 1
 ECO_sdt_top        := 1
 
