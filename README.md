@@ -25,7 +25,7 @@ off**.
 Run 23 is run 20's flow with the top's own RC table of record 3.36 (runs 21 to 23), leaf splitting that
 breaks at a 100 um gap, and the die-area goal met by a core frame of 5 sites and one row in place of 10
 sites and two rows (commit a0f271a), with the ECO stage of commit 6de1566. The top's global-route
-estimate now lies 0.07 to 0.26 ns above extraction per endpoint group, against 1 to 2.7 ns on run 20.
+estimate now reads each endpoint group's setup slack at most 0.26 ns above extraction, against up to 2.7 ns on run 20.
 Run 23's ECO stage repaired setup to -0.015 ns and hold on the flow's extraction, and its reroute had not
 ended at this writing, so it has no sign-off yet. Make builds run 23's flow. Every figure names the run
 that made it in `runs/README.rst`. The partition's database is run 13, made by the flow of commit
