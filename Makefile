@@ -25,7 +25,8 @@ STAGES         := floorplan scan pdn global_place repair detail_place cts global
 
 .PHONY: all ci ci-flow tech checks reports early clean $(LEVELS) \
         $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) \
-        sdt_lane_group-abstract sdt_lane_group-views handoff signoff measure flat scan-cut
+        sdt_lane_group-abstract sdt_lane_group-views sdt_top-eco_route sdt_top-eco_detail_route \
+        handoff signoff measure flat scan-cut
 
 all: $(LEVELS)
 
@@ -99,7 +100,7 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),repair,global_place,
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),detail_place,repair,flow/detail_place.tcl,$(BUILD)/$(level)/6_repair.odb)))
 
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),cts,detail_place,flow/cts.tcl flow/buffer_chains.tcl $(if $(filter sdt_top,$(level)),flow/clock_match.tcl flow/clock_centre.tcl),$(BUILD)/$(level)/7_detail_place.odb)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),global_route,cts,flow/global_route.tcl flow/block_diodes.tcl flow/buffer_chains.tcl,$(BUILD)/$(level)/8_cts.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),global_route,cts,flow/global_route.tcl flow/block_diodes.tcl flow/buffer_chains.tcl flow/route_resources.tcl,$(BUILD)/$(level)/8_cts.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),detail_route,global_route,flow/detail_route.tcl,$(BUILD)/$(level)/10_antenna.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),fill,eco,flow/fill.tcl,$(BUILD)/$(level)/11_eco.odb)))
 
@@ -110,8 +111,11 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),fill,eco,flow/fill.t
 # endpoints. Runs 21 and 23 reach it within 0.53 ns of timing on their
 # extraction and touch hundreds of nets, but the reroute inside the ECO
 # session still converges far more slowly than the first detailed route
-# (runs records 3.40 and 3.42). ECO_sdt_top=0 passes the detailed route on
-# unchanged, as for run 23's sign-off.
+# (runs records 3.40 and 3.42). The top's ECO therefore saves its repaired
+# placement without signal wires, and two stages of their own route it
+# again as the flow does: the global route with its antenna repair, and the
+# detailed route into 11_eco (runs record 3.43). ECO_sdt_top=0 passes the
+# detailed route on unchanged, as for run 23's sign-off.
 ECO_sdt_lane_group := 1
 ECO_sdt_top        := 1
 
@@ -130,6 +134,19 @@ $(1)-eco: $(1)-detail_route
 endif
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level))))
+
+ifeq ($(ECO_sdt_top),1)
+sdt_top-eco_route: sdt_top-eco
+	@$(STAMP) $(BUILD)/sdt_top/eco_route.stamp flow/eco_route.tcl flow/route_resources.tcl \
+	  $(call COMMON_INPUTS,sdt_top) $(BUILD)/sdt_top/11_eco_placed.odb -- \
+	  bash -c 'LEVEL=sdt_top $(call LEVEL_OPENROAD,sdt_top) -log $(BUILD)/sdt_top/logs/eco_route.log flow/eco_route.tcl > /dev/null'
+sdt_top-eco_detail_route: sdt_top-eco_route
+	@$(STAMP) $(BUILD)/sdt_top/eco_detail_route.stamp flow/detail_route.tcl \
+	  $(call COMMON_INPUTS,sdt_top) $(BUILD)/sdt_top/10_eco_antenna.odb -- \
+	  bash -c 'LEVEL=sdt_top ROUTE_IN=10_eco_antenna ROUTE_OUT=11_eco $(call LEVEL_OPENROAD,sdt_top) \
+	           -log $(BUILD)/sdt_top/logs/eco_detail_route.log flow/detail_route.tcl > /dev/null'
+sdt_top-fill: sdt_top-eco_detail_route
+endif
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),final,fill,flow/final.tcl,$(BUILD)/$(level)/12_fill.odb)))
 
 # The GDS holds the kit's cell and SRAM layouts, and at the top the routed
@@ -180,7 +197,12 @@ $(foreach level,$(LEVELS),$(eval $(call cells_rule,$(level),detail_place,7_detai
 $(foreach level,$(LEVELS),$(eval $(call cells_rule,$(level),cts,8_cts,global_route)))
 $(foreach level,$(LEVELS),$(eval $(call cells_rule,$(level),global_route,9_global_route 10_antenna,detail_route)))
 $(foreach level,$(LEVELS),$(eval $(call cells_rule,$(level),detail_route,11_detail_route,eco)))
-$(foreach level,$(LEVELS),$(if $(filter 1,$(ECO_$(level))),$(eval $(call cells_rule,$(level),eco,11_eco,fill))))
+$(if $(filter 1,$(ECO_sdt_lane_group)),$(eval $(call cells_rule,sdt_lane_group,eco,11_eco,fill)))
+ifeq ($(ECO_sdt_top),1)
+$(eval $(call cells_rule,sdt_top,eco,11_eco_placed,eco_route))
+$(eval $(call cells_rule,sdt_top,eco_route,10_eco_antenna,eco_detail_route))
+$(eval $(call cells_rule,sdt_top,eco_detail_route,11_eco,fill))
+endif
 $(foreach level,$(LEVELS),$(eval $(call cells_rule,$(level),fill,12_fill,final)))
 $(foreach level,$(LEVELS),$(eval $(call cells_rule,$(level),final,13_final,gds)))
 

@@ -27,8 +27,10 @@ if {$source eq "13_final"} {
 }
 read_sdc constraints/sdt_lane_group.sdc
 source $tech_dir/layer_rc.tcl
+# The routed views time the partition at the corner's RC, as the top's
+# stages and sign-off do (common.tcl, corner RC)
 if {$source eq "13_final"} {
-  read_spef $build_dir/13_final.spef
+  read_spef [corner_spef $build_dir/13_final.spef $corner]
 } else {
   estimate_parasitics -placement
 }

@@ -92,7 +92,8 @@ proc centre_partition_clocks {cells} {
 }
 
 # Every clock net that a cell drives keeps eight loads at most, the kit's
-# fanout limit, and its loads within the clock slew limit. A net over either
+# fanout limit, and its loads within the clock slew limit. A net over the
+# slew limit alone first gets a larger driver. A net still over either
 # gets a buffer for each group of its loads, grouped by height along the
 # strip, placed at the group's centre, so that all its loads gain one stage.
 # A gap of more than max_gap in height starts a new group: equal groups by
@@ -117,11 +118,43 @@ proc split_clock_loads {buffer_cell max_loads max_slew max_gap} {
       if {$pin ne ""} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
     }
     if {[llength $loads] <= $max_loads && $worst <= $max_slew} { continue }
-    lappend nets [list $net $loads]
+    lappend nets [list $net $loads $driver]
   }
 
+  # A net within the fanout limit whose slew alone is over gets a larger
+  # driver first, which adds no stage to its branch. Split so, three nets
+  # in a row put about 0.9 ns of split buffers on run 23's path to the
+  # register bridge's access clock gate, whose registers were then clocked
+  # 1.44 ns after the leaf that captured their data.
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set kept {}
+  set resized 0
   foreach entry $nets {
-    lassign $entry net loads
+    lassign $entry net loads driver
+    set inst [$driver getInst]
+    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {[llength $loads] > $max_loads || $index < 0} {
+      lappend kept $entry
+      continue
+    }
+    set worst [expr {$max_slew + 1.0}]
+    while {$worst > $max_slew && $index < [llength $sizes] - 1} {
+      replace_cell [get_cells [$inst getName]] [lindex $sizes [incr index]]
+      incr resized
+      estimate_parasitics -placement
+      set worst 0.0
+      foreach iterm $loads {
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne ""} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+      }
+    }
+    if {$worst > $max_slew} { lappend kept $entry }
+  }
+  puts "clock nets over the slew limit: drivers resized $resized times, [expr {[llength $nets] - [llength $kept]}] nets mended so"
+  set nets $kept
+
+  foreach entry $nets {
+    lassign $entry net loads driver
     set groups [expr {max(2, int(ceil([llength $loads] / double($max_loads))))}]
     set placed {}
     foreach iterm $loads {

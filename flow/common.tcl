@@ -31,6 +31,79 @@ set corners {
   fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
 }
 
+# ============================================================================
+# Corner RC
+# ============================================================================
+
+# The specification's slow corner takes maximum RC and its fast corner
+# minimum RC. Sign-off extracts the kit's rules once and reads the result
+# with its capacitance 1.12 times nominal at the slow corner and 0.88 times
+# at the fast one, resistance unchanged (the *C_UNIT line of each corner's
+# SPEF in its run folder); the kit's own max and min rule sets spread the
+# top's capacitance by 1.11 and 0.89 (runs/handoff_readback.rpt). The RC
+# table and the flow's extraction are nominal, correlated at the typical
+# corner, so the top's stages scale capacitance so at each corner. On run
+# 23, the flow read -0.428 ns on its nominal extraction where sign-off read
+# -0.739 ns on the same extraction, scaled (runs record 3.43). The partition
+# keeps nominal RC, so that its flow still builds run 13's database, which
+# signs off at these corners with 0.384 ns of setup and 0.044 ns of hold.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+set corner_rc_levels  {sdt_top}
+
+# The RC table, once for each corner in the session, its capacitance scaled
+proc source_rc_table {} {
+  global tech_dir level corners capacitance_scale corner_rc_levels
+  set table $tech_dir/layer_rc.tcl
+  if {$level ni $corner_rc_levels} {
+    uplevel #0 [list source $table]
+    return
+  }
+  set channel [open $table r]
+  set text [read $channel]
+  close $channel
+  set pattern {^(\s*)(set_layer_rc|set_wire_rc)(.*) -capacitance (\S+)$}
+  set commands [regexp -all -line {^\s*set_(layer|wire)_rc } $text]
+  set vias [regexp -all -line {^\s*set_layer_rc -via } $text]
+  foreach corner [dict keys $corners] {
+    set scale [dict get $capacitance_scale $corner]
+    set count [regsub -all -line $pattern $text \
+      "\\1\\2 -corner $corner\\3 -capacitance \[expr {\\4 * $scale}\]" scaled]
+    if {$count == 0 || $count + $vias != $commands} {
+      error "$table: $count of [expr {$commands - $vias}] capacitance commands scaled"
+    }
+    uplevel #0 $scaled
+  }
+}
+
+# A copy of an extraction with its capacitance scaled for one corner
+proc corner_spef {path corner} {
+  global capacitance_scale
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  set scale [dict get $capacitance_scale $corner]
+  if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text] != 1} {
+    error "$path has no *C_UNIT 1 PF line"
+  }
+  set copy [file rootname $path].$corner.spef
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
+}
+
+# An extraction, read at each corner in the session with its RC
+proc read_extraction {path} {
+  global level corners corner_rc_levels
+  if {$level ni $corner_rc_levels} {
+    read_spef $path
+    return
+  }
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner [corner_spef $path $corner]
+  }
+}
+
 proc read_libraries {} {
   global corners kit_dir srams partitions abstract_dir
   define_corners {*}[dict keys $corners]
@@ -135,7 +208,7 @@ proc apply_setup {} {
   read_sdc constraints/$level.sdc
   set sdc_messages [sta::redirect_string_end]
   puts -nonewline $sdc_messages
-  source $tech_dir/layer_rc.tcl
+  source_rc_table
   set_gate_latency
   set_dont_use [read_list $tech_dir/dont_use.txt]
 }

@@ -7,7 +7,7 @@ open_stage 11_detail_route
 
 set ::clock_tree_built 1
 apply_setup
-read_spef $build_dir/11_detail_route.spef
+read_extraction $build_dir/11_detail_route.spef
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
@@ -21,7 +21,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-global_route -start_incremental
+# The partition routes its ECO incrementally in this session. The top's
+# reroute runs in stages of its own after it (see below), so it needs no
+# global route here.
+if {$level ne "sdt_top"} {
+  global_route -start_incremental
+}
 
 # At the top the clk registers of the register bridge get their leaf
 # delays first, so that setup and hold repair see the final clocks
@@ -68,6 +73,34 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
 
+# ============================================================================
+# The top: every net routed again, in stages of their own
+# ============================================================================
+
+# At the top, run 20's reroute of the touched nets alone and run 23's of
+# every net from the incremental global route's guides converged far more
+# slowly than the first detailed route of the same run: 23 minutes and
+# 30,283 violations for the first pass on run 23, against 10 minutes and
+# 22,333, and 895 violations left after eight passes of 13 to 24 minutes
+# (runs record 3.42). The incremental route started in a session that had
+# read the database gave new guides with none of the global-route stage's
+# layer reserves or congestion passes. The top therefore saves the repaired
+# placement without signal wires, and its global and detailed routes run
+# again as in the flow (eco_route.tcl, then detail_route.tcl).
+if {$level eq "sdt_top"} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr removed }
+  }
+  puts "ECO placement saved without the wires of $removed nets"
+  global_connect
+  check_stage legal
+  save_stage 11_eco_placed
+  exit
+}
+
 # Nets of new or moved cells lose their wires and are routed again
 set touched [dict create]
 foreach inst [$block getInsts] {
@@ -91,26 +124,6 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-
-# On run 20 the detailed router, given 729 nets without wires, still passed
-# over every net of the top in its first iteration, which took 42 minutes on
-# 2.2 threads on average and left 22,054 violations, and after five
-# iterations (2.5 hours) 1,518 remained (runs record 3.38). The same router
-# from the global route's guides alone, on every net, took 13 minutes for
-# its first iteration and 63 in all (run 20's detailed route). At the top
-# every signal wire is therefore removed and routed again from the guides,
-# once the global route has its new guides: removed before it, every net
-# counts as new to the incremental global route, which stopped on run 21
-# with GRT-0232.
-if {$level eq "sdt_top"} {
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} { continue }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rerouted }
-  }
-  puts "ECO nets routed again from their guides: $rerouted"
-}
 
 detailed_route -output_drc $build_dir/reports/11_eco_drc.rpt -droute_end_iter 64 -verbose 1
 

@@ -25,5 +25,5 @@ write_sdc -no_timestamp $build_dir/13_final.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $build_dir/13_final.spef
-read_spef $build_dir/13_final.spef
+read_extraction $build_dir/13_final.spef
 report_stage 13_final

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/buffer_chains.tcl
+source flow/route_resources.tcl
 
 # Timing from here on is against the built tree
 set ::clock_tree_built 1
@@ -25,29 +26,7 @@ if {[llength $partitions] > 0} {
 # Routing resources
 # ============================================================================
 
-# Metal2 and Metal3 keep most of their tracks free for the detailed router,
-# which runs fastest when the lower layers are not crowded. The top's east
-# strip carries every vertical bus between the bridge, the sequencer and
-# the partitions, and overflowed by 62,299 with these reserves, so the top
-# keeps less back. Sized at 54%, its strip overflowed by 3,516 with 30% held
-# on Metal2 and Metal3 and by 70 with 10% on Metal2 (run 19), whose vertical
-# tracks bind there. With 10%, the detailed router's first pass left 15,338
-# Metal2 shorts and each pass took 24 minutes (run 19); run 19's tree
-# routed with 30% on Metal2 without overflow, for 3% more wire.
-if {$level eq "sdt_lane_group"} {
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.50
-  foreach layer {Metal4 Metal5} {
-    set_global_routing_layer_adjustment $layer 0.15
-  }
-} else {
-  set_global_routing_layer_adjustment Metal2 0.30
-  set_global_routing_layer_adjustment Metal3 0.30
-  foreach layer {Metal4 Metal5 TopMetal1} {
-    set_global_routing_layer_adjustment $layer 0.0
-  }
-}
-set_routing_layers -clock Metal3-Metal5
+set_routing_resources
 
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/9_congestion.rpt -verbose
 
@@ -89,12 +68,8 @@ report_stage 9_global_route
 # ============================================================================
 
 # The diodes reroute their nets incrementally, so repair runs in the session
-# that holds the global route. The top's long strip nets still broke the
-# ratio on Metal4 after its detailed route (18 nets in run 16), so the top
-# repairs to a wider margin here.
-set antenna_margin [expr {$level eq "sdt_top" ? 30 : 10}]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
-check_antennas -report_file $build_dir/reports/10_antenna.rpt
+# that holds the global route.
+repair_route_antennas $build_dir/reports/10_antenna.rpt
 
 estimate_parasitics -global_routing
 

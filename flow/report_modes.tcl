@@ -10,7 +10,7 @@ set report $build_dir/reports/${stage}_$mode.rpt
 read_libraries
 read_db $build_dir/$stage.odb
 read_sdc constraints/${level}_$mode.sdc
-source $tech_dir/layer_rc.tcl
+source_rc_table
 set_layers
 estimate_parasitics -placement
 

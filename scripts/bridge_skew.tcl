@@ -17,7 +17,7 @@ read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 apply_setup
 if {[file exists $build_dir/$stage.spef]} {
-  read_spef $build_dir/$stage.spef
+  read_extraction $build_dir/$stage.spef
 } else {
   estimate_parasitics -placement
 }

@@ -34,6 +34,9 @@ if {[info exists ::env(CORRELATE_STAGE)]} {
   set stage $::env(CORRELATE_STAGE)
   source flow/common.tcl
   set corners {slow {stdcell slow_1p08V_125C sram slow_1p08V_125C}}
+  # The nominal table against the nominal extraction (specification,
+  # section 10), without the corner's capacitance scale
+  set capacitance_scale {slow 1.0}
   if {$stage ne "7_detail_place"} { set ::clock_tree_built 1 }
   open_stage $stage
   if {[info exists ::env(RC_TABLE)] && $stage ne $ref_stage} {

@@ -32,7 +32,7 @@ if {[info exists ::env(SLACK_STAGE)]} {
   # Every database from the clock tree on is timed with its built tree
   if {$stage ne "7_detail_place"} { set ::clock_tree_built 1 }
   read_sdc constraints/${level}_func.sdc
-  source $tech_dir/layer_rc.tcl
+  source_rc_table
   set_layers
   set_gate_latency
 
@@ -42,7 +42,7 @@ if {[info exists ::env(SLACK_STAGE)]} {
       if {![grt::have_routes]} { stop "$build_dir/$stage.odb holds no global route" }
       estimate_parasitics -global_routing
     }
-    13_final { read_spef $build_dir/13_final.spef }
+    13_final { read_extraction $build_dir/13_final.spef }
     default  { stop "no parasitics source for stage $stage" }
   }
 
