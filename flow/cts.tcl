@@ -65,6 +65,24 @@ if {$level eq "sdt_top"} {
 }
 
 # ============================================================================
+# Clock fanout, slew and the partitions' clock pins
+# ============================================================================
+
+# The kit's fanout limit of 8 and the clock slew limit at the typical corner
+# (150 ps, about 0.25 ns at the slow one) bind nets that the tree builder
+# left over them, such as the root of the event log's gated clock with 16
+# loads in run 16. The top's SRAM takes its leaf after this, because a
+# split buffer that came after it put 0.4 ns more on the SRAM's clock in
+# run 24's first tree (runs record 3.43).
+if {$level eq "sdt_top"} {
+  source flow/clock_centre.tcl
+  split_clock_loads sg13g2_buf_4 8 0.25 100
+  estimate_parasitics -placement
+  centre_partition_clocks {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  estimate_parasitics -placement
+}
+
+# ============================================================================
 # SRAM clock pins on a register leaf
 # ============================================================================
 
@@ -75,10 +93,17 @@ if {$level eq "sdt_top"} {
 # data, which cost 0.36 ns of setup there and 0.87 ns of hold buffers on
 # its data inputs, so the top takes the leaf within 400 um whose clock
 # arrives closest to a target set by the registers that write and read it.
+# Those registers sit on gated trees that the free register tree's leaves
+# near the SRAM reached 1.0 ns later on run 24's first tree (runs record
+# 3.43), so the top may tap any net of the free trees, not only a leaf.
 set leaves {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![string match "clknet_*leaf_*_clk_regs" $name] && ![string match "clknet_*leaf_clk" $name]} { continue }
+  if {$level eq "sdt_top"} {
+    if {![regexp {^clknet_(leaf_)?[0-9_]+clk(_regs)?$} $name]} { continue }
+  } elseif {![string match "clknet_*leaf_*_clk_regs" $name] && ![string match "clknet_*leaf_clk" $name]} {
+    continue
+  }
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -107,38 +132,113 @@ proc sram_register_arrival {inst} {
 # 0.5 ns ahead of its registers' mean.
 set sram_clock_lead 0.5
 
+# A copy of a leaf buffer, fed from that buffer's own input net, placed at
+# the pin and driving it alone
+proc sram_clock_copy {block iterm leaf_buffer name} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set copy [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  $iterm connect $copy_net
+  $copy setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
+# At the top the leaf, or the copy of a leaf buffer, is chosen by the clock
+# that the SRAM pin then reads. An estimate from the leaf buffer's output
+# left out the wire to the pin: on run 24's first tree a copy fed from 719 um
+# away clocked the event SRAM 1.3 ns after the registers that take its data
+# (runs record 3.43). The eight candidates nearest the target by that
+# estimate are each connected in turn and timed.
+proc sram_clock_by_trial {block iterm leaves target} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set candidates {}
+  set index 0
+  foreach leaf $leaves {
+    lassign $leaf net driver pins
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set cost [expr {abs([get_property $output arrival_max_rise] - $target)}]
+    if {$pins < 9 && $distance <= 400000} { lappend candidates [list $cost leaf $index $distance] }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$distance <= 800000 && [llength [$parent getITerms]] < 9} {
+      lappend candidates [list $cost copy $index $distance]
+    }
+    incr index
+  }
+  if {[llength $candidates] == 0} { error "no clock leaf for [[$iterm getInst] getName]" }
+  set best ""
+  set best_offset 1e12
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+    lassign $candidate cost kind index distance
+    lassign [lindex $leaves $index] net driver pins
+    if {$kind eq "leaf"} {
+      $iterm connect $net
+    } else {
+      set copy [sram_clock_copy $block $iterm [$driver getInst] sram_clock_trial]
+    }
+    estimate_parasitics -placement
+    set offset [expr {[get_property $pin arrival_max_rise] - $target}]
+    $iterm disconnect
+    if {$kind eq "copy"} {
+      set copy_net [[$copy findITerm X] getNet]
+      odb::dbInst_destroy $copy
+      odb::dbNet_destroy $copy_net
+    }
+    puts [format "SRAM clock trial: %s of %s, %.0f um away, %+.3f ns from the target" $kind \
+      [[$driver getInst] getName] [expr {$distance / 1000.0}] $offset]
+    if {abs($offset) < $best_offset} {
+      set best_offset [expr {abs($offset)}]
+      set best $candidate
+    }
+  }
+  return $best
+}
+
 set sram_clock_copies 0
 foreach entry $sram_clock_pins {
   set iterm [lindex $entry 0]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set target [expr {$level eq "sdt_top" ? [sram_register_arrival [$iterm getInst]] - $sram_clock_lead : 0.0}]
+  if {$level eq "sdt_top"} {
+    set target [sram_register_arrival [$iterm getInst]]
+    set target [expr {$target - $sram_clock_lead}]
+    lassign [sram_clock_by_trial $block $iterm $leaves $target] cost kind index distance
+    lassign [lindex $leaves $index] net driver pins
+    if {$kind eq "leaf"} {
+      $iterm connect $net
+      lset leaves $index 2 [expr {$pins + 1}]
+      set where [$net getName]
+    } else {
+      sram_clock_copy $block $iterm [$driver getInst] sram_clock_buffer_[incr sram_clock_copies]
+      set where "its own copy of [[$driver getInst] getName]"
+    }
+    estimate_parasitics -placement
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    puts [format "SRAM clock %s/%s on %s, %.0f um away, %+.3f ns from its target %.3f ns" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $where [expr {$distance / 1000.0}] \
+      [expr {[get_property $pin arrival_max_rise] - $target}] $target]
+    continue
+  }
+  # The partition takes the nearest leaf with room within 200 um
   set best -1
-  set best_cost 1e12
   set best_distance 1e12
   set index 0
   foreach leaf $leaves {
     lassign $leaf net driver pins
     lassign [$driver getAvgXY] found driver_x driver_y
     set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-    if {$level eq "sdt_top"} {
-      set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-      set cost [expr {abs([get_property $output arrival_max_rise] - $target)}]
-      set reach 400000
-    } else {
-      set cost $distance
-      set reach 200000
-    }
-    if {$pins < 9 && $distance <= $reach && $cost < $best_cost} {
-      set best_cost $cost
+    if {$pins < 9 && $distance <= 200000 && $distance < $best_distance} {
       set best_distance $distance
       set best $index
     }
     incr index
   }
   if {$best >= 0} {
-    if {$level eq "sdt_top"} {
-      puts [format "SRAM clock target %.3f ns, leaf %.3f ns from it" $target $best_cost]
-    }
     lassign [lindex $leaves $best] net driver pins
     $iterm connect $net
     lset leaves $best 2 [expr {$pins + 1}]
@@ -147,41 +247,23 @@ foreach entry $sram_clock_pins {
     continue
   }
 
-  # No leaf with room is near: a copy of a leaf buffer, fed from that
-  # buffer's own input net, is placed at the pin and drives it alone. The
-  # partition copies the nearest one, the top the one within 800 um whose
-  # arrival is closest to the target.
+  # No leaf with room is near: the nearest leaf buffer whose input net has
+  # room is copied
   set nearest ""
-  set nearest_cost 1e12
   set nearest_distance 1e12
   foreach leaf $leaves {
     lassign $leaf net driver pins
     lassign [$driver getAvgXY] found driver_x driver_y
     set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
     set parent [[[$driver getInst] findITerm A] getNet]
-    if {$level eq "sdt_top"} {
-      if {$distance > 800000} { continue }
-      set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-      set cost [expr {abs([get_property $output arrival_max_rise] - $target)}]
-    } else {
-      set cost $distance
-    }
-    if {$cost < $nearest_cost && [llength [$parent getITerms]] < 9} {
-      set nearest_cost $cost
+    if {$distance < $nearest_distance && [llength [$parent getITerms]] < 9} {
       set nearest_distance $distance
       set nearest $driver
     }
   }
   if {$nearest eq ""} { error "no clock leaf for [[$iterm getInst] getName]" }
   set leaf_buffer [$nearest getInst]
-  set copy [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_[incr sram_clock_copies]]
-  set copy_net [odb::dbNet_create $block [$copy getName]_net]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$copy findITerm X] connect $copy_net
-  $iterm connect $copy_net
-  $copy setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $copy setPlacementStatus PLACED
+  sram_clock_copy $block $iterm $leaf_buffer sram_clock_buffer_[incr sram_clock_copies]
   puts [format "SRAM clock %s/%s on its own copy of %s, %.0f um away" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$leaf_buffer getName] [expr {$nearest_distance / 1000.0}]]
 }
@@ -199,16 +281,6 @@ estimate_parasitics -placement
 # Clock fanout, slew and the partitions' clock pins
 # ============================================================================
 
-# The kit's fanout limit of 8 and the clock slew limit at the typical corner
-# (150 ps, about 0.25 ns at the slow one) bind nets that the tree builder
-# left over them, such as the root of the event log's gated clock with 16
-# loads in run 16.
-if {$level eq "sdt_top"} {
-  source flow/clock_centre.tcl
-  split_clock_loads sg13g2_buf_4 8 0.25 100
-  estimate_parasitics -placement
-  centre_partition_clocks {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-}
 
 report_clock_skew -setup -corner slow -digits 3
 report_clock_latency -digits 3 > $build_dir/reports/8_cts_latency.rpt
@@ -231,8 +303,10 @@ if {$level eq "sdt_top"} {
 repair_design -slew_margin 10 -cap_margin 10
 # At the top each setup move retimes a 4 ns tree over the whole die, and
 # repair of every violating endpoint had not ended after 30 minutes, so
-# the top repairs the worst 5 percent of them, as the flow scripts suggest.
-set repair_scope [expr {$level eq "sdt_top" ? {-repair_tns 5} : {}}]
+# the top repairs part of them. The worst 5 percent, as the flow scripts
+# suggest, were 4 or 5 of 82 to 119 endpoints on run 24's first tree, and
+# the stage took 2 to 4 minutes, so the top repairs the worst quarter.
+set repair_scope [expr {$level eq "sdt_top" ? {-repair_tns 25} : {}}]
 repair_timing -setup -setup_margin $setup_margin(cts) -sequence "unbuffer,sizeup,swap,buffer" {*}$repair_scope
 if {[remove_buffer_chains] > 0} {
   repair_timing -setup -setup_margin $setup_margin(cts) -sequence "unbuffer,sizeup,swap" {*}$repair_scope

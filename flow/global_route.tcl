@@ -45,8 +45,10 @@ set electrical_margin [expr {$level eq "sdt_top" ? 35 : 10}]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 # At the top each setup move retimes a 4 ns tree over the whole die, and
 # repair of every violating endpoint had not ended after 30 minutes, so
-# the top repairs the worst 5 percent of them, as the flow scripts suggest.
-set repair_scope [expr {$level eq "sdt_top" ? {-repair_tns 5} : {}}]
+# the top repairs part of them. The worst 5 percent, as the flow scripts
+# suggest, were 4 or 5 of 82 to 119 endpoints on run 24's first tree, and
+# the stage took 2 to 4 minutes, so the top repairs the worst quarter.
+set repair_scope [expr {$level eq "sdt_top" ? {-repair_tns 25} : {}}]
 repair_timing -setup -setup_margin $setup_margin(route) -sequence "unbuffer,sizeup,swap,buffer" {*}$repair_scope
 if {[remove_buffer_chains] > 0} {
   repair_timing -setup -setup_margin $setup_margin(route) -sequence "unbuffer,sizeup,swap" {*}$repair_scope
