@@ -200,3 +200,121 @@ proc split_clock_loads {buffer_cell max_loads max_slew max_gap} {
   puts "clock nets split: [llength $nets], buffers added: $split"
   return $split
 }
+
+# ============================================================================
+# Gated trees on their own taps
+# ============================================================================
+
+# Register clock pins below a net, through buffers and delay cells
+proc tree_register_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The tree builder balances each clock gate's tree against the free register
+# tree only coarsely, and leaf splitting adds stages after it: on run 23 the
+# register bridge's access clock gate clocked its registers 1.44 ns after the
+# leaf that captured their data (setup -0.739 ns at sign-off), and on run
+# 25's first tree the bridge's response gate clocked the read-data register
+# of s_axi_rdata[26] 0.65 ns after the clk mean (runs record 3.43). A gate
+# whose registers' mean lies further than the limit from the top's register
+# mean moves its clock pin to the net of the free trees within reach, under
+# the fanout limit, that brings them nearest the mean, by trial of the best
+# few by estimate; a move that brings them no nearer is undone.
+proc retap_clock_gates {limit reach max_loads trials} {
+  set block [ord::get_db_block]
+  set registers [register_arrival]
+  set taps {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_(leaf_)?[0-9_]+clk(_regs)?$} [$net getName]]} { continue }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver ne ""} { lappend taps [list $net $driver] }
+  }
+  set moved 0
+  set over 0
+  foreach inst [$block getInsts] {
+    set gated [$inst findITerm GCLK]
+    if {$gated eq "NULL" || [$gated getNet] eq "NULL"} { continue }
+    set pins [tree_register_pins [$gated getNet]]
+    if {[llength $pins] == 0} { continue }
+    set offset [expr {[mean_arrival $pins] - $registers}]
+    if {abs($offset) <= $limit} { continue }
+    incr over
+    set clock_pin [$inst findITerm CLK]
+    set own [$clock_pin getNet]
+    set gate_pin [get_pins [$inst getName]/CLK]
+    # Arrival at the gate less its tap's driver output: the wire to the gate
+    set own_driver ""
+    foreach iterm [$own getITerms] {
+      if {[$iterm isOutputSignal]} { set own_driver $iterm }
+    }
+    if {$own_driver eq ""} { continue }
+    set wire [expr {[get_property $gate_pin arrival_max_rise] - [get_property \
+      [get_pins [[$own_driver getInst] getName]/[[$own_driver getMTerm] getName]] arrival_max_rise]}]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set candidates {}
+    foreach tap $taps {
+      lassign $tap net driver
+      if {$net eq $own || [llength [$net getITerms]] > $max_loads} { continue }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $reach * 1000} { continue }
+      set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      set estimate [expr {[get_property $output arrival_max_rise] + $wire \
+        - [get_property $gate_pin arrival_max_rise] + $offset}]
+      lappend candidates [list [expr {abs($estimate)}] $net]
+    }
+    set best $own
+    set best_offset $offset
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$trials - 1}]] {
+      set net [lindex $candidate 1]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      set trial [expr {[mean_arrival $pins] - $registers}]
+      if {abs($trial) < abs($best_offset)} {
+        set best $net
+        set best_offset $trial
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    if {$best ne $own} {
+      incr moved
+      # A tap left without a load goes, with its buffer
+      if {[llength [$own getITerms]] == 1 && [regexp {^sg13g2_buf} [[[$own_driver getInst] getMaster] getName]]} {
+        puts "clock gate [$inst getName]: [$own getName] removed with its buffer"
+        odb::dbInst_destroy [$own_driver getInst]
+        odb::dbNet_destroy $own
+        set taps [lsearch -all -inline -not -index 0 $taps $own]
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "clock gate %s: registers %+.3f ns from the mean on %s, %+.3f ns on %s" [$inst getName] \
+      $offset [$own getName] $best_offset [$best getName]]
+  }
+  return [list $over $moved]
+}
