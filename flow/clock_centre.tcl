@@ -240,10 +240,9 @@ proc mean_arrival {pins} {
 # of s_axi_rdata[26] 0.65 ns after the clk mean (runs record 3.43). A gate
 # whose registers' mean lies further than the limit from the top's register
 # mean moves its clock pin to the net of the free trees within reach, under
-# the fanout limit, that brings them nearest the mean by estimate: the tap's
-# arrival plus the gate's own wire. Timing each of four candidates in turn
-# took about 20 s a gate on run 26's first tree, so the estimate decides.
-proc retap_clock_gates {limit reach max_loads batch} {
+# the fanout limit, that brings them nearest the mean, by trial of the best
+# few by estimate; a move that brings them no nearer is undone.
+proc retap_clock_gates {limit reach max_loads trials} {
   set block [ord::get_db_block]
   set registers [register_arrival]
   set taps {}
@@ -267,7 +266,6 @@ proc retap_clock_gates {limit reach max_loads batch} {
     incr over
     set clock_pin [$inst findITerm CLK]
     set own [$clock_pin getNet]
-    set own_name [$own getName]
     set gate_pin [get_pins [$inst getName]/CLK]
     # Arrival at the gate less its tap's driver output: the wire to the gate
     set own_driver ""
@@ -289,27 +287,34 @@ proc retap_clock_gates {limit reach max_loads batch} {
         - [get_property $gate_pin arrival_max_rise] + $offset}]
       lappend candidates [list [expr {abs($estimate)}] $net]
     }
-    if {[llength $candidates] == 0} { continue }
-    lassign [lindex [lsort -real -index 0 $candidates] 0] estimate best
-    if {$estimate >= abs($offset)} { continue }
+    set best $own
+    set best_offset $offset
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$trials - 1}]] {
+      set net [lindex $candidate 1]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      set trial [expr {[mean_arrival $pins] - $registers}]
+      if {abs($trial) < abs($best_offset)} {
+        set best $net
+        set best_offset $trial
+      }
+    }
     $clock_pin disconnect
     $clock_pin connect $best
     if {$best ne $own} {
       incr moved
       # A tap left without a load goes, with its buffer
       if {[llength [$own getITerms]] == 1 && [regexp {^sg13g2_buf} [[[$own_driver getInst] getMaster] getName]]} {
-        puts "clock gate [$inst getName]: $own_name removed with its buffer"
+        puts "clock gate [$inst getName]: [$own getName] removed with its buffer"
         odb::dbInst_destroy [$own_driver getInst]
         odb::dbNet_destroy $own
         set taps [lsearch -all -inline -not -index 0 $taps $own]
       }
     }
-    puts [format "clock gate %s: registers %+.3f ns from the mean on %s, %.3f ns estimated on %s" \
-      [$inst getName] $offset $own_name $estimate [$best getName]]
-    # The parasitics of the taps that gained or lost a load are estimated
-    # again every few moves
-    if {$moved % $batch == 0} { estimate_parasitics -placement }
+    estimate_parasitics -placement
+    puts [format "clock gate %s: registers %+.3f ns from the mean on %s, %+.3f ns on %s" [$inst getName] \
+      $offset [$own getName] $best_offset [$best getName]]
   }
-  estimate_parasitics -placement
   return [list $over $moved]
 }
