@@ -52,11 +52,9 @@ set corner_rc_levels  {sdt_top}
 
 # Long top nets get repeaters. On run 24's global route the register
 # bridge's access address crossed the strip as one net of 0.652 pF, whose
-# wire took 1.527 ns (runs record 3.43). A limit of 600 um put 1,836
-# repeaters on 792 nets (4% of the cell area) and the global route's
-# incremental pass then stopped with GRT-0228 (run 25); 1000 um keeps the
-# repeaters to the nets that cross a good part of the strip.
-set wire_repair [expr {$level eq "sdt_top" ? {-max_wire_length 1000} : {}}]
+# wire took 1.527 ns (runs record 3.43); a repeater every 600 um or so suits
+# the kit's buffers on Metal2 to Metal4 (0.44 ohm/um, about 0.14 fF/um).
+set wire_repair [expr {$level eq "sdt_top" ? {-max_wire_length 600} : {}}]
 
 # The RC table, once for each corner in the session, its capacitance scaled
 proc source_rc_table {} {

@@ -80,8 +80,6 @@ if {$level eq "sdt_top"} {
   estimate_parasitics -placement
   centre_partition_clocks {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   estimate_parasitics -placement
-  lassign [retap_clock_gates 0.25 400 8 4] over moved
-  puts "clock gates: $over with registers over 0.25 ns from the mean, $moved moved to another tap"
 }
 
 # ============================================================================
