@@ -50,12 +50,6 @@ set corners {
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set corner_rc_levels  {sdt_top}
 
-# Long top nets get repeaters. On run 24's global route the register
-# bridge's access address crossed the strip as one net of 0.652 pF, whose
-# wire took 1.527 ns (runs record 3.43); a repeater every 600 um or so suits
-# the kit's buffers on Metal2 to Metal4 (0.44 ohm/um, about 0.14 fF/um).
-set wire_repair [expr {$level eq "sdt_top" ? {-max_wire_length 600} : {}}]
-
 # The RC table, once for each corner in the session, its capacitance scaled
 proc source_rc_table {} {
   global tech_dir level corners capacitance_scale corner_rc_levels

@@ -300,7 +300,7 @@ if {$level eq "sdt_top"} {
 # Timing repair
 # ============================================================================
 
-repair_design {*}$wire_repair -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 # At the top each setup move retimes a 4 ns tree over the whole die, and
 # repair of every violating endpoint had not ended after 30 minutes, so
 # the top repairs part of them. The worst 5 percent, as the flow scripts

@@ -60,7 +60,7 @@ set repair_scope [expr {$level eq "sdt_top" ? {-repair_tns 5} : {}}]
 # estimate 40% below extraction, so the top repairs slew and capacitance
 # on the extraction first.
 if {$level eq "sdt_top"} {
-  repair_design {*}$wire_repair -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 10 -cap_margin 10
 }
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" {*}$repair_scope
 set hold_scope [expr {$level eq "sdt_top" ? {-max_buffer_percent 40} : {}}]

@@ -42,7 +42,7 @@ global_route -start_incremental
 # The top's routed estimates lie 25% to 30% below its extraction in mean
 # capacitance on long nets (run 16), so its electrical repair keeps 35%
 set electrical_margin [expr {$level eq "sdt_top" ? 35 : 10}]
-repair_design {*}$wire_repair -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 # At the top each setup move retimes a 4 ns tree over the whole die, and
 # repair of every violating endpoint had not ended after 30 minutes, so
 # the top repairs part of them. The worst 5 percent, as the flow scripts

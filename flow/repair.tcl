@@ -15,7 +15,7 @@ foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   repair_tie_fanout -separation 5 [get_lib_pins */$cell/$pin]
 }
 
-repair_design {*}$wire_repair -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 
 repair_timing -setup -setup_margin $setup_margin(place) -sequence "unbuffer,sizeup,swap,buffer,clone,split"
 if {[remove_buffer_chains] > 0} {
