@@ -409,7 +409,7 @@ Estimates            placement parasitics of the detailed placement (``7_detail_
                      (``9_global_route``), each with the RC table of the technology set-up
 Extraction           the final database (``13_final``) with the parasitics that the final stage
                      extracts with OpenRCX and the kit's extraction rules
-Corner               slow, 1.08 V and 125 C, without derates
+Corner               slow, 1.08 V and 125 C, without derates, at nominal RC
 Capacitance          wire capacitance of the net as the timer holds it, with coupling capacitance
                      counted to ground in full and without pin capacitance
 Wire delay           the timer's wire delay from the driver pin to each load pin, the largest over the
@@ -426,3 +426,9 @@ Share within 15%     the share of compared nets whose estimate lies within 15% o
 
 At each level and each of the three stages, the mean error lies within 5% and the share within 15% is at
 least 95%, for capacitance and for wire delay.
+
+The comparison holds at nominal RC. Timing is not: sign-off reads the one extraction with its capacitance
+1.12 times nominal at the slow corner (maximum RC) and 0.88 times at the fast corner (minimum RC), and
+the top's stages scale the table's capacitance and the flow's own extraction the same way at each corner
+(runs record 3.43). The partition's database of run 13 was built at nominal RC; its flow keeps nominal RC
+so that it still builds that database, which signs off at the scaled corners.

@@ -189,3 +189,125 @@ proc repair_clock_slew {max_slew reach max_loads} {
   }
   return [list $moved $removed]
 }
+
+# ============================================================================
+# Registers on port paths
+# ============================================================================
+
+# Sign-off holds the registers on port paths within 500 ps of the mean clock
+# arrival of their clock (with macros, 3% of the period or 500 ps). On run
+# 23, u_reg_bridge/core_read_data[26], which drives s_axi_rdata[26] through
+# the read multiplexer, read 0.620 ns late at the slow corner (runs record
+# 3.42). Such a register moves to the nearest leaf of its own tree, under
+# the fanout limit and within reach, whose clock lands it within the limit,
+# less a guard; a move that does not bring it closer is undone. The moved
+# pin is timed on the extraction of its new net, without its own wire.
+
+# Top registers whose data come from an input port or go to an output port.
+# The clock, reset and test ports lead to every register and are left out.
+proc port_register_clocks {} {
+  set pins [dict create]
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[$pin is_top_level_port]} { continue }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || ![regexp {^sg13g2_s?df} [get_property $cell ref_name]]} { continue }
+    dict set pins [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk aclk rst_n aresetn scan_en test_mode}} { lappend inputs $port }
+  }
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[$pin is_top_level_port]} { continue }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || ![regexp {^sg13g2_s?df} [get_property $cell ref_name]]} { continue }
+    if {[get_property $pin lib_pin_name] ne "D"} { continue }
+    dict set pins [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  return [dict keys $pins]
+}
+
+# Mean clock arrival of the top's registers of one clock, at the slow corner
+proc clock_register_mean {clock} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} { continue }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    set pin [get_pins [$inst getName]/CLK]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_property $clocks full_name] ne $clock} { continue }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} { error "no register of clock $clock" }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc repair_port_register_clocks {limit guard reach max_loads} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set driver [clock_net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} { continue }
+    dict lappend leaves [clock_tree_root $net] $net
+  }
+  set means [dict create]
+  set moved 0
+  set over 0
+  foreach name [port_register_clocks] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no instance $name in the database" }
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    set pin [get_pins [$inst getName]/CLK]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} { continue }
+    set clock [get_property $clocks full_name]
+    if {![dict exists $means $clock]} { dict set means $clock [clock_register_mean $clock] }
+    set mean [dict get $means $clock]
+    set arrival [get_property $pin arrival_max_rise]
+    set offset [expr {$arrival - $mean}]
+    if {abs($offset) <= $limit - $guard} { continue }
+    incr over
+    set own_driver [clock_net_driver $net]
+    if {$own_driver eq ""} { continue }
+    set wire [expr {$arrival - [clock_pin_arrival $own_driver]}]
+    set root [clock_tree_root $net]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance [expr {$reach * 1000}]
+    foreach other [dict get $leaves $root] {
+      if {$other eq $net} { continue }
+      set driver [clock_net_driver $other]
+      if {$driver eq "" || [llength [$other getITerms]] - 1 >= $max_loads} { continue }
+      set estimate [expr {[clock_pin_arrival $driver] + $wire - $mean}]
+      if {abs($estimate) > $limit - 2 * $guard} { continue }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts [format "port register clock: %s %+.3f ns from the %s mean, no leaf of its tree within %d um" \
+        $name $offset $clock $reach]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    set new_offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {abs($new_offset) >= abs($offset)} {
+      $iterm disconnect
+      $iterm connect $net
+      puts [format "port register clock: %s %+.3f ns from the %s mean, %+.3f ns on %s, move undone" \
+        $name $offset $clock $new_offset [$best getName]]
+      continue
+    }
+    incr moved
+    puts [format "port register clock: %s %+.3f ns from the %s mean, %+.3f ns on %s, %.0f um away" \
+      $name $offset $clock $new_offset [$best getName] [expr {$best_distance / 1000.0}]]
+  }
+  return [list $over $moved]
+}

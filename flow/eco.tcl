@@ -44,6 +44,8 @@ if {$level eq "sdt_top"} {
   source flow/clock_slew.tcl
   lassign [repair_clock_slew 0.18 200 8] moved removed
   puts "clock slew repair: $moved pins moved, $removed leaves removed"
+  lassign [repair_port_register_clocks 0.5 0.1 200 8] over moved
+  puts "port register clocks: $over registers over 0.4 ns from their mean, $moved moved"
 }
 
 # Sign-off's extraction gave the partition's reset recovery path 0.13 ns
