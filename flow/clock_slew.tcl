@@ -200,7 +200,9 @@ proc repair_clock_slew {max_slew reach max_loads} {
 # the read multiplexer, read 0.620 ns late at the slow corner (runs record
 # 3.42). Such a register moves to the nearest leaf of its own tree, under
 # the fanout limit and within reach, whose clock lands it within the limit,
-# less a guard; a move that does not bring it closer is undone. The moved
+# less a guard; a move that does not bring it closer is undone. Where every
+# leaf of its gated tree lies late, as for that register, the gate moves to
+# another net of the free trees within twice the reach. The moved
 # pin is timed on the extraction of its new net, without its own wire.
 
 # Top registers whose data come from an input port or go to an output port.
@@ -288,6 +290,40 @@ proc repair_port_register_clocks {limit guard reach max_loads} {
       if {$distance < $best_distance} {
         set best $other
         set best_distance $distance
+      }
+    }
+    if {$best eq "" && [regexp {^cell (.*)$} $root -> gate_name]} {
+      # Every leaf of a gated tree can lie late: the gate itself moves to
+      # the net of the free trees that lands the register nearest the mean
+      set gate [$block findInst $gate_name]
+      set gate_clock [$gate findITerm CLK]
+      set tap [$gate_clock getNet]
+      set tap_driver [clock_net_driver $tap]
+      if {$tap_driver ne ""} {
+        set below [expr {$arrival - [clock_pin_arrival $tap_driver]}]
+        lassign [$gate_clock getAvgXY] found gate_x gate_y
+        set best_estimate [expr {abs($offset)}]
+        foreach other [dict get $leaves "port clk"] {
+          set driver [clock_net_driver $other]
+          if {$other eq $tap || $driver eq "" || [llength [$other getITerms]] - 1 >= $max_loads} { continue }
+          lassign [$driver getAvgXY] found driver_x driver_y
+          if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) > 2 * $reach * 1000} { continue }
+          set estimate [expr {abs([clock_pin_arrival $driver] + $below - $mean)}]
+          if {$estimate < $best_estimate} {
+            set best $other
+            set best_estimate $estimate
+          }
+        }
+        if {$best ne "" && $best_estimate <= $limit - 2 * $guard} {
+          $gate_clock disconnect
+          $gate_clock connect $best
+          set new_offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+          incr moved
+          puts [format "port register clock: %s %+.3f ns from the %s mean, %+.3f ns with its gate %s on %s" \
+            $name $offset $clock $new_offset $gate_name [$best getName]]
+          continue
+        }
+        set best ""
       }
     }
     if {$best eq ""} {
