@@ -53,10 +53,10 @@ if {$level eq "sdt_top"} {
 set eco_setup_margin 0.15
 # At the top, run 16's extraction left 578 endpoints failing setup; in the
 # worst path read, the register tree clocks its launch about 1 ns after a
-# gated branch clocks its capture. As in the top's
-# tree and global-route stages, where the repair of every violating endpoint
-# had not ended after 30 minutes, the top repairs the worst 5 percent.
-set repair_scope [expr {$level eq "sdt_top" ? {-repair_tns 5} : {}}]
+# gated branch clocks its capture. As in the top's tree and global-route
+# stages, where the repair of every violating endpoint had not ended after
+# 30 minutes, the top repairs the worst quarter of them.
+set repair_scope [expr {$level eq "sdt_top" ? {-repair_tns 25} : {}}]
 # Run 20's extraction read slews up to 2.88 ns and pins up to 372 fF on the
 # top's long strip nets, which its global-route repair had judged on an
 # estimate 40% below extraction, so the top repairs slew and capacitance
