@@ -176,7 +176,8 @@ proc repair_clock_slew {max_slew reach max_loads} {
       if {[llength $others] > 0} { continue }
       set name [$net getName]
       set input [[[clock_net_driver $net] getInst] findITerm A]
-      if {[$input getNet] ne "NULL"} { lappend ::clock_slew_nets [[$input getNet] getName] }
+      set parent [$input getNet]
+      if {$parent ne "NULL"} { lappend ::clock_slew_nets [$parent getName] }
       foreach iterm [$net getITerms] {
         odb::dbInst_destroy [$iterm getInst]
       }
@@ -185,6 +186,21 @@ proc repair_clock_slew {max_slew reach max_loads} {
       set ::clock_slew_nets [lsearch -all -inline -not -exact $::clock_slew_nets $name]
       incr removed
       puts "clock slew: $name removed with its buffer"
+      # A buffer above that is left without a load goes too: on run 24 its
+      # net kept only the driver's pin, which no global-route guide visits,
+      # and the ECO's detailed route stopped with DRT-0222
+      while {$parent ne "NULL" && [llength [$parent getITerms]] == 1 && [llength [$parent getBTerms]] == 0} {
+        set upper [[lindex [$parent getITerms] 0] getInst]
+        if {![regexp {^sg13g2_buf} [[$upper getMaster] getName]]} { break }
+        set next [[$upper findITerm A] getNet]
+        set parent_name [$parent getName]
+        odb::dbInst_destroy $upper
+        odb::dbNet_destroy $parent
+        dict set gone $parent 1
+        set ::clock_slew_nets [lsearch -all -inline -not -exact $::clock_slew_nets $parent_name]
+        puts "clock slew: $parent_name removed with its buffer, left without a load"
+        set parent $next
+      }
     }
   }
   return [list $moved $removed]
