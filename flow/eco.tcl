@@ -59,11 +59,12 @@ set eco_setup_margin 0.15
 set repair_scope [expr {$level eq "sdt_top" ? {-repair_tns 25} : {}}]
 # Run 20's extraction read slews up to 2.88 ns and pins up to 372 fF on the
 # top's long strip nets, which its global-route repair had judged on an
-# estimate 40% below extraction, so the top repairs slew and capacitance
-# on the extraction first.
-if {$level eq "sdt_top"} {
-  repair_design -slew_margin 10 -cap_margin 10
-}
+# estimate 40% below extraction, and the top's ECO repaired slew and
+# capacitance on the extraction first. With no estimate for the nets that
+# it creates, that repair chose by wire-load models: on run 24 it drove a
+# 0.612 pF strip net from an sg13g2_buf_1 (3.7 ns of slew), and the
+# rerouted global route read -3.81 ns (runs record 3.43). The top's
+# estimates now lie within 5% of extraction, and the ECO repairs timing only.
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" {*}$repair_scope
 set hold_scope [expr {$level eq "sdt_top" ? {-max_buffer_percent 40} : {}}]
 repair_hold $hold_margin(route) {*}$hold_scope
