@@ -22,11 +22,10 @@ foreach inst [$block getInsts] {
 }
 
 # The partition routes its ECO incrementally in this session. The top's
-# reroute runs in stages of its own after it (see below), so it needs no
-# global route here.
-if {$level ne "sdt_top"} {
-  global_route -start_incremental
-}
+# reroute runs in stages of its own after it (see below), but its repair
+# still runs inside an incremental global route: without one, a pin swap in
+# run 24's ECO crashed in the global router's dirty-net callback.
+global_route -start_incremental
 
 # At the top the clk registers of the register bridge get their leaf
 # delays first, so that setup and hold repair see the final clocks
