@@ -7,6 +7,20 @@ open_stage 11_detail_route
 
 set ::clock_tree_built 1
 apply_setup
+
+# The top repairs slew and capacitance first. Run 20's extraction read slews
+# up to 2.88 ns and pins up to 372 fF on the top's long strip nets, and run
+# 24's sign-off without its ECO 2.693 ns and 654.9 fF. The nets that the
+# repair creates have no extraction, and chosen by wire-load models on run
+# 24 one buffer was an sg13g2_buf_1 on a 0.612 pF strip net (3.7 ns of
+# slew, -3.81 ns at the reroute's global route; runs record 3.43). The top's
+# estimates lie within 5% of extraction, so the repair runs on the placement
+# estimate, ahead of the extraction, which then replaces the estimate on
+# every net that it holds.
+if {$level eq "sdt_top"} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
+}
 read_extraction $build_dir/11_detail_route.spef
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
@@ -56,14 +70,6 @@ set eco_setup_margin 0.15
 # stages, where the repair of every violating endpoint had not ended after
 # 30 minutes, the top repairs the worst quarter of them.
 set repair_scope [expr {$level eq "sdt_top" ? {-repair_tns 25} : {}}]
-# Run 20's extraction read slews up to 2.88 ns and pins up to 372 fF on the
-# top's long strip nets, which its global-route repair had judged on an
-# estimate 40% below extraction, and the top's ECO repaired slew and
-# capacitance on the extraction first. With no estimate for the nets that
-# it creates, that repair chose by wire-load models: on run 24 it drove a
-# 0.612 pF strip net from an sg13g2_buf_1 (3.7 ns of slew), and the
-# rerouted global route read -3.81 ns (runs record 3.43). The top's
-# estimates now lie within 5% of extraction, and the ECO repairs timing only.
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" {*}$repair_scope
 set hold_scope [expr {$level eq "sdt_top" ? {-max_buffer_percent 40} : {}}]
 repair_hold $hold_margin(route) {*}$hold_scope
