@@ -8,18 +8,18 @@ open_stage 11_detail_route
 set ::clock_tree_built 1
 apply_setup
 
-# The top repairs slew and capacitance first. Run 20's extraction read slews
-# up to 2.88 ns and pins up to 372 fF on the top's long strip nets, and run
-# 24's sign-off without its ECO 2.693 ns and 654.9 fF. The nets that the
-# repair creates have no extraction, and chosen by wire-load models on run
-# 24 one buffer was an sg13g2_buf_1 on a 0.612 pF strip net (3.7 ns of
-# slew, -3.81 ns at the reroute's global route; runs record 3.43). The top's
-# estimates lie within 5% of extraction, so the repair runs on the placement
-# estimate, ahead of the extraction, which then replaces the estimate on
-# every net that it holds.
+# At the top the nets that the repair creates or changes get the placement
+# estimate, which lies within 5% of extraction in the mean, and the
+# extraction replaces it on every net that it holds. Without an estimate,
+# rebuffering failed on every net of run 24's worst path (RSZ-0075), and the
+# top's ECO no longer repairs slew, capacitance and fanout: its fanout
+# repair counted the antenna diodes as loads (29 nets on run 24), and with
+# wire-load models or the placement estimate it put an sg13g2_buf_1 or
+# sg13g2_buf_2 on the register bridge's 0.55 to 0.61 pF access-address
+# nets, which the reroute's global route read at -3.81 and -1.44 ns (runs
+# record 3.43).
 if {$level eq "sdt_top"} {
   estimate_parasitics -placement
-  repair_design -slew_margin 10 -cap_margin 10
 }
 read_extraction $build_dir/11_detail_route.spef
 report_worst_slack -min -digits 3
