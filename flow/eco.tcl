@@ -8,19 +8,15 @@ open_stage 11_detail_route
 set ::clock_tree_built 1
 apply_setup
 
-# At the top the nets that the repair creates or changes get the placement
-# estimate, which lies within 5% of extraction in the mean, and the
-# extraction replaces it on every net that it holds. Without an estimate,
-# rebuffering failed on every net of run 24's worst path (RSZ-0075), and the
-# top's ECO no longer repairs slew, capacitance and fanout: its fanout
-# repair counted the antenna diodes as loads (29 nets on run 24), and with
-# wire-load models or the placement estimate it put an sg13g2_buf_1 or
-# sg13g2_buf_2 on the register bridge's 0.55 to 0.61 pF access-address
-# nets, which the reroute's global route read at -3.81 and -1.44 ns (runs
-# record 3.43).
-if {$level eq "sdt_top"} {
-  estimate_parasitics -placement
-}
+# The top's ECO repairs timing only, on the extraction. Its repair of slew,
+# capacitance and fanout counted the antenna diodes as loads (29 nets on run
+# 24), and with wire-load models or the placement estimate for the nets that
+# it made it put an sg13g2_buf_1 or sg13g2_buf_2 on the register bridge's
+# 0.55 to 0.61 pF access-address nets, which the reroute's global route
+# read at -3.81 and -1.44 ns. With the placement estimate read ahead of the
+# extraction and no such repair between them, setup repair stopped with
+# EST-0104 (runs record 3.43). Rebuffering then fails on nets without an
+# estimate (RSZ-0075), and sizing and pin swaps remain.
 read_extraction $build_dir/11_detail_route.spef
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
