@@ -8,15 +8,26 @@ open_stage 11_detail_route
 set ::clock_tree_built 1
 apply_setup
 
-# The top's ECO repairs timing only, on the extraction. Its repair of slew,
-# capacitance and fanout counted the antenna diodes as loads (29 nets on run
-# 24), and with wire-load models or the placement estimate for the nets that
-# it made it put an sg13g2_buf_1 or sg13g2_buf_2 on the register bridge's
-# 0.55 to 0.61 pF access-address nets, which the reroute's global route
-# read at -3.81 and -1.44 ns. With the placement estimate read ahead of the
-# extraction and no such repair between them, setup repair stopped with
-# EST-0104 (runs record 3.43). Rebuffering then fails on nets without an
-# estimate (RSZ-0075), and sizing and pin swaps remain.
+# The top repairs slew and capacitance ahead of the extraction, on the
+# placement estimate, which lies within 5% of it in the mean; the
+# extraction then replaces the estimate on every net that it holds, and the
+# nets that the repairs make keep the estimate. Run 20's extraction read
+# slews up to 2.88 ns on the top's long strip nets and run 24's sign-off
+# without its ECO 2.693 ns. On the extraction alone, the repair chose its
+# buffers by wire-load models and put an sg13g2_buf_1 on a 0.612 pF
+# access-address net (-3.81 ns at the reroute's global route), and the
+# setup repair that follows stopped with RSZ-0074 or EST-0104 when no
+# estimate or electrical repair came first. The fanout limit of 8 is lifted
+# for this repair: it counted the antenna diodes as loads on 29 nets of run
+# 24 and put an sg13g2_buf_2 on a 0.546 pF access-address net (-1.44 ns);
+# sign-off leaves the diodes out of the fanout, and the earlier stages
+# repair the rest (runs record 3.43).
+if {$level eq "sdt_top"} {
+  estimate_parasitics -placement
+  set_max_fanout 1000 [current_design]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_max_fanout 8 [current_design]
+}
 read_extraction $build_dir/11_detail_route.spef
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
