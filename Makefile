@@ -115,9 +115,13 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),fill,eco,flow/fill.t
 # placement without signal wires, and two stages of their own route it
 # again as the flow does: the global route with its antenna repair, and the
 # detailed route into 11_eco (runs record 3.43). ECO_sdt_top=0 passes the
-# detailed route on unchanged, as for run 23's sign-off.
+# detailed route on unchanged, as for the sign-off runs of runs 23 and 24.
+# The top's ECO is off: on run 24 its repair of slew, capacitance and
+# fanout counted antenna diodes as loads and put small buffers on the
+# register bridge's access-address nets, and its reroute's global route
+# read -1.44 ns where the detailed route's extraction read -0.626 ns.
 ECO_sdt_lane_group := 1
-ECO_sdt_top        := 1
+ECO_sdt_top        := 0
 
 define eco_rule
 ifeq ($(ECO_$(1)),1)

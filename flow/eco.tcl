@@ -17,16 +17,16 @@ apply_setup
 # buffers by wire-load models and put an sg13g2_buf_1 on a 0.612 pF
 # access-address net (-3.81 ns at the reroute's global route), and the
 # setup repair that follows stopped with RSZ-0074 or EST-0104 when no
-# estimate or electrical repair came first. The fanout limit of 8 is lifted
-# for this repair: it counted the antenna diodes as loads on 29 nets of run
-# 24 and put an sg13g2_buf_2 on a 0.546 pF access-address net (-1.44 ns);
-# sign-off leaves the diodes out of the fanout, and the earlier stages
-# repair the rest (runs record 3.43).
+# estimate or electrical repair came first. This repair still counts the
+# antenna diodes as loads, against the kit's fanout limit of 8, on 29 nets
+# of run 24, and put an sg13g2_buf_2 on a 0.546 pF access-address net
+# (-1.44 ns at the reroute's global route); lifting the constraints' limit
+# did not stop it, since the limit also comes from the cell library. The
+# top's ECO is therefore off in the Makefile until that is mended (runs
+# record 3.43).
 if {$level eq "sdt_top"} {
   estimate_parasitics -placement
-  set_max_fanout 1000 [current_design]
   repair_design -slew_margin 10 -cap_margin 10
-  set_max_fanout 8 [current_design]
 }
 read_extraction $build_dir/11_detail_route.spef
 report_worst_slack -min -digits 3

@@ -14,7 +14,7 @@ are shown above, cells coloured by unit; run 24's placement density and routing 
 `runs/sdt_top_heatmap.png`. The partition gives **SIGNOFF PASS**: its sign-off run was repeated on
 run 13's unchanged database with the current RTL, whose lane assertion changed after the freeze while its
 synthesized netlist stayed byte for byte the same (records 3.33 and 3.34). The top's latest full sign-off
-run is run 24 without its ECO (record 3.43). It gives **@VERDICT@**: @PASSED@ checks pass, DRC, LVS,
+run is run 24 without its ECO (record 3.43). It gives **SIGNOFF OPEN**: 26 checks pass, DRC, LVS,
 antennas, IR drop, the gate-level runs, hold and port skew among them; setup (-0.479 ns at 25 endpoints
 on the register bridge), output setup (-0.069 ns at 3 endpoints), clock slew (239.3 ps on 7 pins),
 two electrical limits at the slow corner (slew 2.693 ns on 6 pins, 654.9 fF on one pin) and the record
@@ -29,8 +29,9 @@ worst quarter of the setup endpoints at the tree and the global route (commit 05
 run24-tree; record 3.43). Against run 23's sign-off, setup went from -0.739 to -0.479 ns, output setup
 from -0.402 to -0.069 ns, hold and port skew are met, and the bridge skew fell from 0.896 to 0.321 ns.
 The top's ECO now saves its repaired placement without wires and routes it again in stages of its own,
-as the flow's global and detailed routes do; its first versions on run 24 put small buffers on the
-access-address nets or crashed, and its reroute had not ended at this writing, so it has no sign-off.
+as the flow's global and detailed routes do. On run 24 its electrical repair put small buffers on the
+access-address nets (the reroute's global route read -1.44 ns), or its setup repair stopped on a tool
+error, so the top's ECO is off in the Makefile (`ECO_sdt_top := 0`) and no ECO has a sign-off.
 Runs 25 to 27 tried repeaters on long nets and clock gates on their own taps, and none is in the flow.
 Make builds the flow of the landed commit, whose tree differs from run 24's only in the SRAM trial's
 reach (record 3.43). Every figure names the run that made it in `runs/README.rst`. The partition's
@@ -44,14 +45,14 @@ The table lists each target of the specification with its measured figure.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`runs/sdt_lane_group_signoff.rpt`) | run 13's database, current RTL (record 3.34) |
-| Sign-off, top | SIGNOFF PASS | @VERDICT@, @PASSED@ checks passed: slack, clocks, electrical and the record check open (`runs/sdt_top_signoff.rpt`) | run 24 without its ECO (record 3.43) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed: slack, clocks, electrical and the record check open (`runs/sdt_top_signoff.rpt`) | run 24 without its ECO (record 3.43) |
 | Setup, slow corner, partition | 0 ns | +0.384 ns (sign-off, extracted) | run 13 |
 | Hold, fast corner, partition | 0 ns | +0.044 ns (sign-off, extracted) | run 13 |
 | Setup, slow corner, top | 0 ns | -0.479 ns, 25 endpoints, and output setup -0.069 ns, 3 endpoints (sign-off, extracted, maximum RC); -0.626 ns on the flow's extraction at the same RC, -0.566 ns on the global route's estimate | run 24 without its ECO |
 | Hold, top | 0 ns | +0.010 ns (sign-off, extracted, fast corner at minimum RC) | run 24 without its ECO |
 | Flat timing across the hierarchy | met in both modes | top: functional setup -0.618 ns at the slow corner and hold -0.025 ns at the fast corner; the shift mode met at both corners | run 24 without its ECO |
 | Static IR drop, partition | 1.5% | 0.08% | run 13 |
-| Static IR drop, top | 1.5% | @IR@ (sign-off) | run 24 without its ECO |
+| Static IR drop, top | 1.5% | 0.126% (sign-off) | run 24 without its ECO |
 | Partition cells | ceiling 34,000, about 17,000 planned | 20,310 synthesized, 23,942 placed with tree and repair | run 13 |
 | Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,300 synthesized, 25,477 on the final database with tree, repair and diodes | run 24 |
 | Utilization at sizing | 54% | partition 54%, 55.5% routed; top 54.00% of its placeable area on run 24's final database | runs 13 and 24 |
@@ -96,13 +97,14 @@ Open, each listed in `signoff/pending` with its figure:
   the register bridge's access address to its lane-group write strobes. The access address crosses the
   strip on nets of 0.55 to 0.65 pF whose wire takes up to 1.5 ns; repeaters on long nets stopped the
   global route with GRT-0228 in runs 25 and 27. Output setup misses by 0.069 ns on `scan_out[14]`.
-  The ECO's repair took the flow's extraction from -0.626 to -0.287 ns by sizing alone; its reroute in
-  stages of its own had not ended at this writing, so the ECO has no sign-off.
-- Top clocks: clock slew 239.3 ps at the typical corner on 7 pins (`ts_out[15]`), which the ECO's clock
-  slew repair moves to nearer leaves. Port skew is met since run 24.
+  The ECO's repair took the flow's extraction from -0.626 to -0.287 ns by sizing alone and to -0.161 ns
+  with rebuffering on the placement estimate, but its electrical repair then put small buffers on the
+  access-address nets, and the reroute's global route read -1.44 ns; the top's ECO is off (record 3.43).
+- Top clocks: clock slew 239.3 ps at the typical corner on 7 pins (`ts_out[15]`); the ECO's clock slew
+  repair moved 8 such pins to nearer leaves on run 24, but the ECO is off. Port skew is met since run 24.
 - Top electrical limits at the slow corner, now at maximum RC: slew 2.693 ns against 2.507 ns on 6 pins
-  and 654.9 fF against 600 fF on one pin. The ECO no longer repairs them: its fanout repair counted
-  antenna diodes as loads and put small buffers on the access-address nets (record 3.43).
+  and 654.9 fF against 600 fF on one pin. The ECO's repair of them counts antenna diodes as loads
+  against the fanout limit and put small buffers on the access-address nets (record 3.43).
 - The review of the changes after the freeze found no RTL defect. Of its findings (design review,
   section 2), A4 is open: every form of the lane assertion's flag in a plain `always` block that was
   tried changes the partition's synthesized netlist, so the flag is still set in the pass action.
@@ -149,9 +151,10 @@ argument from the RTL (not a proof) shows is always zero. The top bench's runs t
 the 40 s that the bench budget suggests, on a loaded machine. The partition's ECO stage of
 run 13 ended with a non-zero exit after saving its database, and the later stages were run with
 `make -o sdt_lane_group-eco` (record 3.23). That ECO stage ran through make in the partition's rebuild of record 3.31. The top's ECO
-stage was off from commit 4e4a917 to commit 3863f96, which turns it on again for run 20. The top's die
-goal was met in runs 22 and 23 by two different attempts: a narrower region (run 22, which failed global
-route) and a narrower core frame (run 23).
+stage was off from commit 4e4a917 to commit 3863f96, which turns it on again for run 20, and is off again
+since run 24's attempts (record 3.43). The top's die
+goal was met in runs 22 to 24 by two different attempts: a narrower region (run 22, which failed global
+route) and a narrower core frame (runs 23 and 24).
 
 ## Building and testing
 
