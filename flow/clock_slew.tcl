@@ -67,11 +67,9 @@ proc is_register_clock {iterm} {
                 && [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]}]
 }
 
-proc repair_clock_slew {max_slew reach max_loads} {
-  set block [ord::get_db_block]
-  set ::clock_slew_nets {}
-
-  # Leaf nets of every tree, driven by a buffer
+# Clock nets driven by a buffer, listed under the cell or port that their
+# tree starts from
+proc clock_nets_by_root {block} {
   set leaves [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} { continue }
@@ -79,6 +77,14 @@ proc repair_clock_slew {max_slew reach max_loads} {
     if {$driver eq "" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} { continue }
     dict lappend leaves [clock_tree_root $net] $net
   }
+  return $leaves
+}
+
+proc repair_clock_slew {max_slew reach max_loads} {
+  set block [ord::get_db_block]
+  set ::clock_slew_nets {}
+
+  set leaves [clock_nets_by_root $block]
 
   # A leaf whose own pins are over the limit first gets a larger buffer,
   # which keeps its registers at the same depth of the tree. Run 21's ECO
@@ -263,13 +269,7 @@ proc clock_register_mean {clock} {
 
 proc repair_port_register_clocks {limit guard reach max_loads} {
   set block [ord::get_db_block]
-  set leaves [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} { continue }
-    set driver [clock_net_driver $net]
-    if {$driver eq "" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} { continue }
-    dict lappend leaves [clock_tree_root $net] $net
-  }
+  set leaves [clock_nets_by_root $block]
   set means [dict create]
   set moved 0
   set over 0
