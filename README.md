@@ -22,8 +22,8 @@ check, which compares with run 16, stay open, each in `signoff/pending`. The blo
 therefore **not signed off**.
 
 Run 24 times the top's slow corner at maximum RC and its fast corner at minimum RC, as sign-off reads
-the extraction (capacitance 1.12 and 0.88 times nominal): the flow had timed both at nominal RC, which
-explained the 0.31 ns between run 23's extraction and its sign-off. It also resizes a clock driver before
+the extraction (capacitance 1.12 and 0.88 times nominal). The flow had timed both at nominal RC, and
+run 23's sign-off read 0.31 ns below the flow's extraction; on run 24 sign-off reads 0.15 ns above it. It also resizes a clock driver before
 splitting its net for slew, picks the event SRAM's clock by trial after leaf splitting, and repairs the
 worst quarter of the setup endpoints at the tree and the global route (commit 05d3a21 on branch
 run24-tree; record 3.43). Against run 23's sign-off, setup went from -0.739 to -0.479 ns, output setup
