@@ -106,20 +106,34 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),fill,eco,flow/fill.t
 
 # Hold misses that only extraction shows are repaired on the routed
 # database, from parasitics extracted in a session of their own. The top's
-# ECO resizes and adds hold buffers only, and routes the nets that they
-# touch again in its own session, about a hundred on run 28 in 3 minutes.
+# ECO mends clock pin slew, port register clocks and SRAM input slew,
+# resizes and adds hold buffers, and routes the nets that it touches again
+# in its own session, about 300 on run 28 in minutes.
 # Its earlier form, with rebuffering, electrical repair and a full reroute,
 # never reached a sign-off (runs records 3.28 to 3.43).
 ECO_sdt_lane_group := 1
 ECO_sdt_top        := 1
 
+# The top's ECO runs a second pass on its own routed result, from that
+# result's extraction, for what the first pass's reroute moved: on run 28
+# one rerouted net of the sequencer's read path lost 0.33 ns after a first
+# pass that had met setup on the estimate (runs record 3.46).
+ECO_PASS2_sdt_top = && LEVEL=$(1) STAGE=11_eco_first $(call LEVEL_OPENROAD,$(1)) \
+	             -log $(BUILD)/$(1)/logs/extract_eco_first.log flow/extract.tcl > /dev/null && \
+	           LEVEL=$(1) ECO_IN=11_eco_first ECO_OUT=11_eco $(call LEVEL_OPENROAD,$(1)) \
+	             -log $(BUILD)/$(1)/logs/eco_second.log flow/eco.tcl > /dev/null
+ECO_FIRST_OUT_sdt_top := 11_eco_first
+ECO_FIRST_OUT_sdt_lane_group := 11_eco
+
 define eco_rule
 ifeq ($(ECO_$(1)),1)
 $(1)-eco: $(1)-detail_route
-	@$(STAMP) $(BUILD)/$(1)/eco.stamp flow/eco.tcl flow/extract.tcl $(call COMMON_INPUTS,$(1)) \
+	@$(STAMP) $(BUILD)/$(1)/eco.stamp flow/eco.tcl flow/extract.tcl $(if $(filter sdt_top,$(1)),flow/clock_slew.tcl flow/clock_match.tcl) \
+	  $(call COMMON_INPUTS,$(1)) \
 	  $(BUILD)/$(1)/11_detail_route.odb -- \
 	  bash -c 'LEVEL=$(1) STAGE=11_detail_route $(call LEVEL_OPENROAD,$(1)) -log $(BUILD)/$(1)/logs/extract.log flow/extract.tcl > /dev/null && \
-	           LEVEL=$(1) $(call LEVEL_OPENROAD,$(1)) -log $(BUILD)/$(1)/logs/eco.log flow/eco.tcl > /dev/null'
+	           LEVEL=$(1) ECO_OUT=$(ECO_FIRST_OUT_$(1)) $(call LEVEL_OPENROAD,$(1)) -log $(BUILD)/$(1)/logs/eco.log flow/eco.tcl > /dev/null \
+	           $(call ECO_PASS2_$(1),$(1))'
 else
 $(1)-eco: $(1)-detail_route
 	@$(STAMP) $(BUILD)/$(1)/eco.stamp $(BUILD)/$(1)/11_detail_route.odb -- \

@@ -3,12 +3,22 @@
 # ============================================================================
 
 source flow/common.tcl
-open_stage 11_detail_route
+# The top's clock slew limit is judged at the typical corner, so the top's
+# ECO loads that corner too
+if {$level eq "sdt_top"} {
+  dict set corners typ {stdcell typ_1p20V_25C sram typ_1p20V_25C}
+}
+# The stage runs once on the detailed route, and at the top a second time
+# on its own result with that result's extraction (Makefile, eco_rule)
+set eco_in  [expr {[info exists ::env(ECO_IN)]  ? $::env(ECO_IN)  : "11_detail_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "11_eco"}]
+set first_pass [expr {$eco_in eq "11_detail_route"}]
+open_stage $eco_in
 
 set ::clock_tree_built 1
 apply_setup
 
-read_extraction $build_dir/11_detail_route.spef
+read_extraction $build_dir/$eco_in.spef
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
@@ -25,17 +35,57 @@ foreach inst [$block getInsts] {
 # Both levels route their ECO incrementally in this session
 global_route -start_incremental
 
+# At the top, the clock pins over the slew limit, the registers on port
+# paths far from their clock's mean and the SRAM inputs near their slew
+# limit are mended first, so that setup and hold repair see the final
+# clocks (clock_slew.tcl)
+if {$level eq "sdt_top" && $first_pass} {
+  # The bridge's crossings are found before any edit, since after netlist
+  # edits the timer's path queries crashed (clock_match.tcl); the ECO
+  # reports the bridge skew before and after its clock repairs
+  source flow/clock_match.tcl
+  set ::bridge_pairs [bridge_crossings]
+  lassign [bridge_skew] worst pair centre crossings
+  puts [format "bridge before the ECO: %d crossings, worst skew %.3f ns (%s to %s), clk less aclk centre %.3f ns" \
+    $crossings $worst {*}$pair $centre]
+
+  source flow/clock_slew.tcl
+  puts "partition clock drivers resized: [sharpen_partition_clocks sg13g2_buf_8]"
+  lassign [repair_clock_slew 0.140 150 8 sg13g2_buf_8] resized moved buffered
+  puts "clock slew repair: $resized leaf buffers resized, $moved pins moved, $buffered buffers added"
+  lassign [repair_port_register_clocks 0.5 0.46 0.25 200 8] over moved
+  puts "port register clocks: $over registers over 0.46 ns from their mean, $moved moved"
+  puts "macro input slew repair: [repair_macro_input_slew 0.05 sg13g2_buf_8] buffers added"
+  lassign [bridge_skew] worst pair centre crossings
+  puts [format "bridge after the clock repairs: worst skew %.3f ns (%s to %s), clk less aclk centre %.3f ns" $worst {*}$pair $centre]
+  report_worst_slack -min -digits 3
+  report_worst_slack -max -digits 3
+}
+
 # Sign-off's extraction gave the partition's reset recovery path 0.13 ns
 # less than this one in run 13, so setup is repaired to that margin here.
-# The top's ECO only resizes for setup and adds hold buffers, so that it
-# touches about a hundred nets. Its earlier rebuffering and electrical
-# repair put small buffers on long strip nets, and its pin swaps crashed
-# the global router (runs record 3.43); on run 28 sizing alone took the
-# extraction from -0.295 ns to +0.056 ns and hold from -0.038 ns to
-# +0.024 ns, with 13 resized cells and 29 hold buffers (runs record 3.44).
+# Besides its clock repairs, the top's ECO only resizes for setup and adds
+# hold buffers, so that it touches a few hundred nets. Its earlier
+# rebuffering and electrical repair put small buffers on long strip nets,
+# and its pin swaps crashed the global router (runs record 3.43); on run
+# 28 sizing alone took the extraction from -0.295 ns to +0.056 ns and hold
+# from -0.038 ns to +0.024 ns, with 13 resized cells and 29 hold buffers
+# (runs record 3.44). Hold is repaired to 0.05 ns, since a rerouted pin
+# read 0.047 ns less at sign-off than on the pass's estimate (record 3.46).
 if {$level eq "sdt_top"} {
   repair_timing -setup -setup_margin $setup_margin(route) -sequence "sizeup"
-  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+  # The endpoints that hold repair starts from, since the clock repairs
+  # above move some registers' clocks
+  report_checks -path_delay min -group_path_count 60 -endpoint_path_count 1 -format end -digits 3
+  # Hold buffers of drive 1 on long strip nets broke the slew and
+  # capacitance limits after the clock repairs (a drive-1 buffer driving
+  # 313 fF to another 1.1 mm away at the event SRAM's input), so the ECO's
+  # hold repair takes the delay gates, as the earlier stages do, and no
+  # drive-1 buffer (common.tcl, repair_hold)
+  set_dont_use sg13g2_buf_1
+  repair_hold 0.05 -max_buffer_percent 2
+  unset_dont_use sg13g2_buf_1
+  report_check_types -max_slew -max_capacitance -violators -digits 3
 } else {
   repair_timing -setup -setup_margin 0.15 -sequence "sizeup,swap,buffer"
   repair_hold $hold_margin(route)
@@ -48,6 +98,24 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
 
+# Cells that legalization moved far, named, since a cell far from where a
+# repair put it lengthens the nets that it was meant to shorten
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} { continue }
+  lassign [lindex [dict get $before $name] 0] x y
+  lassign [$inst getLocation] new_x new_y
+  set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / 1000.0}]
+  if {$moved > 50} { puts [format "ECO placement: %s moved %.1f um" $name $moved] }
+}
+if {[info exists ::eco_buffer_sites]} {
+  dict for {name site} $::eco_buffer_sites {
+    lassign [[$block findInst $name] getLocation] new_x new_y
+    puts [format "ECO placement: %s placed %.1f um from its site" $name \
+      [expr {abs($new_x / 1000.0 - [lindex $site 0]) + abs($new_y / 1000.0 - [lindex $site 1])}]]
+  }
+}
+
 # Nets of new or moved cells lose their wires and are routed again
 set touched [dict create]
 foreach inst [$block getInsts] {
@@ -58,6 +126,13 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+# Clock pins that moved between nets leave their cells in place
+if {[info exists ::clock_slew_nets]} {
+  foreach name $::clock_slew_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+  }
+}
 puts "ECO nets with new or moved pins: [dict size $touched]"
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -65,15 +140,26 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-detailed_route -output_drc $build_dir/reports/11_eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Rerouted nets can break an antenna rule again
-if {[check_antennas -report_file $build_dir/reports/11_eco_antenna.rpt] > 0} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-  detailed_route -output_drc $build_dir/reports/11_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $build_dir/reports/11_eco_antenna.rpt
+# A pass that changed nothing leaves the routing as it was
+set drc_report $build_dir/reports/${eco_out}_drc.rpt
+set antenna_report $build_dir/reports/${eco_out}_antenna.rpt
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
+
+# Rerouted nets can break an antenna rule again, and each repair reroutes
+# some: on run 28 the ECO's second detailed route left 2 nets over the
+# ratio, which sign-off failed (runs record 3.46). Up to three rounds, and
+# the stage fails on any net left.
+set antenna_nets [check_antennas -report_file $antenna_report]
+for {set round 0} {$round < 3 && $antenna_nets > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set antenna_nets [check_antennas -report_file $antenna_report]
+  puts "ECO antenna round $round: $antenna_nets nets over the ratio"
+}
+if {$antenna_nets > 0} { error "$antenna_nets nets break an antenna rule after the ECO's repairs" }
 
 global_connect
 check_stage legal
-save_stage 11_eco
+save_stage $eco_out
