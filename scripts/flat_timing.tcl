@@ -89,7 +89,55 @@ foreach entry $spefs {
   if {[catch {read_spef {*}$options $spef} message]} { stop "cannot read $spef: $message" }
 }
 
+# Port budgets count from the register that the top's own sign-off took
+# as its clock's mean arrival (the reference lines of its timing table).
+# The SDC's at_mean_arrival would take the mean over every register of the
+# flat netlist, the partitions' too, which the top's sign-off reads as
+# macros: on run 28 with its ECO that mean lay 0.415 ns later at the slow
+# corner, and an input path that sign-off met by 0.372 ns read -0.023 ns
+# here (runs record 3.46). A copy of the SDC names that register instead.
 set ::clock_tree_built 1
+if {$level eq "sdt_top"} {
+  set table $top_out/timing/$mode/$corner_name/sta.tsv
+  if {![file readable $table]} { stop "cannot read $table" }
+  set channel [open $table r]
+  set references [dict create]
+  foreach line [split [read $channel] "\n"] {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "reference"} { dict set references [lindex $fields 1] [lindex $fields 2] }
+  }
+  close $channel
+  set interface constraints/${level}_interface.sdc
+  set channel [open $interface r]
+  set text [read $channel]
+  close $channel
+  foreach clock {clk aclk} {
+    if {![dict exists $references $clock]} { stop "$table has no reference register for $clock" }
+    set pin [dict get $references $clock]
+    if {[llength [get_pins -quiet $pin]] != 1} { stop "reference register pin $pin is not in the flat netlist" }
+    set count [regsub -all "\\\[at_mean_arrival $clock\\\]" $text \
+      "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]" text]
+    if {$count != 1} { stop "$interface takes at_mean_arrival $clock $count times, expected once" }
+    lappend summary_references [format "%-30s %s" "reference $clock" $pin]
+  }
+  set copy_dir [file join $report_dir sdc_$mode]
+  file mkdir $copy_dir
+  set interface_copy $copy_dir/[file tail $interface]
+  set channel [open $interface_copy w]
+  puts -nonewline $channel $text
+  close $channel
+  set channel [open $sdc r]
+  set text [read $channel]
+  close $channel
+  if {[regsub -all "source $interface\n" $text "source $interface_copy\n" text] != 1} {
+    stop "$sdc sources $interface other than once"
+  }
+  set sdc_copy $copy_dir/[file tail $sdc]
+  set channel [open $sdc_copy w]
+  puts -nonewline $channel $text
+  close $channel
+  set sdc $sdc_copy
+}
 if {[catch {read_sdc $sdc} message]} { stop "cannot read $sdc: $message" }
 set_propagated_clock [all_clocks]
 
@@ -152,6 +200,8 @@ foreach entry $spefs {
   lassign $entry instance spef
   lappend summary [format "%-30s %s" "spef [expr {$instance eq {} ? $level : $instance}]" $spef]
 }
+lappend summary [format "%-30s %s" sdc $sdc]
+if {[info exists summary_references]} { lappend summary {*}$summary_references }
 lappend summary [format "%-30s %.3f" ${check_name}_slack_ns [expr {1e9 * $slack}]]
 foreach end [find_timing_paths -path_delay $check -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
   lappend summary [format "%-30s %.3f %s" "group worst [$end check_role]" [expr {1e9 * [$end slack]}] \
