@@ -73,7 +73,12 @@ if {$level eq "sdt_top" && $first_pass} {
 # (runs record 3.44). Hold is repaired to 0.05 ns, since a rerouted pin
 # read 0.047 ns less at sign-off than on the pass's estimate (record 3.46).
 if {$level eq "sdt_top"} {
-  repair_timing -setup -setup_margin $setup_margin(route) -sequence "sizeup"
+  # The second pass may also buffer: on run 29 its misses after the first
+  # pass were port paths through long strip nets, one driven by a
+  # partition's output pin, which sizing cannot strengthen, and sizing the
+  # buffer at the net's far end only added load to that pin (record 3.46)
+  set sequence [expr {$first_pass ? "sizeup" : "sizeup,buffer"}]
+  repair_timing -setup -setup_margin $setup_margin(route) -sequence $sequence
   # The endpoints that hold repair starts from, since the clock repairs
   # above move some registers' clocks
   report_checks -path_delay min -group_path_count 60 -endpoint_path_count 1 -format end -digits 3
