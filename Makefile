@@ -102,8 +102,7 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),detail_place,repair,
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),cts,detail_place,flow/cts.tcl flow/buffer_chains.tcl $(if $(filter sdt_top,$(level)),flow/clock_match.tcl flow/clock_centre.tcl),$(BUILD)/$(level)/7_detail_place.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),global_route,cts,flow/global_route.tcl flow/block_diodes.tcl flow/buffer_chains.tcl flow/route_resources.tcl,$(BUILD)/$(level)/8_cts.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),detail_route,global_route,flow/detail_route.tcl,$(BUILD)/$(level)/10_antenna.odb)))
-$(eval $(call stage_rule,sdt_lane_group,fill,eco,flow/fill.tcl,$(BUILD)/sdt_lane_group/11_eco.odb))
-$(eval $(call stage_rule,sdt_top,fill,eco_paths,flow/fill.tcl,$(BUILD)/sdt_top/11_eco_paths.odb))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),fill,eco,flow/fill.tcl,$(BUILD)/$(level)/11_eco.odb)))
 
 # Hold misses that only extraction shows are repaired on the routed
 # database, from parasitics extracted in a session of their own. The top's
@@ -142,17 +141,6 @@ $(1)-eco: $(1)-detail_route
 endif
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level))))
-
-# The top's last setup misses through long nets, on the ECO's routed result
-# from its own extraction: a partition output pin on a failing path gets a
-# buffer beside it, and a weak buffer driving a long net grows (run 29,
-# runs record 3.46)
-.PHONY: sdt_top-eco_paths
-sdt_top-eco_paths: sdt_top-eco
-	@$(STAMP) $(BUILD)/sdt_top/eco_paths.stamp flow/eco_paths.tcl flow/clock_slew.tcl flow/extract.tcl \
-	  $(call COMMON_INPUTS,sdt_top) $(BUILD)/sdt_top/11_eco.odb -- \
-	  bash -c 'LEVEL=sdt_top STAGE=11_eco $(call LEVEL_OPENROAD,sdt_top) -log $(BUILD)/sdt_top/logs/extract_eco.log flow/extract.tcl > /dev/null && \
-	           LEVEL=sdt_top $(call LEVEL_OPENROAD,sdt_top) -log $(BUILD)/sdt_top/logs/eco_paths.log flow/eco_paths.tcl > /dev/null'
 
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),final,fill,flow/final.tcl,$(BUILD)/$(level)/12_fill.odb)))
 
@@ -205,7 +193,6 @@ $(foreach level,$(LEVELS),$(eval $(call cells_rule,$(level),cts,8_cts,global_rou
 $(foreach level,$(LEVELS),$(eval $(call cells_rule,$(level),global_route,9_global_route 10_antenna,detail_route)))
 $(foreach level,$(LEVELS),$(eval $(call cells_rule,$(level),detail_route,11_detail_route,eco)))
 $(foreach level,$(LEVELS),$(if $(filter 1,$(ECO_$(level))),$(eval $(call cells_rule,$(level),eco,11_eco,fill))))
-$(eval $(call cells_rule,sdt_top,eco_paths,11_eco_paths,fill))
 $(foreach level,$(LEVELS),$(eval $(call cells_rule,$(level),fill,12_fill,final)))
 $(foreach level,$(LEVELS),$(eval $(call cells_rule,$(level),final,13_final,gds)))
 

@@ -3,8 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
-# The top's ECO ends with its path repairs (eco_paths.tcl)
-open_stage [expr {$level eq "sdt_top" ? "11_eco_paths" : "11_eco"}]
+open_stage 11_eco
 
 # The top's placement padding would keep a free site beside every cell out
 # of the fill, so fill sees no padding
