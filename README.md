@@ -9,38 +9,38 @@ lane-group partitions (`sdt_lane_group`) sit under the top (`sdt_top`), with nin
 
 ![sdt_lane_group routed](runs/sdt_lane_group_routed.png) ![sdt_top routed](runs/sdt_top_routed.png)
 
-The routed partition `sdt_lane_group` (run 13) and the top's final database of run 28 with its ECO
-are shown above, cells coloured by unit; its placement density and routing usage map is in
+The routed partition `sdt_lane_group` (run 13) and the top's final database of run 29 with its two-pass
+ECO are shown above, cells coloured by unit; its placement density and routing usage map is in
 `runs/sdt_top_heatmap.png`. The partition gives **SIGNOFF PASS**: its sign-off run was repeated on
 run 13's unchanged database with the current RTL, whose synthesized netlist stays byte for byte the same
-(records 3.34 and 3.45). The top's latest full sign-off run is run 28 with its ECO (record 3.45). It
-gives **SIGNOFF OPEN** with 28 checks passing: setup (+0.144 ns), output setup (+0.040 ns) and hold (+0.052 ns) are met, with
-DRC, LVS, antennas, IR drop, the gate-level runs and equivalence among the passing checks; port skew
-(0.777 ns on 2 registers), clock slew (242.4 ps on 23 pins), one electrical limit (0.3808 ns against
-0.38 ns of slew on one SRAM input at the fast corner) and the record check, which compares with run 16,
-stay open, each in `signoff/pending`. The block as a whole is therefore **not signed off**.
+(records 3.34 and 3.45). The top's latest full sign-off run is run 29 with its two-pass ECO (record 3.46).
+It gives **SIGNOFF FAIL** with 29 checks passing (the lock check among them): the slack and record checks
+failed, because that run's pending list had no rows for them, which now stand in `signoff/pending`.
+Setup misses by 0.050 ns at one endpoint and output setup by 0.211 ns at one, both scan paths of
+partition 1 through long strip nets; hold (+0.084 ns), clocks (port skew 0.423 ns, clock slew 144.0 ps),
+the electrical limits, antennas, DRC, LVS, IR drop, the gate-level runs and equivalence pass. The block
+as a whole is therefore **not signed off**.
 
-Run 28 carries one more RTL change after the freeze, the register bridge's copy of its access address for
-the group ports and the event log (specification, section 9.1; design review, section 3), and five flow
-changes, each from a measured cause (record 3.44): the bridge's decode registers placed at the centre of
-their loads after global placement, a full global route after the global-route stage's repairs and
-again after its antenna repair, where the incremental route had read -1.609 ns against -0.149 ns for a
-full route of the same placement, hold repair after that full route on the placement estimate, clock
-leaves split when their loads span over 600 um, and an electrical margin of 50% at the global route.
-Its sign-off without an ECO missed setup by 0.177 ns at 2 endpoints and hold by 0.010 ns at 6. The
-top's ECO now resizes for setup and adds hold buffers on the routed database and reroutes only the nets
-that they touch, 101 nets in 3 minutes (record 3.45), and is on in the Makefile. Against run 24's
-sign-off, setup went from -0.479 ns to +0.144 ns, output setup from -0.069 to +0.040 ns, hold from
-+0.010 to +0.052 ns, and the electrical misses from 7 pins at the slow corner to one at the fast corner,
-while port skew (met to 0.777 ns) and clock slew (7 to 23 pins) became worse.
-Run 28 was built through make from synthesis to GDS by the flow of commit a6c2d7f on the RTL of commit
-8856871, and its ECO, fill, final and GDS by the scripts of commit 85c8344 outside make, since make would
-first synthesize again the RTL of commit 069a247, whose netlist differs only in source-line attributes
-(records 3.44 and 3.45). Main's flow equals that of commit 85c8344. Every figure names the run that made
-it in `runs/README.rst`. The partition's database is run 13, made by the flow of commit 35885a0 on the
-RTL of commit bd8d2f3, and rebuilt byte for byte by the flows of commits b55b3a7 and 1ec7424 (record
-3.43); its ECO stage's script changed in commit 85c8344 only in steps that the top alone takes, and the
-partition was not rebuilt with it.
+Run 29 was built by `make` from synthesis in an empty build folder by the flow and RTL of commit e30e2e0,
+with the partition's databases and views copied from an earlier build folder (run 13's database); its
+detailed-route database is run 28's byte for byte. Its ECO ran through `make` by the flow of commit
+4002ab5 (record 3.46): the top's ECO now sharpens the partitions' clock pins (their timing views assume
+an ideal edge, and the tree's drive-2 delay cells gave them 0.39 ns of slew), mends register clock pins
+over the slew limit at the typical corner (larger leaf buffers, moves to a nearby leaf of the same tree,
+a buffer for the pins left), moves the sequencer's count gates so that their port registers land within
+0.25 ns of the mean, buffers the one SRAM input near its slew limit, repairs hold with delay gates to
+0.05 ns, and then runs a second pass on its own routed result from that result's extraction. Against run
+28 with its ECO, clock slew (242.4 ps on 23 pins), port skew (0.777 ns), the SRAM input slew and the
+antennas are met, while setup now misses by 0.050 ns on one scan input into partition 1 and output setup
+by 0.211 ns on one scan output from it, each through a long strip net that the ECO's reroute and
+resizing lengthened. A path-repair stage that buffered the partition pins did not finish its detailed
+route and was taken out again (commit bf26ec6). Flat timing now counts its port budgets from the register
+that the top's sign-off takes as its mean (commit a636ed2). Every figure names the run that made it in
+`runs/README.rst`. Main's flow equals that of commit 4002ab5. The partition's database is run 13, made by
+the flow of commit 35885a0 on the RTL of commit bd8d2f3, and rebuilt byte for byte by the flows of
+commits b55b3a7 and 1ec7424 (record 3.43); its ECO stage's script changed since in steps that the top
+alone takes and in antenna rounds that run only where a net is left over the ratio, and the partition
+was not rebuilt with it.
 
 ## Targets and results
 
@@ -49,30 +49,32 @@ The table lists each target of the specification with its measured figure.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`runs/sdt_lane_group_signoff.rpt`) | run 13's database, RTL of commit 85c8344 (record 3.45) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed: clocks, electrical and the record check open (`runs/sdt_top_signoff.rpt`) | run 28 with its ECO (record 3.45) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed: the slack and record checks failed, and both now stand in `signoff/pending` (`runs/sdt_top_signoff.rpt`) | run 29 with its two-pass ECO (record 3.46) |
 | Setup, slow corner, partition | 0 ns | +0.384 ns (sign-off, extracted) | run 13 |
 | Hold, fast corner, partition | 0 ns | +0.044 ns (sign-off, extracted) | run 13 |
-| Setup, slow corner, top | 0 ns | +0.144 ns, and output setup +0.040 ns (sign-off, extracted, maximum RC); +0.056 ns on the flow's extraction at the same RC; -0.177 ns at sign-off without the ECO | run 28 with its ECO |
-| Hold, top | 0 ns | +0.052 ns (sign-off, extracted, fast corner at minimum RC); -0.010 ns without the ECO | run 28 with its ECO |
-| Flat timing across the hierarchy | met in both modes | top: functional setup -0.023 ns at the slow corner inside partition 3, hold +0.024 ns at the fast corner; the shift mode met at both corners | run 28 with its ECO |
+| Setup, slow corner, top | 0 ns | -0.050 ns at 1 endpoint and output setup -0.211 ns at 1 (sign-off, extracted, maximum RC), both scan paths of partition 1; run 28 with its ECO read +0.144 ns and +0.040 ns | run 29 with its two-pass ECO |
+| Hold, top | 0 ns | +0.084 ns (sign-off, extracted, fast corner at minimum RC) | run 29 with its two-pass ECO |
+| Clock slew, top | at most 150 ps at the typical corner | 144.0 ps (sign-off); run 28 with its ECO read 242.4 ps on 23 pins | run 29 with its two-pass ECO |
+| Port skew, top | within 500 ps of the mean at every corner | 0.423 ns at the slow corner (sign-off); run 28 with its ECO read 0.777 ns | run 29 with its two-pass ECO |
+| Flat timing across the hierarchy | met in both modes | top: functional setup -0.265 ns at the slow corner at `scan_out[7]`, with the port budgets counted from sign-off's reference register; hold +0.034 ns at the fast corner; the shift mode met at both corners | run 29 with its two-pass ECO |
 | Static IR drop, partition | 1.5% | 0.08% | run 13 |
-| Static IR drop, top | 1.5% | 0.190% (sign-off) | run 28 with its ECO |
+| Static IR drop, top | 1.5% | 0.190% (sign-off) | run 29 with its two-pass ECO |
 | Partition cells | ceiling 34,000, about 17,000 planned | 20,310 synthesized, 23,942 placed with tree and repair | run 13 |
-| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,249 synthesized, which the sign-off size check holds to the ceiling, and 26,305 on the final database with tree, repair, ECO and diodes | run 28 with its ECO |
-| Utilization at sizing | 54% | partition 54%, 55.5% routed; top 55.28% of its placeable area on run 28's final database with its ECO (within the check's 2 points) | runs 13 and 28 |
-| Die area | partition at most 1,060,000 um2, top at most 5,300,000 um2 | partition 1,041,570 um2; top 5,289,123 um2 | runs 13, 23, 24 and 28 |
+| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,249 synthesized, which the sign-off size check holds to the ceiling, and 26,354 on the final database with tree, repair, ECO and diodes | run 29 with its two-pass ECO |
+| Utilization at sizing | 54% | partition 54%, 55.5% routed; top 55.40% of its placeable area on run 29's final database (within the check's 2 points) | runs 13 and 29 |
+| Die area | partition at most 1,060,000 um2, top at most 5,300,000 um2 | partition 1,041,570 um2; top 5,289,123 um2 | runs 13, 23, 24, 28 and 29 |
 | Partition aspect ratio | 1.3 | 1.30 | run 13 |
 | Channels between partitions | at most 25 um | 20.16 um | run 14 |
-| Global route overflow, top | 0 | 0 (runs 14 to 16, 19 to 21, 23, 24 and 28); 3,401 in run 18, 3,516 in run 19a and 58,120 in run 22; runs 25 and 27 stopped with GRT-0228 | runs 14 to 28 |
+| Global route overflow, top | 0 | 0 (runs 14 to 16, 19 to 21, 23, 24, 28 and 29); 3,401 in run 18, 3,516 in run 19a and 58,120 in run 22; runs 25 and 27 stopped with GRT-0228 | runs 14 to 29 |
 | Symbol throughput | 100% | 100% at both levels | sign-off bench, run 13; top bench of commit 6a2211a |
 | Trigger latency beyond deskew | at most 18 cycles | 15 cycles on the RTL changed after the freeze, whose deskew decides a cycle ahead (specification, section 9.1); 14 cycles on the frozen RTL | sign-off bench of run 20; top bench of commit 6a2211a |
 | Trigger latency spread | 0 | 0 | sign-off bench of run 20 |
 | Coverage, partition | 90% lines and branches | 100% lines, 99.56% branches | run 13 |
 | Mutants, partition | 85% and 70% | 100% and 100% | run 13 |
-| Coverage, top | 90% lines and branches | 99.83% lines, 99.53% branches | sign-off of run 28 |
-| Mutants, top | 85% and 70% | 93.3% (28 of 30) and 100% | sign-off of run 28 |
-| Aclk to clk skew at the bridge | at most 150 ps | 0.482 ns on the final database (`scripts/bridge_skew.tcl`); run 24 read 0.321 ns | run 28 with its ECO |
-| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.3%, +1.5% and -0.1% at placement, tree and global route, 54% to 60% of nets within 15% (run 13); top: -0.3%, +1.7% and -0.8%, wire delay -0.6%, +0.9% and -1.5%, 70.8% to 74.3% of nets within 15% in capacitance and 26.9% to 28.9% in wire delay (run 28 with its ECO), at nominal RC | runs 13 and 28 |
+| Coverage, top | 90% lines and branches | 99.83% lines, 99.53% branches | sign-off of run 29 |
+| Mutants, top | 85% and 70% | 93.3% (28 of 30) and 100% | sign-off of run 29 |
+| Aclk to clk skew at the bridge | at most 150 ps | 0.477 ns on the final database (`scripts/bridge_skew.tcl`, `u_reg_bridge/core_read_data[20]` to `u_axi_slave/s_axi_rdata[20]`); a trial of delay buffers at the bridge reached 0.194 ns and broke setup by 1.028 ns | run 29 with its two-pass ECO |
+| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.3%, +1.5% and -0.1% at placement, tree and global route, 54% to 60% of nets within 15% (run 13); top: capacitance -0.9%, +1.3% and -1.2%, wire delay -5.8%, -4.4% and -6.0%, 70.2% to 73.8% of nets within 15% in capacitance and 25.8% to 28.6% in wire delay (run 29 with its two-pass ECO), at nominal RC | runs 13 and 29 |
 
 ## Closed and open
 
@@ -82,12 +84,13 @@ unit at full size with `N_TERMS` = 2, frozen at commit bd8d2f3 and changed since
 specification's section 9.1 (read return by region, reset copies, event readout, deskew and sequencer
 decisions a cycle ahead, the lane assertion), the reference model, both testbenches, the
 four-state simulation (`scripts/xcheck.sh`), the scan shift simulation of both levels' final netlists
-in Verilator (`scripts/scan_shift.sh`, record 3.32, and 20 of 20 chains on the final netlists of runs 20, 23, 24 and 28 at the top, `runs/sdt_top_measure.rpt`), the technology set-up with its RC table fitted to the
+in Verilator (`scripts/scan_shift.sh`, record 3.32, and 20 of 20 chains on the final netlists of runs 20, 23, 24, 28 and 29 at the top), the technology set-up with its RC table fitted to the
 extraction, constraints by mode, the hand-off views with a read-back check (`make handoff`,
 `runs/handoff_readback.rpt`), the partition from synthesis to GDS with its views and a passing sign-off run, the top at 54% from
-synthesis to GDS with a detailed route without a violation or an antenna net (runs 20, 21, 23, 24 and
-28), whose sign-off on run 28 with its ECO passes setup, hold, DRC, LVS, antennas, IR drop, crossings,
-equivalence, the gate-level runs and the die-area goal, the top's own RC table in the flow, with its means within 5% of extraction
+synthesis to GDS with a detailed route without a violation or an antenna net (runs 20, 21, 23, 24, 28
+and 29), whose sign-off on run 29 with its two-pass ECO passes hold, clocks (port skew and clock slew),
+the electrical limits, DRC, LVS, antennas, IR drop, crossings, equivalence, the gate-level runs and the
+die-area goal, the top's own RC table in the flow, with its means within 5% of extraction
 at every stage on runs 24 and 28, the top's stages timed at each corner's RC as sign-off reads it,
 the definition of
 the parasitic correlation (specification, section 10) with its causes measured at both levels, and the
@@ -97,20 +100,23 @@ netlists since the partition's pick-count assertion waits for the first lane res
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Top clocks (run 28 with its ECO, record 3.45): clock slew 242.4 ps at the typical corner on 23 pins,
-  on leaves with one load 320 to 380 um from the others (382 um of span on the worst, under the split
-  span of 600 um), and port skew 0.777 ns on 2 of the sequencer's 59 port registers. The event SRAM's
-  clock trial found no tap within 400 um and landed 0.995 ns from its target. The clock slew repair and
-  bridge balancing that the earlier ECO held never reached a sign-off and were removed (record 3.45).
-- Top electrical limits: one pin, the event SRAM's data input `A_DIN[39]`, at 0.3808 ns against 0.38 ns
-  of slew at the fast corner; run 24's 7 misses at the slow corner are gone.
+- Top setup (run 29 with its two-pass ECO, record 3.46): -0.050 ns at `u_lane_group1/scan_in[1]` from
+  `scan_in[5]`, whose port buffer of drive 2 drives 357 fF, and output setup -0.211 ns at `scan_out[7]`
+  from `u_lane_group1/scan_out[3]`, whose partition pin drives 0.154 pF of strip net after the ECO's
+  reroute and resizing. A path-repair stage that put buffers beside the partition pins and grew the weak
+  buffers did not finish its detailed route (one worker's maze search over 20 minutes, twice) and was
+  taken out. The event SRAM's clock trial still finds no tap within 400 um.
+- The record check compares with run 16's row of `runs/signoff.csv`, which is rewritten after a passing
+  run.
 - The review of the changes after the freeze found no RTL defect. Of its findings (design review,
   section 2), A4 is open: every form of the lane assertion's flag in a plain `always` block that was
   tried changes the partition's synthesized netlist, so the flag is still set in the pass action.
-- The bridge skew is 0.482 ns against 150 ps on run 28's final database with its ECO (run 24: 0.321 ns),
-  although sign-off's hold across the bridge is met. Flat timing fails on one setup path inside
-  partition 3 (-0.023 ns in the functional mode at the slow corner, into the scan input of
-  `u_lane_group3/g_lane[2].u_lane/edge_window[34]`); hold (+0.024 ns) and the shift mode are met.
+- The bridge skew is 0.477 ns against 150 ps on run 29's final database (`core_read_data[20]` to
+  `s_axi_rdata[20]`), although sign-off's hold across the bridge is met: the access registers' gated
+  tree runs 0.28 to 0.47 ns ahead of `aclk` and the response tree up to 0.61 ns behind it. Delay buffers
+  at the bridge (trial B of record 3.46) reached 0.194 ns and broke setup by 1.028 ns at 30 endpoints.
+  Flat timing fails on the output path that sign-off misses (-0.265 ns at `scan_out[7]` in the
+  functional mode at the slow corner); hold (+0.034 ns) and the shift mode are met.
 - The top's clock structure is still the tree builder's with leaf splitting, partition centring and the
   SRAM's tap by trial. Its latency balancing inserts 87 to 133 delay buffers at the clk root from run to
   run (runs 21 to 23), and gated branches come early or late against the free register tree. Moving
@@ -121,13 +127,14 @@ Open, each listed in `signoff/pending` with its figure:
   the flow (`runs/clock_structure.rpt`).
 - Correlation: no RC table reaches 95% of nets within 15% at either level, because coupling to the
   neighbouring wires sets most of the spread (record 3.36, `runs/correlation_attempts.rpt`). With the
-  top's own table in the flow, run 28's means are within 5% at every stage and 70.8% to 74.3% of its nets
-  lie within 15% in capacitance (record 3.45), at nominal RC as the specification defines the comparison.
+  top's own table in the flow, run 29's capacitance means are within 5% at every stage, its wire-delay
+  means miss at placement and global route (-5.8% and -6.0%), and 70.2% to 73.8% of its nets lie within
+  15% in capacitance (record 3.46), at nominal RC as the specification defines the comparison.
 - Stage margins are still the starting values; the partition's SRAM endpoints lose 0.70 ns from
   placement to extraction against 0.15 ns, to hold buffers on their enables
-  (`runs/sdt_lane_group_measure.rpt`). On run 28 with its ECO eleven of the top's endpoint groups lose up
-  to 0.388 ns from the global route to extraction against 0.05 ns, and 35 group and stage pairs exceed
-  their margins in all, most from placement and the tree (`runs/sdt_top_measure.rpt`).
+  (`runs/sdt_lane_group_measure.rpt`). On run 29 with its two-pass ECO 15 of the top's endpoint groups
+  lose up to 0.857 ns from the global route to extraction against 0.05 ns, and 47 group and stage pairs
+  exceed their margins in all (`runs/sdt_top_measure.rpt`).
 - The partition's flow keeps nominal RC, so that it still builds run 13's database, which signs off at
   the corners' RC; its next rebuild with new RTL or flow should take the corner RC as the top does.
 - The top's tree takes 1,461 to 1,532 hold buffers at the fast corner at minimum RC (runs 24 and 28),
@@ -136,8 +143,10 @@ Open, each listed in `signoff/pending` with its figure:
   and after antenna repair), because the incremental route gave the repaired nets far worse routes. Why
   the incremental route does so is not known. The antenna repair's jumpers go with the old routes, and
   the detailed route repairs the nets left over (130 on run 28, none after its detailed route).
-- The record check compares with run 16's row of `runs/signoff.csv`, which is rewritten after a passing
-  run.
+- The ECO's reroutes lengthen long strip nets: on run 29 the 15 endpoint groups that lose more than
+  0.05 ns from the global route to extraction lose up to 0.857 ns (the row resets of partitions 1 to 3),
+  and the correlation's wire-delay means at placement and global route moved from -0.6% and -1.5% (run
+  28 with its ECO) to -5.8% and -6.0%. Why the ECO's incremental routes detour is not known.
 
 Known weaknesses, found by probes outside the listed runs: the 48-cycle comma hold after a lane is enabled
 did not cover every start state (2 of 360 sweep runs locked one comma early), and a lane at 1.0 Gb/s with
