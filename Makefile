@@ -128,7 +128,7 @@ ECO_FIRST_OUT_sdt_lane_group := 11_eco
 define eco_rule
 ifeq ($(ECO_$(1)),1)
 $(1)-eco: $(1)-detail_route
-	@$(STAMP) $(BUILD)/$(1)/eco.stamp flow/eco.tcl flow/extract.tcl $(if $(filter sdt_top,$(1)),flow/clock_slew.tcl flow/clock_match.tcl) \
+	@$(STAMP) $(BUILD)/$(1)/eco.stamp flow/eco.tcl flow/extract.tcl $(if $(filter sdt_top,$(1)),flow/clock_slew.tcl flow/clock_match.tcl flow/port_paths.tcl) \
 	  $(call COMMON_INPUTS,$(1)) \
 	  $(BUILD)/$(1)/11_detail_route.odb -- \
 	  bash -c 'LEVEL=$(1) STAGE=11_detail_route $(call LEVEL_OPENROAD,$(1)) -log $(BUILD)/$(1)/logs/extract.log flow/extract.tcl > /dev/null && \

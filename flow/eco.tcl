@@ -19,6 +19,12 @@ set ::clock_tree_built 1
 apply_setup
 
 read_extraction $build_dir/$eco_in.spef
+# At the top the port budgets count from the register nearest the mean on
+# this extraction, as at sign-off (port_paths.tcl)
+if {$level eq "sdt_top"} {
+  source flow/port_paths.tcl
+  rebase_port_budgets
+}
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
@@ -73,6 +79,13 @@ if {$level eq "sdt_top" && $first_pass} {
 # (runs record 3.44). Hold is repaired to 0.05 ns, since a rerouted pin
 # read 0.047 ns less at sign-off than on the pass's estimate (record 3.46).
 if {$level eq "sdt_top"} {
+  # A partition output pin on a path within 0.15 ns of setup that drives
+  # more than the partition's 20 fF gets a buffer beside it (port_paths.tcl);
+  # sizing cannot strengthen a partition's pin
+  set near [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 \
+              -endpoint_path_count 1 -slack_max [expr {$setup_margin(route) + 0.10}]]
+  puts "setup endpoints within [expr {$setup_margin(route) + 0.10}] ns: [llength $near]"
+  puts "partition output buffers: [buffer_partition_outputs 20e-15 sg13g2_buf_8 $near]"
   # The second pass may also buffer: on run 29 its misses after the first
   # pass were port paths through long strip nets, one driven by a
   # partition's output pin, which sizing cannot strengthen, and sizing the

@@ -1,0 +1,126 @@
+# ============================================================================
+# port_paths.tcl  The top's port budgets on the delays that it times with,
+#                 and the load on the partitions' output pins
+# ============================================================================
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# The top's port budgets count from the register nearest its clock's mean
+# arrival (at_mean_arrival in the interface constraints), and the register
+# is chosen when the constraints are read. open_stage reads them before
+# any parasitics are loaded, so on a built tree the choice was made on
+# cell delays alone. On run 29's final database that gave
+# u_sequencer/cfg_rdata[0], 0.23 ns earlier on the extraction than the
+# register that sign-off chose: the flow read scan_out[7] at -0.437 ns and
+# u_lane_group1/scan_in[1] at +0.121 ns, where sign-off read -0.211 ns and
+# -0.050 ns, and with the constraints read again after the extraction the
+# flow read -0.206 ns and -0.109 ns (runs record 3.47). The constraints are
+# read again once the stage's parasitics are loaded; the caller then
+# estimates again where it works on estimates.
+proc rebase_port_budgets {} {
+  apply_setup
+  if {[array exists ::clock_arrival::chosen]} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+      puts "port budget reference: $key"
+    }
+  }
+}
+
+# ============================================================================
+# Partition output loads
+# ============================================================================
+
+# The partition is closed with 20 fF on every output pin (the
+# specification's port rules), and its output pins are driven by buffers
+# of drive 1. On run 29's final database 374 of the 456 partition output
+# pins drove more than 20 fF and up to 249 fF, through the strip to
+# registers and buffers as far as 1.2 mm away; u_lane_group1/scan_out[3]
+# drove 213 fF at 1.34 ns of slew, which took 0.70 ns of its scan_out[7]
+# path's miss (runs record 3.47). The partition's view carries no
+# capacitance limit on its pins, so neither repair nor sign-off sees these.
+#
+# Each partition output pin that drives more than max_load gets a buffer
+# just outside the partition beside the pin, which takes every other load
+# of its net. The scope is "all", or a list of path ends, whose worst
+# paths give the pins looked at. Returns the number of buffers added.
+proc buffer_partition_outputs {max_load cell scope} {
+  global partitions
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # A pin's buffer stands this far outside the partition's edge: the
+  # partition's placement halo and a little more
+  set offset [expr {round(4.0 * $dbu)}]
+
+  set candidates {}
+  if {$scope eq "all"} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni $partitions} { continue }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend candidates $iterm }
+      }
+    }
+  } else {
+    set seen [dict create]
+    foreach end $scope {
+      foreach ref [[$end path] pins] {
+        set iterm [sta::sta_to_db_pin $ref]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} { continue }
+        if {[[[$iterm getInst] getMaster] getName] ni $partitions} { continue }
+        set key [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[dict exists $seen $key]} { continue }
+        dict set seen $key 1
+        lappend candidates $iterm
+      }
+    }
+  }
+
+  set added 0
+  foreach iterm $candidates {
+    set inst [$iterm getInst]
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    set pin [get_pins $name]
+    set net [$iterm getNet]
+    set load [sta::Net_capacitance [get_nets [$net getName]] [sta::cmd_scene] max]
+    if {$load <= $max_load} { continue }
+    if {[llength [$net getBTerms]] > 0} { error "$name drives a top port directly" }
+    set loads {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && [$other isInputSignal]} { lappend loads $other }
+    }
+    if {[llength $loads] == 0} { continue }
+
+    # The site just outside the partition's edge nearest to the pin
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "$name has no pin shape" }
+    set box [$inst getBBox]
+    set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+                   [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    set side [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+    switch $side {
+      west  { set x [expr {[$box xMin] - $offset}] }
+      east  { set x [expr {[$box xMax] + $offset}] }
+      south { set y [expr {[$box yMin] - $offset}] }
+      north { set y [expr {[$box yMax] + $offset}] }
+    }
+    set pins {}
+    foreach other $loads { lappend pins [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]] }
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name partition_out -net_name partition_out_net
+    set buffer ""
+    foreach other [[[lindex $loads 0] getNet] getITerms] {
+      if {[$other isOutputSignal]} { set buffer [$other getInst] }
+    }
+    if {$buffer eq "" || [[$buffer getMaster] getName] ne $cell || [[lindex $loads 0] getNet] eq $net} {
+      error "insert_buffer gave $name no $cell"
+    }
+    set ::eco_buffer_sites [expr {[info exists ::eco_buffer_sites] ? $::eco_buffer_sites : [dict create]}]
+    dict set ::eco_buffer_sites [$buffer getName] [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr added
+    puts [format "partition output %s drove %.1f fF: %s on the %s side for %d loads" \
+      $name [expr {1e15 * $load}] [$buffer getName] $side [llength $loads]]
+  }
+  return $added
+}
