@@ -96,11 +96,11 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),floorplan,synth,flow
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),scan,floorplan,flow/scan.tcl,$(BUILD)/$(level)/2_floorplan.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),pdn,scan,flow/$(level)/pdn.tcl,$(BUILD)/$(level)/3_scan.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),global_place,pdn,flow/global_place.tcl flow/scan_chains.tcl,$(BUILD)/$(level)/4_pdn.odb)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),repair,global_place,flow/repair.tcl flow/buffer_chains.tcl flow/port_paths.tcl,$(BUILD)/$(level)/5_global_place.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),repair,global_place,flow/repair.tcl flow/buffer_chains.tcl,$(BUILD)/$(level)/5_global_place.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),detail_place,repair,flow/detail_place.tcl,$(BUILD)/$(level)/6_repair.odb)))
 
-$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),cts,detail_place,flow/cts.tcl flow/buffer_chains.tcl $(if $(filter sdt_top,$(level)),flow/clock_match.tcl flow/clock_centre.tcl flow/port_paths.tcl),$(BUILD)/$(level)/7_detail_place.odb)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),global_route,cts,flow/global_route.tcl flow/block_diodes.tcl flow/buffer_chains.tcl flow/route_resources.tcl flow/port_paths.tcl,$(BUILD)/$(level)/8_cts.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),cts,detail_place,flow/cts.tcl flow/buffer_chains.tcl $(if $(filter sdt_top,$(level)),flow/clock_match.tcl flow/clock_centre.tcl),$(BUILD)/$(level)/7_detail_place.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),global_route,cts,flow/global_route.tcl flow/block_diodes.tcl flow/buffer_chains.tcl flow/route_resources.tcl,$(BUILD)/$(level)/8_cts.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),detail_route,global_route,flow/detail_route.tcl,$(BUILD)/$(level)/10_antenna.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),fill,eco,flow/fill.tcl,$(BUILD)/$(level)/11_eco.odb)))
 

@@ -300,13 +300,6 @@ if {$level eq "sdt_top"} {
 # Timing repair
 # ============================================================================
 
-# At the top the port budgets count from the register nearest the mean on
-# the tree's estimated delays (port_paths.tcl)
-if {$level eq "sdt_top"} {
-  source flow/port_paths.tcl
-  rebase_port_budgets
-  estimate_parasitics -placement
-}
 repair_design -slew_margin 10 -cap_margin 10
 # At the top each setup move retimes a 4 ns tree over the whole die, and
 # repair of every violating endpoint had not ended after 30 minutes, so

@@ -35,13 +35,6 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 # ============================================================================
 
 estimate_parasitics -global_routing
-# At the top the port budgets count from the register nearest the mean on
-# the routed estimate (port_paths.tcl)
-if {$level eq "sdt_top"} {
-  source flow/port_paths.tcl
-  rebase_port_budgets
-  estimate_parasitics -global_routing
-}
 
 # Hold is repaired on the routed estimate, and only the nets that the new
 # buffers and the legalizer touch are routed again.

@@ -10,13 +10,6 @@ estimate_parasitics -placement
 # Port buffers
 buffer_ports -inputs -outputs
 
-# At the top every partition output pin that drives more than the
-# partition's 20 fF gets a buffer beside it (port_paths.tcl)
-if {$level eq "sdt_top"} {
-  source flow/port_paths.tcl
-  puts "partition output buffers: [buffer_partition_outputs 20e-15 sg13g2_buf_8 all]"
-}
-
 # Tie cells, one per few loads close to them
 foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   repair_tie_fanout -separation 5 [get_lib_pins */$cell/$pin]
