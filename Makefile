@@ -114,14 +114,19 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),fill,eco,flow/fill.t
 ECO_sdt_lane_group := 1
 ECO_sdt_top        := 1
 
-# The top's ECO runs a second pass on its own routed result, from that
-# result's extraction, for what the first pass's reroute moved: on run 28
-# one rerouted net of the sequencer's read path lost 0.33 ns after a first
-# pass that had met setup on the estimate (runs record 3.46).
-ECO_PASS2_sdt_top = && LEVEL=$(1) STAGE=11_eco_first $(call LEVEL_OPENROAD,$(1)) \
-	             -log $(BUILD)/$(1)/logs/extract_eco_first.log flow/extract.tcl > /dev/null && \
-	           LEVEL=$(1) ECO_IN=11_eco_first ECO_OUT=11_eco $(call LEVEL_OPENROAD,$(1)) \
-	             -log $(BUILD)/$(1)/logs/eco_second.log flow/eco.tcl > /dev/null
+# The top's ECO runs a second and a third pass, each on the last pass's
+# routed result, from that result's extraction, for what the last reroute
+# moved: on run 28 one rerouted net of the sequencer's read path lost
+# 0.33 ns after a first pass that had met setup on the estimate, and on
+# run 30 the second pass's reroute took a test-mode net over its slew
+# limit (runs records 3.46 and 3.47). A pass that finds nothing to mend
+# leaves the routing as it is.
+ECO_PASS_sdt_top = && LEVEL=$(1) STAGE=$(2) $(call LEVEL_OPENROAD,$(1)) \
+	             -log $(BUILD)/$(1)/logs/extract_$(2).log flow/extract.tcl > /dev/null && \
+	           LEVEL=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(call LEVEL_OPENROAD,$(1)) \
+	             -log $(BUILD)/$(1)/logs/$(4).log flow/eco.tcl > /dev/null
+ECO_PASS2_sdt_top = $(call ECO_PASS_sdt_top,$(1),11_eco_first,11_eco_second,eco_second) \
+	            $(call ECO_PASS_sdt_top,$(1),11_eco_second,11_eco,eco_third)
 ECO_FIRST_OUT_sdt_top := 11_eco_first
 ECO_FIRST_OUT_sdt_lane_group := 11_eco
 

@@ -8,8 +8,9 @@ source flow/common.tcl
 if {$level eq "sdt_top"} {
   dict set corners typ {stdcell typ_1p20V_25C sram typ_1p20V_25C}
 }
-# The stage runs once on the detailed route, and at the top a second time
-# on its own result with that result's extraction (Makefile, eco_rule)
+# The stage runs once on the detailed route, and at the top twice more,
+# each time on the last pass's result with that result's extraction
+# (Makefile, eco_rule)
 set eco_in  [expr {[info exists ::env(ECO_IN)]  ? $::env(ECO_IN)  : "11_detail_route"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "11_eco"}]
 set first_pass [expr {$eco_in eq "11_detail_route"}]
@@ -79,6 +80,12 @@ if {$level eq "sdt_top" && $first_pass} {
 # (runs record 3.44). Hold is repaired to 0.05 ns, since a rerouted pin
 # read 0.047 ns less at sign-off than on the pass's estimate (record 3.46).
 if {$level eq "sdt_top"} {
+  # After the first pass, pins that the last reroute took over their slew
+  # or capacitance limit get a stronger driver (port_paths.tcl); the first
+  # pass mends the SRAM inputs above instead
+  if {!$first_pass} {
+    puts "electrical drivers resized: [upsize_electrical_drivers]"
+  }
   # A partition output pin on a path within 0.15 ns of setup that drives
   # more than the partition's 20 fF gets a buffer beside it (port_paths.tcl);
   # sizing cannot strengthen a partition's pin

@@ -49,9 +49,10 @@ proc buffer_partition_outputs {max_load cell scope} {
   global partitions
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  # A pin's buffer stands this far outside the partition's edge: the
-  # partition's placement halo and a little more
-  set offset [expr {round(4.0 * $dbu)}]
+  # A pin's buffer stands 20 um outside the partition's edge. Placed 4 um
+  # outside, beside the pins' own escape routes, its ECO reroute sat in
+  # one worker's maze search for over 20 minutes, twice (runs record 3.47)
+  set offset [expr {round(20.0 * $dbu)}]
 
   set candidates {}
   if {$scope eq "all"} {
@@ -123,4 +124,54 @@ proc buffer_partition_outputs {max_load cell scope} {
       $name [expr {1e15 * $load}] [$buffer getName] $side [llength $loads]]
   }
   return $added
+}
+
+# ============================================================================
+# Slew and capacitance after a reroute
+# ============================================================================
+
+# The ECO's detailed route rips up and reroutes nets near its new cells,
+# untouched ones too, and a long strip net can come back much longer. On
+# run 30 the second pass's route took the test-mode net of
+# g_row_reset[1].u_row_reset from 0.317 pF to 0.531 pF, and its drive-4
+# buffer then gave 2.593 ns of slew against 2.507 ns at sign-off (runs
+# record 3.47). The driver of each net with a pin over its slew or
+# capacitance limit on this extraction, when it is a buffer or inverter,
+# grows one drive step. Returns the number of cells resized.
+proc upsize_electrical_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max slew|max capacitance|Pin +Limit|-+$)} $line]} { continue }
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)$} $line -> name]} {
+      error "cannot read the electrical report line: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "no pin $name in the electrical report" }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { error "$name: its net [$net getName] has no driving cell" }
+    dict set drivers [[$driver getInst] getName] $name
+  }
+  set resized 0
+  dict for {inst_name pin_name} $drivers {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind drive] || $drive >= 16} {
+      puts "electrical: $pin_name over its limit, driver $inst_name ($master) left as it is"
+      continue
+    }
+    set cell sg13g2_${kind}_[expr {2 * $drive}]
+    replace_cell [get_cells $inst_name] $cell
+    incr resized
+    puts "electrical: $pin_name over its limit, driver $inst_name from $master to $cell"
+  }
+  return $resized
 }
