@@ -14,18 +14,18 @@ sdt_lane_group,synth_cells,20310
 sdt_lane_group,timed_endpoints,15604
 sdt_lane_group,wire_length_um,984886
 sdt_top,bench_symbol_throughput_pct,100
-sdt_top,bench_trigger_latency_cycles,14
+sdt_top,bench_trigger_latency_cycles,15
 sdt_top,bench_trigger_latency_spread_cycles,0
-sdt_top,cell_area_um2,424604
-sdt_top,core_area_um2,5.34119e+06
-sdt_top,die_area_um2,5.39919e+06
-sdt_top,excepted_endpoints,7488
+sdt_top,cell_area_um2,473988
+sdt_top,core_area_um2,5.26032e+06
+sdt_top,die_area_um2,5.28912e+06
+sdt_top,excepted_endpoints,8256
 sdt_top,exceptions,8
-sdt_top,hold_slack_ns,-0.167774
+sdt_top,hold_slack_ns,0.085018
 sdt_top,max_delays_ns,61.8181
 sdt_top,period_ns,7.2727
-sdt_top,power_mw,195.598
-sdt_top,setup_slack_ns,-2.02657
-sdt_top,synth_cells,16376
-sdt_top,timed_endpoints,23202
-sdt_top,wire_length_um,2.33763e+06
+sdt_top,power_mw,200.987
+sdt_top,setup_slack_ns,0.162149
+sdt_top,synth_cells,17249
+sdt_top,timed_endpoints,25381
+sdt_top,wire_length_um,2.59268e+06

@@ -9,38 +9,31 @@ lane-group partitions (`sdt_lane_group`) sit under the top (`sdt_top`), with nin
 
 ![sdt_lane_group routed](runs/sdt_lane_group_routed.png) ![sdt_top routed](runs/sdt_top_routed.png)
 
-The routed partition `sdt_lane_group` (run 13) and the top's final database of run 29 with its two-pass
-ECO are shown above, cells coloured by unit; its placement density and routing usage map is in
+The routed partition `sdt_lane_group` (run 13) and the top's final database of run 30 with its
+three-pass ECO are shown above, cells coloured by unit; its placement density and routing usage map is in
 `runs/sdt_top_heatmap.png`. The partition gives **SIGNOFF PASS**: its sign-off run was repeated on
 run 13's unchanged database with the current RTL, whose synthesized netlist stays byte for byte the same
-(records 3.34 and 3.45). The top's latest full sign-off run is run 29 with its two-pass ECO (record 3.46).
-It gives **SIGNOFF FAIL** with 29 checks passing (the lock check among them): the slack and record checks
-failed, because that run's pending list had no rows for them, which now stand in `signoff/pending`.
-Setup misses by 0.050 ns at one endpoint and output setup by 0.211 ns at one, both scan paths of
-partition 1 through long strip nets; hold (+0.084 ns), clocks (port skew 0.423 ns, clock slew 144.0 ps),
-the electrical limits, antennas, DRC, LVS, IR drop, the gate-level runs and equivalence pass. The block
-as a whole is therefore **not signed off**.
+(records 3.34 and 3.45). The top gives **SIGNOFF PASS** on run 30 with its three-pass ECO (record 3.47,
+`runs/sdt_top_signoff.rpt`), with setup met by 0.162 ns, hold by 0.085 ns, port skew 0.423 ns, clock
+slew 144.4 ps, and the electrical limits, antennas, DRC, LVS, IR drop, the gate-level runs and
+equivalence passing; that run wrote the top's row of `runs/signoff.csv`. The project's own checks do
+not all pass (bridge skew, flat timing, correlation and stage margins, listed under Open), so release
+1.0 is not made.
 
-Run 29 was built by `make` from synthesis in an empty build folder by the flow and RTL of commit e30e2e0,
-with the partition's databases and views copied from an earlier build folder (run 13's database); its
-detailed-route database is run 28's byte for byte. Its ECO ran through `make` by the flow of commit
-4002ab5 (record 3.46): the top's ECO now sharpens the partitions' clock pins (their timing views assume
-an ideal edge, and the tree's drive-2 delay cells gave them 0.39 ns of slew), mends register clock pins
-over the slew limit at the typical corner (larger leaf buffers, moves to a nearby leaf of the same tree,
-a buffer for the pins left), moves the sequencer's count gates so that their port registers land within
-0.25 ns of the mean, buffers the one SRAM input near its slew limit, repairs hold with delay gates to
-0.05 ns, and then runs a second pass on its own routed result from that result's extraction. Against run
-28 with its ECO, clock slew (242.4 ps on 23 pins), port skew (0.777 ns), the SRAM input slew and the
-antennas are met, while setup now misses by 0.050 ns on one scan input into partition 1 and output setup
-by 0.211 ns on one scan output from it, each through a long strip net that the ECO's reroute and
-resizing lengthened. A path-repair stage that buffered the partition pins did not finish its detailed
-route and was taken out again (commit bf26ec6). Flat timing now counts its port budgets from the register
-that the top's sign-off takes as its mean (commit a636ed2). Every figure names the run that made it in
-`runs/README.rst`. Main's flow equals that of commit 4002ab5. The partition's database is run 13, made by
-the flow of commit 35885a0 on the RTL of commit bd8d2f3, and rebuilt byte for byte by the flows of
-commits b55b3a7 and 1ec7424 (record 3.43); its ECO stage's script changed since in steps that the top
-alone takes and in antenna rounds that run only where a net is left over the ratio, and the partition
-was not rebuilt with it.
+Run 30 is run 29's routed database (run 28's detailed route, byte for byte) with the top's ECO of commit
+9b458fe. Against run 29's two-pass ECO, which missed setup on two scan paths of partition 1 by 0.050 ns
+and 0.211 ns, the ECO now reads its constraints again after its extraction, so that the port budgets
+count from the register nearest the mean on extracted delays, as sign-off's do (the flow had read the
+output path 0.23 ns worse and the input path 0.17 ns better than sign-off). It buffers a partition
+output pin that drives more than the partition's specified 20 fF when the pin is on a path near setup,
+20 um outside the partition's edge, and a third pass gives a stronger driver to each net that the last
+reroute took over a slew limit. Run 30's ECO ran in three steps in folders of their own, each from the
+last (record 3.47, runs README section 5); the flow of commit 9b458fe makes the same edits. Every figure
+names the run that made it in `runs/README.rst`. The partition's database is run 13, made by the flow of
+commit 35885a0 on the RTL of commit bd8d2f3, and rebuilt byte for byte by the flows of commits b55b3a7
+and 1ec7424 (record 3.43); its ECO stage's script changed since only in steps that the top alone takes
+and in antenna rounds that run only where a net is left over the ratio, and the partition was not
+rebuilt with it.
 
 ## Targets and results
 
@@ -49,32 +42,32 @@ The table lists each target of the specification with its measured figure.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`runs/sdt_lane_group_signoff.rpt`) | run 13's database, RTL of commit 85c8344 (record 3.45) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed: the slack and record checks failed, and both now stand in `signoff/pending` (`runs/sdt_top_signoff.rpt`) | run 29 with its two-pass ECO (record 3.46) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run with `--record` (`runs/sdt_top_signoff.rpt`) | run 30 with its three-pass ECO, flow of commit 9b458fe (record 3.47) |
 | Setup, slow corner, partition | 0 ns | +0.384 ns (sign-off, extracted) | run 13 |
 | Hold, fast corner, partition | 0 ns | +0.044 ns (sign-off, extracted) | run 13 |
-| Setup, slow corner, top | 0 ns | -0.050 ns at 1 endpoint and output setup -0.211 ns at 1 (sign-off, extracted, maximum RC), both scan paths of partition 1; run 28 with its ECO read +0.144 ns and +0.040 ns | run 29 with its two-pass ECO |
-| Hold, top | 0 ns | +0.084 ns (sign-off, extracted, fast corner at minimum RC) | run 29 with its two-pass ECO |
-| Clock slew, top | at most 150 ps at the typical corner | 144.0 ps (sign-off); run 28 with its ECO read 242.4 ps on 23 pins | run 29 with its two-pass ECO |
-| Port skew, top | within 500 ps of the mean at every corner | 0.423 ns at the slow corner (sign-off); run 28 with its ECO read 0.777 ns | run 29 with its two-pass ECO |
-| Flat timing across the hierarchy | met in both modes | top: functional setup -0.265 ns at the slow corner at `scan_out[7]`, with the port budgets counted from sign-off's reference register; hold +0.034 ns at the fast corner; the shift mode met at both corners | run 29 with its two-pass ECO |
+| Setup, slow corner, top | 0 ns | +0.162 ns (sign-off, extracted, maximum RC); run 29 with its two-pass ECO read -0.211 ns | run 30 with its three-pass ECO |
+| Hold, top | 0 ns | +0.085 ns (sign-off, extracted, fast corner at minimum RC) | run 30 with its three-pass ECO |
+| Clock slew, top | at most 150 ps at the typical corner | 144.4 ps (sign-off); run 28 with its ECO read 242.4 ps on 23 pins | run 30 with its three-pass ECO |
+| Port skew, top | within 500 ps of the mean at every corner | 0.423 ns at the slow corner (sign-off); run 28 with its ECO read 0.777 ns | run 30 with its three-pass ECO |
+| Flat timing across the hierarchy | met in both modes | top: functional setup -0.068 ns at the slow corner at `u_lane_group2/g_lane[2].u_lane/edge_window[34]` from `scan_in[9]`, with the port budgets counted from sign-off's reference register; hold +0.034 ns at the fast corner; the shift mode met at both corners | run 30 with its three-pass ECO |
 | Static IR drop, partition | 1.5% | 0.08% | run 13 |
-| Static IR drop, top | 1.5% | 0.190% (sign-off) | run 29 with its two-pass ECO |
+| Static IR drop, top | 1.5% | 0.190% (sign-off) | run 30 with its three-pass ECO |
 | Partition cells | ceiling 34,000, about 17,000 planned | 20,310 synthesized, 23,942 placed with tree and repair | run 13 |
-| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,249 synthesized, which the sign-off size check holds to the ceiling, and 26,354 on the final database with tree, repair, ECO and diodes | run 29 with its two-pass ECO |
-| Utilization at sizing | 54% | partition 54%, 55.5% routed; top 55.40% of its placeable area on run 29's final database (within the check's 2 points) | runs 13 and 29 |
-| Die area | partition at most 1,060,000 um2, top at most 5,300,000 um2 | partition 1,041,570 um2; top 5,289,123 um2 | runs 13, 23, 24, 28 and 29 |
+| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,249 synthesized, which the sign-off size check holds to the ceiling, and 26,358 on the final database with tree, repair, ECO and diodes | run 30 with its three-pass ECO |
+| Utilization at sizing | 54% | partition 54%, 55.5% routed; top 55.39% of its placeable area on run 30's final database (within the check's 2 points) | runs 13 and 30 |
+| Die area | partition at most 1,060,000 um2, top at most 5,300,000 um2 | partition 1,041,570 um2; top 5,289,123 um2 | runs 13, 23, 24, 28, 29 and 30 |
 | Partition aspect ratio | 1.3 | 1.30 | run 13 |
 | Channels between partitions | at most 25 um | 20.16 um | run 14 |
-| Global route overflow, top | 0 | 0 (runs 14 to 16, 19 to 21, 23, 24, 28 and 29); 3,401 in run 18, 3,516 in run 19a and 58,120 in run 22; runs 25 and 27 stopped with GRT-0228 | runs 14 to 29 |
+| Global route overflow, top | 0 | 0 (runs 14 to 16, 19 to 21, 23, 24, 28, 29 and 31); 3,401 in run 18, 3,516 in run 19a and 58,120 in run 22; runs 25 and 27 stopped with GRT-0228 | runs 14 to 31 |
 | Symbol throughput | 100% | 100% at both levels | sign-off bench, run 13; top bench of commit 6a2211a |
 | Trigger latency beyond deskew | at most 18 cycles | 15 cycles on the RTL changed after the freeze, whose deskew decides a cycle ahead (specification, section 9.1); 14 cycles on the frozen RTL | sign-off bench of run 20; top bench of commit 6a2211a |
 | Trigger latency spread | 0 | 0 | sign-off bench of run 20 |
 | Coverage, partition | 90% lines and branches | 100% lines, 99.56% branches | run 13 |
 | Mutants, partition | 85% and 70% | 100% and 100% | run 13 |
-| Coverage, top | 90% lines and branches | 99.83% lines, 99.53% branches | sign-off of run 29 |
-| Mutants, top | 85% and 70% | 93.3% (28 of 30) and 100% | sign-off of run 29 |
-| Aclk to clk skew at the bridge | at most 150 ps | 0.477 ns on the final database (`scripts/bridge_skew.tcl`, `u_reg_bridge/core_read_data[20]` to `u_axi_slave/s_axi_rdata[20]`); a trial of delay buffers at the bridge reached 0.194 ns and broke setup by 1.028 ns | run 29 with its two-pass ECO |
-| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.3%, +1.5% and -0.1% at placement, tree and global route, 54% to 60% of nets within 15% (run 13); top: capacitance -0.9%, +1.3% and -1.2%, wire delay -5.8%, -4.4% and -6.0%, 70.2% to 73.8% of nets within 15% in capacitance and 25.8% to 28.6% in wire delay (run 29 with its two-pass ECO), at nominal RC | runs 13 and 29 |
+| Coverage, top | 90% lines and branches | 99.83% lines, 99.53% branches | sign-off of run 30 |
+| Mutants, top | 85% and 70% | 93.3% (28 of 30) and 100% | sign-off of run 30 |
+| Aclk to clk skew at the bridge | at most 150 ps | 0.482 ns on the final database (`scripts/bridge_skew.tcl`, `u_axi_slave/request_data[29]` to `u_reg_bridge/cfg_wdata[29]`); a trial of delay buffers at the bridge reached 0.194 ns and broke setup by 1.028 ns | run 30 with its three-pass ECO |
+| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.3%, +1.5% and -0.1% at placement, tree and global route, 54% to 60% of nets within 15% (run 13); top: capacitance -0.8%, +1.3% and -1.2%, wire delay -5.4%, -4.0% and -6.3%, 70.1% to 73.5% of nets within 15% in capacitance and 25.7% to 28.5% in wire delay (run 30 with its three-pass ECO), at nominal RC | runs 13 and 30 |
 
 ## Closed and open
 
@@ -84,13 +77,12 @@ unit at full size with `N_TERMS` = 2, frozen at commit bd8d2f3 and changed since
 specification's section 9.1 (read return by region, reset copies, event readout, deskew and sequencer
 decisions a cycle ahead, the lane assertion), the reference model, both testbenches, the
 four-state simulation (`scripts/xcheck.sh`), the scan shift simulation of both levels' final netlists
-in Verilator (`scripts/scan_shift.sh`, record 3.32, and 20 of 20 chains on the final netlists of runs 20, 23, 24, 28 and 29 at the top), the technology set-up with its RC table fitted to the
+in Verilator (`scripts/scan_shift.sh`, record 3.32, and 20 of 20 chains on the final netlists of runs 20, 23, 24, 28, 29 and 30 at the top), the technology set-up with its RC table fitted to the
 extraction, constraints by mode, the hand-off views with a read-back check (`make handoff`,
 `runs/handoff_readback.rpt`), the partition from synthesis to GDS with its views and a passing sign-off run, the top at 54% from
 synthesis to GDS with a detailed route without a violation or an antenna net (runs 20, 21, 23, 24, 28
-and 29), whose sign-off on run 29 with its two-pass ECO passes hold, clocks (port skew and clock slew),
-the electrical limits, DRC, LVS, antennas, IR drop, crossings, equivalence, the gate-level runs and the
-die-area goal, the top's own RC table in the flow, with its means within 5% of extraction
+to 30), whose sign-off on run 30 with its three-pass ECO gives SIGNOFF PASS and wrote the top's row of
+`runs/signoff.csv`, the top's own RC table in the flow, with its means within 5% of extraction
 at every stage on runs 24 and 28, the top's stages timed at each corner's RC as sign-off reads it,
 the definition of
 the parasitic correlation (specification, section 10) with its causes measured at both levels, and the
@@ -100,23 +92,28 @@ netlists since the partition's pick-count assertion waits for the first lane res
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Top setup (run 29 with its two-pass ECO, record 3.46): -0.050 ns at `u_lane_group1/scan_in[1]` from
-  `scan_in[5]`, whose port buffer of drive 2 drives 357 fF, and output setup -0.211 ns at `scan_out[7]`
-  from `u_lane_group1/scan_out[3]`, whose partition pin drives 0.154 pF of strip net after the ECO's
-  reroute and resizing. A path-repair stage that put buffers beside the partition pins and grew the weak
-  buffers did not finish its detailed route (one worker's maze search over 20 minutes, twice) and was
-  taken out. The event SRAM's clock trial still finds no tap within 400 um.
-- The record check compares with run 16's row of `runs/signoff.csv`, which is rewritten after a passing
-  run.
+- Release 1.0 is not made, because the project's own checks below do not all pass, and no
+  `signoff run --release` was run. Run 30's database was built from three ECO steps in folders of their
+  own; a `make` of the same flow from run 29's routed database is in the records (record 3.47), and no
+  `make signoff` from a clean checkout has run since.
+- 374 of the 456 partition output pins still drive more than the 20 fF that the partition is closed
+  with on run 30 (up to 249 fF through drive-1 buffers inside the partition), since the ECO buffers only
+  the pins on paths near setup, and its two buffered pins drive 36.0 fF and 21.5 fF through their 20 um
+  of wire (213 fF and 173 fF before). Neither sign-off nor the flow's repairs see these loads, because the partition's
+  view carries no capacitance limit. Run 31 buffers every such pin at the repair stage (commit 14de11c,
+  not on main; record 3.47).
 - The review of the changes after the freeze found no RTL defect. Of its findings (design review,
   section 2), A4 is open: every form of the lane assertion's flag in a plain `always` block that was
   tried changes the partition's synthesized netlist, so the flag is still set in the pass action.
-- The bridge skew is 0.477 ns against 150 ps on run 29's final database (`core_read_data[20]` to
-  `s_axi_rdata[20]`), although sign-off's hold across the bridge is met: the access registers' gated
+- The bridge skew is 0.482 ns against 150 ps on run 30's final database (`request_data[29]` to
+  `cfg_wdata[29]`), although sign-off's hold across the bridge is met: the access registers' gated
   tree runs 0.28 to 0.47 ns ahead of `aclk` and the response tree up to 0.61 ns behind it. Delay buffers
   at the bridge (trial B of record 3.46) reached 0.194 ns and broke setup by 1.028 ns at 30 endpoints.
-  Flat timing fails on the output path that sign-off misses (-0.265 ns at `scan_out[7]` in the
-  functional mode at the slow corner); hold (+0.034 ns) and the shift mode are met.
+- Flat timing fails by 0.068 ns in the functional mode at the slow corner on a scan input path into
+  partition 2 (`scan_in[9]` to `g_lane[2].u_lane/edge_window[34]`), where the partition's drive-1 input
+  buffer drives 0.152 pF at 0.97 ns of slew behind a 2.7 mm top net; sign-off meets the path through
+  the partition's view, and the difference was not measured. Hold (+0.034 ns) and the shift mode are
+  met (run 30).
 - The top's clock structure is still the tree builder's with leaf splitting, partition centring and the
   SRAM's tap by trial. Its latency balancing inserts 87 to 133 delay buffers at the clk root from run to
   run (runs 21 to 23), and gated branches come early or late against the free register tree. Moving
@@ -127,13 +124,13 @@ Open, each listed in `signoff/pending` with its figure:
   the flow (`runs/clock_structure.rpt`).
 - Correlation: no RC table reaches 95% of nets within 15% at either level, because coupling to the
   neighbouring wires sets most of the spread (record 3.36, `runs/correlation_attempts.rpt`). With the
-  top's own table in the flow, run 29's capacitance means are within 5% at every stage, its wire-delay
-  means miss at placement and global route (-5.8% and -6.0%), and 70.2% to 73.8% of its nets lie within
-  15% in capacitance (record 3.46), at nominal RC as the specification defines the comparison.
+  top's own table in the flow, run 30's capacitance means are within 5% at every stage, its wire-delay
+  means miss at placement and global route (-5.4% and -6.3%), and 70.1% to 73.5% of its nets lie within
+  15% in capacitance (record 3.47), at nominal RC as the specification defines the comparison.
 - Stage margins are still the starting values; the partition's SRAM endpoints lose 0.70 ns from
   placement to extraction against 0.15 ns, to hold buffers on their enables
-  (`runs/sdt_lane_group_measure.rpt`). On run 29 with its two-pass ECO 15 of the top's endpoint groups
-  lose up to 0.857 ns from the global route to extraction against 0.05 ns, and 47 group and stage pairs
+  (`runs/sdt_lane_group_measure.rpt`). On run 30 with its three-pass ECO the top's reset distribution
+  loses up to 0.840 ns from the global route to extraction against 0.05 ns, and 43 group and stage pairs
   exceed their margins in all (`runs/sdt_top_measure.rpt`).
 - The partition's flow keeps nominal RC, so that it still builds run 13's database, which signs off at
   the corners' RC; its next rebuild with new RTL or flow should take the corner RC as the top does.
@@ -146,7 +143,9 @@ Open, each listed in `signoff/pending` with its figure:
 - The ECO's reroutes lengthen long strip nets: on run 29 the 15 endpoint groups that lose more than
   0.05 ns from the global route to extraction lose up to 0.857 ns (the row resets of partitions 1 to 3),
   and the correlation's wire-delay means at placement and global route moved from -0.6% and -1.5% (run
-  28 with its ECO) to -5.8% and -6.0%. Why the ECO's incremental routes detour is not known.
+  28 with its ECO) to -5.8% and -6.0%. On run 30 the second pass's detailed route ripped up a test-mode
+  net that the pass had not edited and routed it 0.21 pF longer, over its slew limit, which the third
+  pass mended by a stronger driver. Why the ECO's routes detour is not known.
 
 Known weaknesses, found by probes outside the listed runs: the 48-cycle comma hold after a lane is enabled
 did not cover every start state (2 of 360 sweep runs locked one comma early), and a lane at 1.0 Gb/s with
