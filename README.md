@@ -100,8 +100,9 @@ Open, each listed in `signoff/pending` with its figure:
   with on run 30 (up to 249 fF through drive-1 buffers inside the partition), since the ECO buffers only
   the pins on paths near setup, and its two buffered pins drive 36.0 fF and 21.5 fF through their 20 um
   of wire (213 fF and 173 fF before). Neither sign-off nor the flow's repairs see these loads, because the partition's
-  view carries no capacitance limit. Run 31 buffers every such pin at the repair stage (commit 14de11c,
-  not on main; record 3.47).
+  view carries no capacitance limit. Run 31 buffered every such pin at the repair stage (commit 14de11c,
+  not on main); its routed database read 0.12 ns less setup and 0.23 ns less hold than run 29's, and it
+  was stopped in its ECO (record 3.47).
 - The review of the changes after the freeze found no RTL defect. Of its findings (design review,
   section 2), A4 is open: every form of the lane assertion's flag in a plain `always` block that was
   tried changes the partition's synthesized netlist, so the flag is still set in the pass action.
