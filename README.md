@@ -28,7 +28,8 @@ output path 0.23 ns worse and the input path 0.17 ns better than sign-off). It b
 output pin that drives more than the partition's specified 20 fF when the pin is on a path near setup,
 20 um outside the partition's edge, and a third pass gives a stronger driver to each net that the last
 reroute took over a slew limit. Run 30's ECO ran in three steps in folders of their own, each from the
-last (record 3.47, runs README section 5); the flow of commit 9b458fe makes the same edits. Every figure
+last (record 3.47, runs README section 5); `make` with the flow of commit 9b458fe from a copy of run 29's
+routed database (run 32) gave the same final database byte for byte. Every figure
 names the run that made it in `runs/README.rst`. The partition's database is run 13, made by the flow of
 commit 35885a0 on the RTL of commit bd8d2f3, and rebuilt byte for byte by the flows of commits b55b3a7
 and 1ec7424 (record 3.43); its ECO stage's script changed since only in steps that the top alone takes
@@ -94,8 +95,8 @@ Open, each listed in `signoff/pending` with its figure:
 
 - Release 1.0 is not made, because the project's own checks below do not all pass, and no
   `signoff run --release` was run. Run 30's database was built from three ECO steps in folders of their
-  own; a `make` of the same flow from run 29's routed database is in the records (record 3.47), and no
-  `make signoff` from a clean checkout has run since.
+  own; a `make` of main's flow from a copy of run 29's routed database (run 32) gave the same databases
+  byte for byte, and no `make signoff` from a clean checkout has ended since (record 3.47).
 - 374 of the 456 partition output pins still drive more than the 20 fF that the partition is closed
   with on run 30 (up to 249 fF through drive-1 buffers inside the partition), since the ECO buffers only
   the pins on paths near setup, and its two buffered pins drive 36.0 fF and 21.5 fF through their 20 um
