@@ -123,8 +123,12 @@ proc render_word {word} {
     if {![info exists ::rendering($name)]} { error "no value for \$$name" }
     return $::rendering($name)
   }
+  # A computed number is written to six significant digits, without the
+  # binary rounding residue (0.15, not 0.15000000000000002)
   if {[string match {\[expr *} $word]} {
-    return [uplevel #0 [list subst $word]]
+    set value [uplevel #0 [list subst $word]]
+    if {[string is double -strict $value]} { set value [format %.6g $value] }
+    return $value
   }
   if {[string first "\$" $word] >= 0} { error "unresolved variable in $word" }
   return [collapse $word]
@@ -220,6 +224,29 @@ proc translate_command {command} {
       foreach item [statements [string trim [string range [lindex $words 5] 1 end-1]]] {
         lassign $item kind body
         if {$kind eq "text"} { emit $body } else { translate_command $body }
+      }
+    }
+    return
+  }
+
+  # A loop over constant lists is unrolled, its variables written as values
+  if {$name eq "foreach"} {
+    if {[llength $words] != 8} { error "unsupported foreach: $command" }
+    set names  [string range [lindex $words 3] 1 end-1]
+    set values [string range [lindex $words 5] 1 end-1]
+    set body   [string trim [string range [lindex $words 7] 1 end-1]]
+    set count  [llength $names]
+    if {$count == 0 || [llength $values] % $count != 0} { error "unsupported foreach: $command" }
+    for {set index 0} {$index < [llength $values]} {incr index $count} {
+      set text $body
+      foreach variable $names value [lrange $values $index [expr {$index + $count - 1}]] {
+        if {[string first "\$" $value] >= 0 || [string first "\[" $value] >= 0} { error "unsupported foreach value: $value" }
+        set text [string map [list "\$$variable" $value] $text]
+        uplevel #0 [list set $variable $value]
+      }
+      foreach item [statements $text] {
+        lassign $item kind statement
+        if {$kind eq "text"} { emit $statement } else { translate_command $statement }
       }
     }
     return
