@@ -80,7 +80,7 @@ decisions a cycle ahead, the lane assertion), the reference model, both testbenc
 four-state simulation (`scripts/xcheck.sh`), the scan shift simulation of both levels' final netlists
 in Verilator (`scripts/scan_shift.sh`, record 3.32, and 20 of 20 chains on the final netlists of runs 20, 23, 24, 28, 29 and 30 at the top), the technology set-up with its RC table fitted to the
 extraction, constraints by mode, the hand-off views with a read-back check (`make handoff`,
-`runs/handoff_readback.rpt`), the partition from synthesis to GDS with its views and a passing sign-off run, the top at 54% from
+`runs/handoff_readback.rpt`, on run 13's partition and run 30's top), the partition from synthesis to GDS with its views and a passing sign-off run, the top at 54% from
 synthesis to GDS with a detailed route without a violation or an antenna net (runs 20, 21, 23, 24, 28
 to 30), whose sign-off on run 30 with its three-pass ECO gives SIGNOFF PASS and wrote the top's row of
 `runs/signoff.csv`, the top's own RC table in the flow, with its means within 5% of extraction
