@@ -93,8 +93,9 @@ netlists since the partition's pick-count assertion waits for the first lane res
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Release 1.0 is not made, because the project's own checks below do not all pass, and no
-  `signoff run --release` was run. Run 30's database was built from three ECO steps in folders of their
+- Release 1.0 is not made, because the project's own checks below do not all pass. `signoff run
+  --release` passes on run 13's partition and run 30's top (record 3.48, `runs/sdt_top_release.rpt`,
+  `runs/sdt_lane_group_release.rpt`), but those runs are not a release. Run 30's database was built from three ECO steps in folders of their
   own; a `make` of main's flow from a copy of run 29's routed database (run 32) gave the same databases
   byte for byte, and no `make signoff` from a clean checkout has ended since (record 3.47).
 - 374 of the 456 partition output pins still drive more than the 20 fF that the partition is closed
