@@ -28,7 +28,7 @@ output path 0.23 ns worse and the input path 0.17 ns better than sign-off). It b
 output pin that drives more than the partition's specified 20 fF when the pin is on a path near setup,
 20 um outside the partition's edge, and a third pass gives a stronger driver to each net that the last
 reroute took over a slew limit. Run 30's ECO ran in three steps in folders of their own, each from the
-last (record 3.47, runs README section 5); `make` with the flow of commit 9b458fe from a copy of run 29's
+last (Olomao-SDT flow runs, record 3.47 and section 5); `make` with the flow of commit 9b458fe from a copy of run 29's
 routed database (run 32) gave the same final database byte for byte. Every figure
 names the run that made it in `runs/README.rst`. The partition's database is run 13, made by the flow of
 commit 35885a0 on the RTL of commit bd8d2f3, and rebuilt byte for byte by the flows of commits b55b3a7
