@@ -113,10 +113,12 @@ Open, each listed in `signoff/pending` with its figure:
   tree runs 0.28 to 0.47 ns ahead of `aclk` and the response tree up to 0.61 ns behind it. Delay buffers
   at the bridge (trial B of record 3.46) reached 0.194 ns and broke setup by 1.028 ns at 30 endpoints.
 - Flat timing fails by 0.068 ns in the functional mode at the slow corner on a scan input path into
-  partition 2 (`scan_in[9]` to `g_lane[2].u_lane/edge_window[34]`), where the partition's drive-1 input
-  buffer drives 0.152 pF at 0.97 ns of slew behind a 2.7 mm top net; sign-off meets the path through
-  the partition's view, and the difference was not measured. Hold (+0.034 ns) and the shift mode are
-  met (run 30).
+  partition 2 (`scan_in[9]` to `g_lane[2].u_lane/edge_window[34]`). A drive-16 buffer drives 2.7 mm of
+  top net to the partition's `scan_in[1]`, which it reaches at 1.70 ns of slew, and the drive-1 input
+  buffer inside then takes 1.97 ns. The partition's view, closed with a drive-4 source at its pins,
+  gives that pin 0.050 ns of setup at this slew, so the view-based timing reads +0.347 ns and sign-off
+  meets the path. 17 partition input pins reach over 0.5 ns of slew at the top, and no limit in the flow
+  holds them. Hold (+0.034 ns) and the shift mode are met (run 30).
 - The top's clock structure is still the tree builder's with leaf splitting, partition centring and the
   SRAM's tap by trial. Its latency balancing inserts 87 to 133 delay buffers at the clk root from run to
   run (runs 21 to 23), and gated branches come early or late against the free register tree. Moving
