@@ -16,7 +16,9 @@ run 13's unchanged database with the current RTL, whose synthesized netlist stay
 (records 3.34 and 3.45). The top gives **SIGNOFF PASS** on run 30 with its three-pass ECO (record 3.47,
 `runs/sdt_top_signoff.rpt`), with setup met by 0.162 ns, hold by 0.085 ns, port skew 0.423 ns, clock
 slew 144.4 ps, and the electrical limits, antennas, DRC, LVS, IR drop, the gate-level runs and
-equivalence passing; that run wrote the top's row of `runs/signoff.csv`. The project's own checks do
+equivalence passing; that run wrote the top's row of `runs/signoff.csv`. `make signoff` from a clean
+checkout of commit a136f1b rebuilt both databases byte for byte and gave SIGNOFF PASS at both levels
+(record 3.49). The project's own checks do
 not all pass (bridge skew, flat timing, correlation and stage margins, listed under Open), so release
 1.0 is not made.
 
@@ -96,8 +98,9 @@ Open, each listed in `signoff/pending` with its figure:
 - Release 1.0 is not made, because the project's own checks below do not all pass. `signoff run
   --release` passes on run 13's partition and run 30's top (record 3.48, `runs/sdt_top_release.rpt`,
   `runs/sdt_lane_group_release.rpt`), but those runs are not a release. Run 30's database was built from three ECO steps in folders of their
-  own; a `make` of main's flow from a copy of run 29's routed database (run 32) gave the same databases
-  byte for byte, and no `make signoff` from a clean checkout has ended since (record 3.47).
+  own; `make signoff` from a clean checkout of commit a136f1b rebuilt both levels, gave run 13's
+  partition and run 30's top byte for byte, and gave SIGNOFF PASS at both levels, and then failed on the
+  own checks below (record 3.49).
 - 374 of the 456 partition output pins still drive more than the 20 fF that the partition is closed
   with on run 30 (up to 249 fF through drive-1 buffers inside the partition), since the ECO buffers only
   the pins on paths near setup, and its two buffered pins drive 36.0 fF and 21.5 fF through their 20 um
