@@ -35,8 +35,8 @@ routed database (run 32) gave the same final database byte for byte. Every figur
 names the run that made it in `runs/README.rst`. The partition's database is run 13, made by the flow of
 commit 35885a0 on the RTL of commit bd8d2f3, and rebuilt byte for byte by the flows of commits b55b3a7
 and 1ec7424 (record 3.43); its ECO stage's script changed since only in steps that the top alone takes
-and in antenna rounds that run only where a net is left over the ratio, and the partition was not
-rebuilt with it.
+and in antenna rounds that run only where a net is left over the ratio, and the clean `make signoff`
+of record 3.49 rebuilt the partition with the current flow byte for byte.
 
 ## Targets and results
 
