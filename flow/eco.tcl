@@ -92,8 +92,7 @@ if {$level eq "sdt_top"} {
   # setup repair sees the scan inputs' budgets 0.35 ns tighter, since the
   # view's setup times at those pins read up to 0.47 ns above the flat
   # timing (port_paths.tcl)
-  lassign [repeat_partition_inputs 0.50 1200 sg13g2_buf_16] repeaters resized
-  puts "partition input repeaters: $repeaters added, $resized drivers resized"
+  puts "partition input repeaters: [repeat_partition_inputs 0.50 1200 sg13g2_buf_16]"
   set_scan_input_budget $scan_input_words 0.35
   # A partition output pin on a path within 0.15 ns of setup that drives
   # more than the partition's 20 fF gets a buffer beside it (port_paths.tcl);

@@ -203,9 +203,10 @@ proc upsize_electrical_drivers {} {
 # (runs record 3.50). Each partition input pin over max_slew therefore gets
 # repeaters only inside its net, one for each further spacing um between
 # the driver and the pin, evenly spaced on a line 20 um outside the
-# partition's edge; a pin whose driver stands within spacing um instead
-# gets its driver, when a buffer of drive below 8, sized to drive 8.
-# Returns the number of repeaters added and of drivers resized.
+# partition's edge. A pin whose driver stands within spacing um keeps its
+# net as it is. Run 33 also sized eight such drivers up to drive 8, and its
+# first pass's reroute began with 20,837 violations against run 30's 5,970
+# (runs record 3.50). Returns the number of repeaters added.
 proc repeat_partition_inputs {max_slew spacing cell} {
   global partitions
   set block [ord::get_db_block]
@@ -227,7 +228,6 @@ proc repeat_partition_inputs {max_slew spacing cell} {
   }
 
   set added 0
-  set resized 0
   foreach candidate $candidates {
     lassign $candidate iterm name slew
     set net [$iterm getNet]
@@ -251,17 +251,8 @@ proc repeat_partition_inputs {max_slew spacing cell} {
     set count [expr {int(ceil($length / $spacing)) - 1}]
 
     if {$count < 1} {
-      set driver_inst [$driver getInst]
-      set master [[$driver_inst getMaster] getName]
-      if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive] && $drive < 8} {
-        replace_cell [get_cells [$driver_inst getName]] sg13g2_buf_8
-        incr resized
-        puts [format "partition input %s at %.3f ns of slew, driver %.0f um along the edge: %s from %s to sg13g2_buf_8" \
-          $name $slew $length [$driver_inst getName] $master]
-      } else {
-        puts [format "partition input %s at %.3f ns of slew, driver %.0f um along the edge: %s (%s) left as it is" \
-          $name $slew $length [$driver_inst getName] $master]
-      }
+      puts [format "partition input %s at %.3f ns of slew, driver %.0f um along the edge: no repeater" \
+        $name $slew $length]
       continue
     }
 
@@ -307,7 +298,7 @@ proc repeat_partition_inputs {max_slew spacing cell} {
     puts [format "partition input %s at %.3f ns of slew, driver %.0f um along the edge: %d repeaters on the %s side (%s)" \
       $name $slew $length [llength $chain] $side [join $chain " "]]
   }
-  return [list $added $resized]
+  return $added
 }
 
 # ============================================================================
