@@ -25,8 +25,6 @@ read_extraction $build_dir/$eco_in.spef
 if {$level eq "sdt_top"} {
   source flow/port_paths.tcl
   rebase_port_budgets
-  # The reference register of the scan inputs' budgets, before any edit
-  set scan_input_words [at_mean_arrival clk]
 }
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
@@ -88,12 +86,6 @@ if {$level eq "sdt_top"} {
   if {!$first_pass} {
     puts "electrical drivers resized: [upsize_electrical_drivers]"
   }
-  # Partition input pins at the end of long strip nets get repeaters, and
-  # setup repair sees the scan inputs' budgets 0.35 ns tighter, since the
-  # view's setup times at those pins read up to 0.47 ns above the flat
-  # timing (port_paths.tcl)
-  puts "partition input repeaters: [repeat_partition_inputs 0.50 1200 sg13g2_buf_16]"
-  set_scan_input_budget $scan_input_words 0.35
   # A partition output pin on a path within 0.15 ns of setup that drives
   # more than the partition's 20 fF gets a buffer beside it (port_paths.tcl);
   # sizing cannot strengthen a partition's pin
@@ -107,8 +99,6 @@ if {$level eq "sdt_top"} {
   # buffer at the net's far end only added load to that pin (record 3.46)
   set sequence [expr {$first_pass ? "sizeup" : "sizeup,buffer"}]
   repair_timing -setup -setup_margin $setup_margin(route) -sequence $sequence
-  set_scan_input_budget $scan_input_words 0.0
-  report_worst_slack -max -digits 3
   # The endpoints that hold repair starts from, since the clock repairs
   # above move some registers' clocks
   report_checks -path_delay min -group_path_count 60 -endpoint_path_count 1 -format end -digits 3

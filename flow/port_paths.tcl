@@ -41,25 +41,6 @@ proc rebase_port_budgets {} {
 # path's miss (runs record 3.47). The partition's view carries no
 # capacitance limit on its pins, so neither repair nor sign-off sees these.
 #
-# The partition edge nearest to a partition pin, and the point offset
-# (in database units) outside that edge beside the pin, as {side x y}
-proc edge_site {iterm offset} {
-  set inst [$iterm getInst]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} { error "[$inst getName]/[[$iterm getMTerm] getName] has no pin shape" }
-  set box [$inst getBBox]
-  set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
-                 [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
-  set side [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
-  switch $side {
-    west  { set x [expr {[$box xMin] - $offset}] }
-    east  { set x [expr {[$box xMax] + $offset}] }
-    south { set y [expr {[$box yMin] - $offset}] }
-    north { set y [expr {[$box yMax] + $offset}] }
-  }
-  return [list $side $x $y]
-}
-
 # Each partition output pin that drives more than max_load gets a buffer
 # just outside the partition beside the pin, which takes every other load
 # of its net. The scope is "all", or a list of path ends, whose worst
@@ -112,7 +93,18 @@ proc buffer_partition_outputs {max_load cell scope} {
     if {[llength $loads] == 0} { continue }
 
     # The site just outside the partition's edge nearest to the pin
-    lassign [edge_site $iterm $offset] side x y
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "$name has no pin shape" }
+    set box [$inst getBBox]
+    set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+                   [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    set side [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+    switch $side {
+      west  { set x [expr {[$box xMin] - $offset}] }
+      east  { set x [expr {[$box xMax] + $offset}] }
+      south { set y [expr {[$box yMin] - $offset}] }
+      north { set y [expr {[$box yMax] + $offset}] }
+    }
     set pins {}
     foreach other $loads { lappend pins [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]] }
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
@@ -182,148 +174,4 @@ proc upsize_electrical_drivers {} {
     puts "electrical: $pin_name over its limit, driver $inst_name from $master to $cell"
   }
   return $resized
-}
-
-# ============================================================================
-# Partition input pins on long strip nets
-# ============================================================================
-
-# The partition's timing view gives each input pin a setup time without a
-# slew index: it was written for an ideal edge (sdt_lane_group_interface.sdc),
-# and the pins' own drive-1 input buffers are slow to follow a slow edge.
-# On run 30's final database the scan input nets from the north ports ran
-# down the strip for up to 2.7 mm, and u_lane_group2/scan_in[1] saw 1.70 ns
-# of slew; its input buffer then took 1.97 ns against 0.86 ns on the same
-# path of u_lane_group1, and the flat timing of the whole block read
-# -0.068 ns where the view-based timing read +0.347 ns (runs record 3.47).
-#
-# A chain of repeaters with one beside the pin cost the view-based timing
-# 0.65 to 0.88 ns on these paths in a trial on run 30's final database, as
-# three drive-8 stages took 0.95 ns where the wire alone took 0.27 ns
-# (runs record 3.50). Each partition input pin over max_slew therefore gets
-# repeaters only inside its net, one for each further spacing um between
-# the driver and the pin, evenly spaced on a line 20 um outside the
-# partition's edge. A pin whose driver stands within spacing um keeps its
-# net as it is. Run 33 also sized eight such drivers up to drive 8, and its
-# first pass's reroute began with 20,837 violations against run 30's 5,970
-# (runs record 3.50). Returns the number of repeaters added.
-proc repeat_partition_inputs {max_slew spacing cell} {
-  global partitions
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set offset [expr {round(20.0 * $dbu)}]
-
-  set candidates {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $partitions} { continue }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
-      set net [$iterm getNet]
-      if {[$net getSigType] ne "SIGNAL"} { continue }
-      set name [$inst getName]/[[$iterm getMTerm] getName]
-      set slew [get_property [get_pins $name] slew_max]
-      if {$slew <= $max_slew} { continue }
-      lappend candidates [list $iterm $name $slew]
-    }
-  }
-
-  set added 0
-  foreach candidate $candidates {
-    lassign $candidate iterm name slew
-    set net [$iterm getNet]
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver $other }
-    }
-    if {$driver eq ""} { error "$name: its net [$net getName] has no driving cell" }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    if {!$found} { error "$name: its driver has no location" }
-
-    # The line 20 um outside the partition's edge nearest the pin, along
-    # which the repeaters stand between the pin and the driver
-    lassign [edge_site $iterm $offset] side x y
-    if {$side in {west east}} {
-      set along $y; set target $driver_y
-    } else {
-      set along $x; set target $driver_x
-    }
-    set length [expr {abs($target - $along) / double($dbu)}]
-    set count [expr {int(ceil($length / $spacing)) - 1}]
-
-    if {$count < 1} {
-      puts [format "partition input %s at %.3f ns of slew, driver %.0f um along the edge: no repeater" \
-        $name $slew $length]
-      continue
-    }
-
-    # From the pin back towards the driver: each repeater takes the one
-    # after it as its only load, the first the pin and the other loads
-    # within 50 um of it, such as the antenna diode that the flow puts
-    # beside each partition input (block_diodes.tcl); left on the driver's
-    # net, the diode kept the whole length of wire on it in the trial
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set load [list [get_pins $name]]
-    foreach other [$net getITerms] {
-      if {$other eq $iterm || $other eq $driver || ![$other isInputSignal]} { continue }
-      lassign [$other getAvgXY] found other_x other_y
-      if {!$found} { continue }
-      if {abs($other_x - $pin_x) + abs($other_y - $pin_y) <= 50 * $dbu} {
-        lappend load [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
-      }
-    }
-    set chain {}
-    for {set index 1} {$index <= $count} {incr index} {
-      set site [expr {round($along + ($target - $along) * $index / double($count + 1))}]
-      if {$side in {west east}} {
-        set location [list [expr {$x / double($dbu)}] [expr {$site / double($dbu)}]]
-      } else {
-        set location [list [expr {$site / double($dbu)}] [expr {$y / double($dbu)}]]
-      }
-      set load_iterm [sta::sta_to_db_pin [lindex $load 0]]
-      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $load \
-        -location $location -buffer_name partition_in -net_name partition_in_net
-      set buffer ""
-      foreach other [[$load_iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} { set buffer [$other getInst] }
-      }
-      if {$buffer eq "" || [[$buffer getMaster] getName] ne $cell || [$load_iterm getNet] eq $net} {
-        error "insert_buffer gave $name no $cell"
-      }
-      set ::eco_buffer_sites [expr {[info exists ::eco_buffer_sites] ? $::eco_buffer_sites : [dict create]}]
-      dict set ::eco_buffer_sites [$buffer getName] $location
-      lappend chain [$buffer getName]
-      set load [list [get_pins [$buffer getName]/A]]
-      incr added
-    }
-    puts [format "partition input %s at %.3f ns of slew, driver %.0f um along the edge: %d repeaters on the %s side (%s)" \
-      $name $slew $length [llength $chain] $side [join $chain " "]]
-  }
-  return $added
-}
-
-# ============================================================================
-# Scan input paths into the partitions
-# ============================================================================
-
-# The view's setup times at the partitions' scan inputs come from the
-# flow's own extraction of the partition at an ideal edge. On run 30 the
-# flat timing of both netlists on sign-off's extraction read the four scan
-# input paths from scan_in[5], [9], [11] and [15] 0.21 to 0.47 ns below
-# sign-off's view-based figures, and the flow's own extraction read
-# another 0.17 ns above sign-off on scan_in[5] (runs record 3.47). The
-# ECO's setup repair sees these ports' budgets tighter by margin, counted
-# from the reference register that the constraints chose on this pass's
-# extraction (words, from at_mean_arrival before any edit), and the
-# constraints' own budgets are put back after it.
-proc scan_input_ports {} {
-  set ports [get_ports -quiet {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
-                               scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
-                               scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
-  if {[llength $ports] != 19} { error "expected the 19 scan inputs of clk, found [llength $ports]" }
-  return $ports
-}
-
-proc set_scan_input_budget {words margin} {
-  set budget [expr {0.5 * [get_property [get_clocks clk] period]}]
-  set_input_delay {*}$words -max [expr {$budget + $margin}] [scan_input_ports]
 }
