@@ -115,13 +115,25 @@ Open, each listed in `signoff/pending` with its figure:
   `cfg_wdata[29]`), although sign-off's hold across the bridge is met: the access registers' gated
   tree runs 0.28 to 0.47 ns ahead of `aclk` and the response tree up to 0.61 ns behind it. Delay buffers
   at the bridge (trial B of record 3.46) reached 0.194 ns and broke setup by 1.028 ns at 30 endpoints.
+  Read again (record 3.50): the response gate's registers are clocked 0.65 ns after the other bridge
+  registers, and their timing would allow them 0.6 ns earlier; the access gate's registers 0.30 to
+  0.48 ns before `aclk`, and delaying them takes setup from their paths to the decode registers, which
+  keep 0.097 ns. The tree stage's match read 0.248 ns of worst skew on its estimates, against 0.483 ns
+  routed.
 - Flat timing fails by 0.068 ns in the functional mode at the slow corner on a scan input path into
   partition 2 (`scan_in[9]` to `g_lane[2].u_lane/edge_window[34]`). A drive-16 buffer drives 2.7 mm of
   top net to the partition's `scan_in[1]`, which it reaches at 1.70 ns of slew, and the drive-1 input
   buffer inside then takes 1.97 ns. The partition's view, closed with a drive-4 source at its pins,
   gives that pin 0.050 ns of setup at this slew, so the view-based timing reads +0.347 ns and sign-off
   meets the path. 17 partition input pins reach over 0.5 ns of slew at the top, and no limit in the flow
-  holds them. Hold (+0.034 ns) and the shift mode are met (run 30).
+  holds them. Hold (+0.034 ns) and the shift mode are met (run 30). The view's setup times carry no
+  slew index, so the gap between the view and the flat timing grows with the pin's slew, from about
+  0.21 ns at 0.18 ns to 0.47 ns at 1.70 ns, on the four scan input paths that fail (record 3.50). A
+  second attempt put repeaters into the long strip nets into partition inputs and repaired the scan
+  inputs with budgets 0.35 ns tighter in the ECO (runs 33 and 33b, commits 5e7cb30 and eb8c267). Its
+  first pass met setup on the flow's extraction, but that pass's reroute began with about 20,500
+  violations, against 5,970 on run 30; run 33 was stopped in it after 3.2 hours, and run 33b had not
+  finished it after 2.2 hours. Main's flow does not hold the attempt.
 - The top's clock structure is still the tree builder's with leaf splitting, partition centring and the
   SRAM's tap by trial. Its latency balancing inserts 87 to 133 delay buffers at the clk root from run to
   run (runs 21 to 23), and gated branches come early or late against the free register tree. Moving
