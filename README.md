@@ -133,8 +133,8 @@ Open, each listed in `signoff/pending` with its figure:
   inputs with budgets 0.35 ns tighter in the ECO (runs 33 and 33b, commits 5e7cb30 and eb8c267). Its
   first pass met setup on the flow's extraction, but that pass's reroute began with about 20,500
   violations, against 5,970 on run 30, and laid the repeaters' nets on Metal2: run 33 was stopped in it
-  after 3.2 hours, and run 33b's reached 0 violations after 28 iterations and 3.2 hours, with its later
-  passes still running when this was written. Main's flow does not hold the attempt.
+  after 3.2 hours, and run 33b's reached 0 violations after 28 iterations and 3.2 hours, then left 52 nets
+  over the antenna ratio and was stopped in their repair, so neither reached a sign-off. Main's flow does not hold the attempt.
 - The top's clock structure is still the tree builder's with leaf splitting, partition centring and the
   SRAM's tap by trial. Its latency balancing inserts 87 to 133 delay buffers at the clk root from run to
   run (runs 21 to 23), and gated branches come early or late against the free register tree. Moving
