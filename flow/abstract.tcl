@@ -28,24 +28,10 @@ if {$source eq "13_final"} {
 read_sdc constraints/sdt_lane_group.sdc
 source $tech_dir/layer_rc.tcl
 
-# Input edge and limit of the routed views. The view gives each input pin a
-# scalar setup time, and each data input enters the partition through a
-# drive-1 buffer whose delay grows with the edge at the pin. Written for an
-# ideal edge, the views read the top's scan input paths 0.21 ns (at 0.18 ns
-# of slew at the pin) to 0.47 ns (at 1.70 ns) better than the flat timing of
-# both netlists on run 30 (runs record 3.50). The routed views therefore
-# time setup for an edge of view_input_slew at every data input, and hold
-# still for an ideal edge, which gives the smallest internal delay; each data
-# input carries view_input_slew as its max_transition, so that the top's
-# repairs and sign-off hold the edge that the view was written for. An edge
-# of 0.6 ns raised the setup times by 0.18 to 0.21 ns, and took run 30's
-# final database at the slow corner from +0.020 ns to -0.093 ns on the
-# flow's extraction, at one endpoint (u_lane_group3/rst_n).
-set view_input_slew 0.6
-set data_inputs [all_inputs -no_clocks]
+# The routed views' input edge and input slew limit (view_inputs.tcl)
+source flow/view_inputs.tcl
 if {$source eq "13_final"} {
-  set_input_transition -max $view_input_slew $data_inputs
-  set_input_transition -min 0.0 $data_inputs
+  set_view_input_edge $view_input_slew
 }
 # The routed views time the partition at the corner's RC, as the top's
 # stages and sign-off do (common.tcl, corner RC)
@@ -59,34 +45,8 @@ file mkdir $view_dir
 write_timing_model -library_name sdt_lane_group_$corner -cell_name sdt_lane_group \
   $view_dir/sdt_lane_group_$corner.lib
 
-# Each data input pin of the routed views gets its max_transition
 if {$source eq "13_final"} {
-  set lib $view_dir/sdt_lane_group_$corner.lib
-  set names {}
-  foreach port $data_inputs { dict set names [get_full_name $port] 1 }
-  set channel [open $lib r]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set kept {}
-  set pin ""
-  set limited 0
-  foreach line $lines {
-    lappend kept $line
-    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{\s*$} $line -> pin]} { continue }
-    if {$pin ne "" && [regexp {^(\s*)direction : input;\s*$} $line -> indent]} {
-      if {[dict exists $names $pin]} {
-        lappend kept "${indent}max_transition : $view_input_slew;"
-        incr limited
-      }
-    }
-    set pin ""
-  }
-  if {$limited != [dict size $names]} {
-    error "$lib: max_transition on $limited input pins, expected [dict size $names]"
-  }
-  set channel [open $lib w]
-  puts -nonewline $channel [join $kept "\n"]
-  close $channel
+  limit_view_inputs $view_dir/sdt_lane_group_$corner.lib $view_input_slew
 }
 
 # The partition routes signals up to Metal5 and uses TopMetal1 for its
