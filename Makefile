@@ -214,7 +214,7 @@ sdt_lane_group-views: sdt_lane_group-final-cells
 # session with one corner loaded, because a session with several gives
 # every view the slow clock-to-output.
 define views_recipe
-	@$(STAMP) $(BUILD)/sdt_lane_group/$(1).stamp flow/abstract.tcl flow/view_inputs.tcl \
+	@$(STAMP) $(BUILD)/sdt_lane_group/$(1).stamp flow/abstract.tcl \
 	  $(call COMMON_INPUTS,sdt_lane_group) $(BUILD)/sdt_lane_group/$(2).odb $(3) -- \
 	  bash -c 'for corner in slow typ fast; do \
 	             LEVEL=sdt_lane_group SOURCE=$(2) CORNER=$$corner $(OPENROAD) \

@@ -27,12 +27,6 @@ if {$source eq "13_final"} {
 }
 read_sdc constraints/sdt_lane_group.sdc
 source $tech_dir/layer_rc.tcl
-
-# The routed views' input edge and input slew limit (view_inputs.tcl)
-source flow/view_inputs.tcl
-if {$source eq "13_final"} {
-  set_view_input_edge $view_input_slew
-}
 # The routed views time the partition at the corner's RC, as the top's
 # stages and sign-off do (common.tcl, corner RC)
 if {$source eq "13_final"} {
@@ -44,10 +38,6 @@ if {$source eq "13_final"} {
 file mkdir $view_dir
 write_timing_model -library_name sdt_lane_group_$corner -cell_name sdt_lane_group \
   $view_dir/sdt_lane_group_$corner.lib
-
-if {$source eq "13_final"} {
-  limit_view_inputs $view_dir/sdt_lane_group_$corner.lib $view_input_slew
-}
 
 # The partition routes signals up to Metal5 and uses TopMetal1 for its
 # supply straps only, which the view holds as pins. The blockage that the

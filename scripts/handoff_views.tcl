@@ -53,13 +53,6 @@ read_sdc constraints/$level.sdc
 rename set_driving_cell {}
 rename handoff_set_driving_cell set_driving_cell
 
-# The partition's views take the input edge and input slew limit that the
-# top was built and signed off with (flow/view_inputs.tcl)
-if {$level eq "sdt_lane_group"} {
-  source flow/view_inputs.tcl
-  set_view_input_edge $view_input_slew
-}
-
 # Parasitics after the constraints, because a port load set after the SPEF
 # is timed wrongly until it is read again, which adds 20 fF to every output
 # arc of the view
@@ -70,9 +63,6 @@ read_spef $spef
 # ============================================================================
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
-if {$level eq "sdt_lane_group"} {
-  if {[catch {limit_view_inputs $out_dir/${level}_$corner.lib $view_input_slew} message]} { stop $message }
-}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
