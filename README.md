@@ -112,29 +112,27 @@ Open, each listed in `signoff/pending` with its figure:
   section 2), A4 is open: every form of the lane assertion's flag in a plain `always` block that was
   tried changes the partition's synthesized netlist, so the flag is still set in the pass action.
 - The bridge skew is 0.482 ns against 150 ps on run 30's final database (`request_data[29]` to
-  `cfg_wdata[29]`), although sign-off's hold across the bridge is met: the access registers' gated
-  tree runs 0.28 to 0.47 ns ahead of `aclk` and the response tree up to 0.61 ns behind it. Delay buffers
-  at the bridge (trial B of record 3.46) reached 0.194 ns and broke setup by 1.028 ns at 30 endpoints.
-  Read again (record 3.50): the response gate's registers are clocked 0.65 ns after the other bridge
-  registers, and their timing would allow them 0.6 ns earlier; the access gate's registers 0.30 to
-  0.48 ns before `aclk`, and delaying them takes setup from their paths to the decode registers, which
-  keep 0.097 ns. The tree stage's match read 0.248 ns of worst skew on its estimates, against 0.483 ns
-  routed.
+  `cfg_wdata[29]`), although sign-off's hold across the bridge is met. The access gate's registers are
+  clocked 0.30 to 0.48 ns before `aclk` and the response gate's 0.65 ns after the other bridge registers
+  (record 3.50). Two attempts failed. Delay buffers at the bridge (trial B of record 3.46) reached
+  0.194 ns and broke setup by 1.028 ns at 30 endpoints. Moving the access gate to the free register
+  tree's net nearest the free crossing registers' mean, tried on run 35's tree database, narrowed the
+  crossings' spread about its centre from 0.51 to 0.29 ns on the estimates, but took setup from
+  -0.391 ns to -1.090 ns and hold from -0.006 ns to -0.621 ns (record 3.51), because the access
+  registers launch the decode paths from `access_address`, which have to get shorter first.
 - Flat timing fails by 0.068 ns in the functional mode at the slow corner on a scan input path into
-  partition 2 (`scan_in[9]` to `g_lane[2].u_lane/edge_window[34]`). A drive-16 buffer drives 2.7 mm of
-  top net to the partition's `scan_in[1]`, which it reaches at 1.70 ns of slew, and the drive-1 input
-  buffer inside then takes 1.97 ns. The partition's view, closed with a drive-4 source at its pins,
-  gives that pin 0.050 ns of setup at this slew, so the view-based timing reads +0.347 ns and sign-off
-  meets the path. 17 partition input pins reach over 0.5 ns of slew at the top, and no limit in the flow
-  holds them. Hold (+0.034 ns) and the shift mode are met (run 30). The view's setup times carry no
-  slew index, so the gap between the view and the flat timing grows with the pin's slew, from about
-  0.21 ns at 0.18 ns to 0.47 ns at 1.70 ns, on the four scan input paths that fail (record 3.50). A
-  second attempt put repeaters into the long strip nets into partition inputs and repaired the scan
-  inputs with budgets 0.35 ns tighter in the ECO (runs 33 and 33b, commits 5e7cb30 and eb8c267). Its
-  first pass met setup on the flow's extraction, but that pass's reroute began with about 20,500
-  violations, against 5,970 on run 30, and laid the repeaters' nets on Metal2: run 33 was stopped in it
-  after 3.2 hours, and run 33b's reached 0 violations after 28 iterations and 3.2 hours, then left 52 nets
-  over the antenna ratio and was stopped in their repair, so neither reached a sign-off. Main's flow does not hold the attempt.
+  partition 2 (`scan_in[9]` to `g_lane[2].u_lane/edge_window[34]`, run 30), where sign-off meets it
+  through the partition's view. The view gives each input pin a scalar setup time for an ideal edge, and
+  the partition's drive-1 input buffers slow down with the edge at the pin, so the view read the four
+  failing scan input paths 0.21 to 0.47 ns better than the flat timing (record 3.50). Hold (+0.034 ns)
+  and the shift mode are met. Repeaters in the long strip nets with tighter scan budgets in the ECO (runs
+  33 and 33b) did not finish their first reroute. Views that time setup for a 0.6 ns edge at every data
+  input and limit the inputs to 0.6 ns (commit 32b4b53, run 35 from the top's floorplan) bring sign-off
+  within 0.001 to 0.059 ns of the flat timing on the eight scan input paths read. Run 35 did not sign off,
+  though: setup misses by 0.665 ns at `scan_out[14]`, where each ECO pass put one more buffer beside the
+  partition pin, and by 0.251 ns on the event SRAM's read path, with two scan inputs of partition 2 at
+  -0.156 and -0.032 ns (record 3.51, `runs/sdt_top_run35_signoff.rpt`). Main's flow keeps the old views
+  (commit f1d82bf) and builds run 30.
 - The top's clock structure is still the tree builder's with leaf splitting, partition centring and the
   SRAM's tap by trial. Its latency balancing inserts 87 to 133 delay buffers at the clk root from run to
   run (runs 21 to 23), and gated branches come early or late against the free register tree. Moving
