@@ -64,7 +64,9 @@ A core reset alone (``rst_n`` low, ``aresetn`` high) has the effects below.
   rises, which is no later than the edge at which the core logic enters reset, and keeps them low until
   the core has left reset.
 - A transfer accepted at or after that edge, or accepted earlier and not yet passed to the core, is
-  answered with SLVERR (read data zero) and has no effect on the core.
+  answered with SLVERR (read data zero) and has no effect on the core. A transfer that the core had taken
+  is answered normally if the core finished it before entering reset, and otherwise with SLVERR and read
+  data zero.
 - Every configuration register returns to its reset value, the time restarts at zero and the event log is
   empty. ``trig_out``, ``evt_valid``, ``evt_stage`` and ``ts_out`` are zero from the first cycle of reset.
 
@@ -72,8 +74,8 @@ An AXI4-Lite reset alone (``aresetn`` low, ``rst_n`` high) has the effects below
 
 - All AXI4-Lite outputs are low while the slave is in reset. A transfer in progress is dropped without a
   response.
-- A write that had already reached the core has taken effect in full. A write that had not reached the
-  core has no effect. No write ever takes effect in part.
+- A write that had reached the core takes effect before the first transfer after the reset is accepted.
+  A write that had not reached the core has no effect. No write ever takes effect in part.
 - The core side of the bridge returns to idle. The configuration, the sequence engine and the event log
   are not affected.
 
@@ -183,6 +185,8 @@ is programmed in ``LANE_CTRL.PERIOD`` in samples per bit. Edges between consecut
 the pair across the word boundary, move the phase towards the bit centre by at most 1/8 sample per cycle,
 from the third word after the word that showed them. A lane tracks a frequency offset of up to 300 ppm between the
 programmed period and the received bit rate, together with the jitter that the specification gives (section 3.1).
+The tracking range is 4.23 to 5.5 samples a bit (1.0 to 1.3 Gb/s). Other PERIOD values that the register
+accepts carry no tracking, jitter or lock figure.
 
 4.2 Alignment and lock
 ----------------------
@@ -193,11 +197,13 @@ first bit left). The lock state of a lane follows the rules below.
 
 - Unlocked. A comma at offset o sets the alignment to o and a count to 1. A further comma at the same
   alignment adds one, a comma at another offset starts again with a count of 1 at that offset. At a count
-  of 3 the lane locks. The third comma is the first symbol delivered.
+  of 3 the lane locks. The third comma is the first symbol delivered. Commas are taken one at a time in
+  the order of their bits, also when several arrive in one core cycle.
 - Locked. Every code group that has a code error or a comma at another offset, or both, adds one to an
   error count. Four consecutive good code groups subtract one. At an error count of 4 the lane unlocks, and
   the code group that caused it is not delivered. ``lane_lock`` falls in the cycle in which that code
-  group would have been delivered. Counting towards a new lock starts with the first comma after it.
+  group would have been delivered. Counting towards a new lock starts with the first comma after it. A
+  comma belongs to the code group that holds its last bit.
 
 A locked lane delivers every code group, with ``sym_valid`` high for exactly one cycle each. It never
 delivers two in one cycle and never holds one back, so 10 code groups at 1.25 Gb/s appear in 11 or 12
@@ -207,8 +213,9 @@ unlocks the lane.
 After an enable, a lane counts no comma until its bit recovery has settled, as the specification gives
 (section 3.1). A lane that receives a valid stream at a programmed period within the tracking range,
 with commas at least every 16 symbols, locks within 400 cycles. ``LANE_STATUS.ALIGN`` is the bit offset of the code
-group boundary in the lane's comma search window. Its value is implementation defined, but it stays the
-same across a relock on the same bit stream and changes when the boundary moves by a bit.
+group boundary in the lane's comma search window. Its value is implementation defined. It stays the
+same across a loss and regain of lock on the same bit stream, and may change after a disable and enable.
+It changes when the boundary moves by a bit.
 
 4.3 Decoding
 ------------
@@ -222,7 +229,8 @@ flags are defined as follows.
 - ``sym_derr`` is set when the code group is valid but not at the current running disparity. The running
   disparity is then set from the code group that was received.
 - After a code error the running disparity is not defined until the next code group that is valid at one
-  running disparity only, and ``sym_derr`` is not specified for the code groups in between.
+  running disparity only. ``sym_derr`` is not specified for the code groups in between, nor for the code
+  group that ends them.
 
 The valid control code groups are K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7.
 
@@ -242,14 +250,15 @@ outputs. A term write acts on hits from the second cycle after its ``cfg_ack``.
 A lane with ``LANE_CTRL.ENABLE`` low delivers nothing. From the cycle after the ``cfg_ack`` of the write
 that disables it, ``sym_valid``, ``lane_lock``, its term hits and its data, flags and history words are
 zero. Its pipeline clock is stopped. When it is enabled again it starts
-unlocked and its outputs stay zero until it locks.
+unlocked and its outputs stay zero until it locks. A write with ENABLE 1 to a lane that is already enabled
+does not restart it.
 
 5. Registers
 ============
 
 Registers are 32 bits wide and are reached over AXI4-Lite at the byte addresses below. Address bits 1
-and 0 are ignored. Fields not listed read zero and ignore writes. RW registers read back what was
-written, within the listed fields.
+and 0 are ignored. Fields not listed read zero and ignore writes. RW registers other than ``LANE_STATUS``
+(section 5.6) read back what was written, within the listed fields.
 
 5.1 Access rules
 ----------------
@@ -265,11 +274,15 @@ transfer is answered with OKAY.
 - A transfer that the core reset cuts off (section 1.2).
 
 The slave takes one transfer at a time. When a read and a write are both presented while it is idle, the
-write is taken first. Write address and write data are accepted together, in the same cycle.
+write is taken first. A read and a write are presented together when the idle slave sees ARVALID and both
+write valids at the same ``aclk`` edge. A read seen alone is taken even if a write appears at the next
+edge. Write address and write data are accepted together, in the same cycle. A register write takes
+effect after the ``aclk`` edge that accepts it and no later than the cycle in which ``s_axi_bvalid``
+rises.
 
-A read that is answered with OKAY raises ``s_axi_rvalid`` a fixed number of ``aclk`` cycles after the
-``aclk`` edge that accepts its address. The table below gives that number for each range of the address
-map (section 5.2), and for a partition window separately for its registers and its history words.
+For a read that is answered with OKAY, ``s_axi_rvalid`` is first high at the Nth ``aclk`` edge after the
+edge that accepts the address. The table below gives N for each range of the address map (section 5.2),
+and for a partition window separately for its registers and its history words.
 
 ==========================================================  ======
 Read                                                        Cycles
@@ -401,8 +414,8 @@ Offset                    Name                     Access  Fields
 t runs from 0 to N_TERMS - 1, and a from 0 to 255. ``LANE_CTRL`` resets to ENABLE 0 and PERIOD 0x1400
 (5.0 samples). A write whose PERIOD lies outside 0x1000 to 0x1680 inclusive (4.0 to 5.625 samples) is
 refused with SLVERR and changes nothing. CERR_COUNT counts delivered code groups with ``sym_cerr`` and
-saturates at 255. Only reset and a write to ``LANE_STATUS`` clear it. A write to ``LANE_STATUS`` acts
-only on CERR_COUNT and is answered with OKAY, and ``GROUP_STATUS`` is not locked while armed. Terms reset to zero.
+saturates at 255. Only reset and a write to ``LANE_STATUS`` clear it. A write to ``LANE_STATUS`` clears
+CERR_COUNT, whatever its data, acts on nothing else and is answered with OKAY, and ``GROUP_STATUS`` is not locked while armed. Terms reset to zero.
 
 A history word holds one cycle of two lanes, the lower lane in bits 15:0 and the upper in bits 31:16. Each
 half holds data in 7:0, K in 8, code error in 9, disparity error in 10, valid in 11 and lock in 12. Bits 15
@@ -422,11 +435,12 @@ Each lane has a buffer of 16 symbols. A lane that is not locked writes nothing a
   aligns again.
 - While aligning, each member drops its symbols until it receives the group's marker (data MARKER and K
   flag MARKER_K) and keeps that and every later symbol. When every member holds its marker, the group is
-  aligned and ``GROUP_STATUS.ALIGNED`` is set.
+  aligned and ``GROUP_STATUS.ALIGNED`` is set. A group without members is not aligned.
 - An aligned group releases the oldest symbol of every member in the same cycle, in every cycle in which
   every member holds at least one. The latency of a released slot is counted from the member whose symbol
   of that slot arrived last.
-- A write into a full buffer empties the buffers of every member, sets ``GROUP_STATUS.FLUSHED`` for the
+- A buffer is full when it holds 16 symbols after the release of that cycle. A write into a full buffer
+  empties the buffers of every member, sets ``GROUP_STATUS.FLUSHED`` for the
   group and starts a new alignment. Symbols in the buffers are then lost.
 
 A group should be restarted only while its link sends no marker, because members that restart between
@@ -494,9 +508,9 @@ An entry is read as the two words below, lower word first.
 ================  ======  ===================================================================================
 Address           Word    Fields
 ================  ======  ===================================================================================
-0x0800 + 8 x i    lower   31:0 time bits 31:0 of entry i
+0x0800 + 8 x i    lower   31:0 time bits 31:0 of entry i's trigger, as ``ts_out`` gave it
 0x0804 + 8 x i    upper   31:16 lanes with a released hit selected by the last stage's ``HIT_MASK`` in the
-                          trigger cycle, 15:0 time bits 47:32 of entry i
+                          trigger cycle, 15:0 time bits 47:32 of the same
 ================  ======  ===================================================================================
 
 A lower-word read of entry i reads the entry from the SRAM and keeps it whole until the next read of
@@ -522,7 +536,9 @@ one cycle, since the write takes the SRAM first.
 Each partition writes one history word per lane pair in every cycle while ``hist_freeze`` is low, at
 ``HIST_STATUS.WRITE_PTR``, which then advances by one and wraps. The word holds the symbol outputs of that
 cycle. The top raises ``hist_freeze`` on a trigger when ``SEQ_CFG.FREEZE_ON_TRIG`` is set, and lowers
-it on HIST_RELEASE or on an ARM write that arms the engine. No word is written while ``hist_freeze`` is
-high at the partition's pins, and the newest word held is the one written in the cycle before it was
-first seen high. A history read of the word being written in the same cycle is delayed by one cycle and
+it on HIST_RELEASE or on an ARM write that arms the engine. ``hist_freeze`` is high at the partitions in the
+cycle in which ``trig_out`` is high. A partition writes its last word at the first clock edge at which it
+samples ``hist_freeze`` high, so the newest word held holds the symbol outputs of the cycle in which
+``trig_out`` is high. ``HIST_STATUS`` resets to zero. While the history runs, a read returns the word as it
+stands a fixed number of core cycles after the ``aclk`` edge that accepts the read. A history read of the word being written in the same cycle is delayed by one cycle and
 returns the newly written word.
