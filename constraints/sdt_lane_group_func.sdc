@@ -23,3 +23,13 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/sdt_lane_group_interface.sdc
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+# scan_en is 0 by case analysis, so scan_in reaches only scan data pins that
+# no flip-flop selects, and scan_out changes only in shift. Setup on these
+# ports is timed in the shift mode. Hold stays checked in both modes.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]

@@ -51,8 +51,11 @@ Ports                                  Input delay   Output delay  Note
 ``smp_data``                           0 to 2.9 ns                 deserializer at the west edge
 ``trig_out``, ``ts_out``, ``evt_*``                  0 to 3.6 ns   acquisition controller across the die
 ``s_axi_*``                            0 to 6.5 ns   0 to 6.5 ns   on ``aclk``
-``scan_en``, ``test_mode``, scan       0 to 3.64 ns  0 to 3.64 ns  half the core period
+``scan_en``, ``test_mode``, scan       0 to 20 ns    0 to 20 ns    shift mode, half the 40 ns shift period
 =====================================  ============  ============  ==========================================
+
+In the functional mode ``scan_en`` and ``test_mode`` must be held at 0, and the scan ports carry no setup
+budget, because no flip-flop selects its scan input. Their hold budgets of 0 ns apply in both modes.
 
 Every input is characterized with an ``sg13g2_buf_4`` driver and every output with a 20 fF load.
 

@@ -33,11 +33,24 @@ name      = ["smp_data*"]
 input_ns  = [0.0, 3.2]
 
 [[timing.port]]
-name      = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "hist_freeze", "rst_n", "scan_en", "test_mode", "scan_in*"]
+name      = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "hist_freeze", "rst_n"]
 input_pct = [0.0, 50.0]
 
 [[timing.port]]
-name       = ["sym_*", "lane_lock*", "term_hit*", "cfg_ack", "cfg_err", "cfg_rdata*", "scan_out*"]
+name       = ["sym_*", "lane_lock*", "term_hit*", "cfg_ack", "cfg_err", "cfg_rdata*"]
+output_pct = [0.0, 50.0]
+
+# Scan and test ports get half the shift period. In the functional mode
+# scan_en and test_mode are held by case analysis and the scan ports' setup
+# paths are false.
+[[timing.port]]
+name      = ["scan_en", "test_mode", "scan_in*"]
+modes     = ["shift"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = ["scan_out*"]
+modes      = ["shift"]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]

@@ -44,13 +44,17 @@ modes     = ["shift"]
 input_ns  = [0.0, 6.5]
 output_ns = [0.0, 6.5]
 
-# Scan and test ports get half the period of their chain's clock
+# Scan and test ports get half the shift period. In the functional mode
+# scan_en and test_mode are held by case analysis and the scan ports' setup
+# paths are false.
 [[timing.port]]
 name      = ["scan_en", "test_mode", "scan_in*"]
+modes     = ["shift"]
 input_pct = [0.0, 50.0]
 
 [[timing.port]]
 name       = ["scan_out*"]
+modes      = ["shift"]
 output_pct = [0.0, 50.0]
 
 # ============================================================================
