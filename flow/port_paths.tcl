@@ -92,6 +92,14 @@ proc buffer_partition_outputs {max_load cell scope} {
     }
     if {[llength $loads] == 0} { continue }
 
+    # A pin whose only load is its own buffer from an earlier pass is left
+    # alone: that buffer's input and 20 um of wire already exceed the limit.
+    set own_buffer 1
+    foreach other $loads {
+      if {![string match partition_out* [[$other getInst] getName]]} { set own_buffer 0 }
+    }
+    if {$own_buffer} { continue }
+
     # The site just outside the partition's edge nearest to the pin
     lassign [$iterm getAvgXY] found x y
     if {!$found} { error "$name has no pin shape" }
