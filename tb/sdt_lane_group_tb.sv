@@ -874,6 +874,120 @@ module sdt_lane_group_tb;
     run(300);
     wait_locked(4'hF);
     run(200);
+    check_comma_pair_lock();
+    check_comma_after_unlock();
+  endtask
+
+  // Two K28.5 at one offset, then K28.7 and a data group that puts a second
+  // comma across their boundary, five bits after the K28.7's own. The K28.7
+  // is the third comma at the offset, so the lane locks on it, whether the
+  // two commas complete in one word or in two.
+  task automatic check_comma_pair_lock();
+    localparam real PAIR_RATES [2] = '{1.1, 1.2375};
+    sdt_source_1000basex pair_source [LANE_COUNT];
+    int                  k28_7 [LANE_COUNT];
+    int                  one_word;
+    int                  two_words;
+    int                  first;
+    int                  boundary;
+    bit [7:0]            data;
+
+    one_word  = 0;
+    two_words = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        disable_lane(l);
+        pair_source[l] = new("K28.7 after two K28.5", seed * 10 + round * 4 + l, 1000);
+        replace_lane(l, pair_source[l], PAIR_RATES[l % 2], 0.0, 0.05, 0.0, real'((seed * 5 + round * 11 + l * 7) % 40) / 8.0);
+      end
+      for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+      run(60);
+
+      // Balanced groups between, so the data group sees the disparity that
+      // came before the first K28.5
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        data = gen[l].tx_rd ? 8'hA3 : 8'hAC;
+        k28_7[l] = gen[l].tx.size() + 5 + (round + l) % 3 + round;
+        pair_source[l].insert(8'hBC, 1'b1);
+        repeat (2 + (round + l) % 3) pair_source[l].insert(8'hB5, 1'b0);
+        pair_source[l].insert(8'hBC, 1'b1);
+        repeat (1 + round) pair_source[l].insert(8'hB5, 1'b0);
+        pair_source[l].insert(8'hFC, 1'b1);
+        pair_source[l].insert(data, 1'b0);
+        repeat (3) pair_source[l].insert(8'hB5, 1'b0);
+        repeat (4) begin
+          pair_source[l].insert(8'hBC, 1'b1);
+          pair_source[l].insert(8'h50, 1'b0);
+        end
+      end
+      run(80);
+
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        first    = gen[l].tx[k28_7[l]].first_bit;
+        boundary = gen[l].bit_centre[first + 14] / WORD_SAMPLES;
+        if (gen[l].tx[k28_7[l]].data != 8'hFC || !gen[l].other_comma(k28_7[l] + 1))
+          fail($sformatf("lane %0d round %0d: symbol %0d is not a K28.7 followed by a comma across the boundary", l, round, k28_7[l]));
+        if (gen[l].bit_centre[first + 9] / WORD_SAMPLES == boundary) one_word++;
+        else two_words++;
+        if (lane_check[l].first_symbol != k28_7[l])
+          fail($sformatf("lane %0d round %0d: first symbol after the enable is symbol %0d, expected the K28.7, symbol %0d",
+               l, round, lane_check[l].first_symbol, k28_7[l]));
+        if (lane_check[l].unlocks != 0) fail($sformatf("lane %0d round %0d lost lock after the K28.7", l, round));
+      end
+    end
+    $display("K28.7 lock: %0d placements with both commas in one word, %0d in two words", one_word, two_words);
+    if (one_word == 0 || two_words == 0) fail("the K28.7 lock was not tried with both commas in one word and in two words");
+  endtask
+
+  // The fourth code error ends in 11000 and five inserted bits 00101 follow
+  // it, so a comma at another offset straddles its end and the stream goes on
+  // at that offset. That comma is the first of the next count, and the lane
+  // relocks on the second K28.5 after it, which the checker predicts from
+  // the bits. Placements where the comma completes in the word of the
+  // unlocking group are counted.
+  task automatic check_comma_after_unlock();
+    localparam bit [9:0] PLAIN_ERROR = 10'h1DD;
+    localparam bit [9:0] LAST_ERROR  = 10'h3D8;
+    sdt_source_1000basex idle_source [LANE_COUNT];
+    int                  unlock_at [LANE_COUNT];
+    int                  locks_before [LANE_COUNT];
+    int                  same_word;
+    int                  last;
+    int                  lead;
+
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      disable_lane(l);
+      idle_source[l] = new("1000BASE-X idle", seed * 30 + l);
+      replace_lane(l, idle_source[l], (l % 2) ? 1.2375 : 1.1, (l < 2) ? 120.0 : -120.0, 0.05, 0.0,
+                   real'((seed * 9 + l * 11) % 40) / 8.0);
+    end
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+    wait_locked(4'hF);
+    run(20);
+
+    same_word = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        lead = (round + l) % 4;
+        locks_before[l] = lane_check[l].locks;
+        unlock_at[l] = gen[l].tx.size() + lead + 3;
+        for (int i = 0; i < 3; i++) gen[l].send_code_at(lead + i, PLAIN_ERROR);
+        gen[l].send_code_at(lead + 3, LAST_ERROR);
+        gen[l].send_bits_at(lead + 4, 10'b00101, 5);
+      end
+      run(70);
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        last = gen[l].tx[unlock_at[l]].first_bit + 9;
+        if (!gen[l].comma_ends(last + 2))
+          fail($sformatf("lane %0d round %0d: no comma straddles the end of symbol %0d", l, round, unlock_at[l]));
+        if (gen[l].bit_centre[last] / WORD_SAMPLES == gen[l].bit_centre[last + 5] / WORD_SAMPLES) same_word++;
+        if (lane_check[l].locks != locks_before[l] + 1)
+          fail($sformatf("lane %0d round %0d: %0d locks after the unlock at symbol %0d, expected one", l, round,
+               lane_check[l].locks - locks_before[l], unlock_at[l]));
+      end
+    end
+    $display("comma after an unlock: %0d placements with the comma found in the word of the unlocking group", same_word);
+    if (same_word == 0) fail("no comma after an unlock was found in the word of the unlocking group");
   endtask
 
   task automatic test_errors();
@@ -952,6 +1066,50 @@ module sdt_lane_group_tb;
     add_code_error();
     check_error_counts("after a code error at 255");
     run(50);
+    check_comma_in_error();
+  endtask
+
+  // A code error whose last seven bits form a comma at another offset counts
+  // once. Each 0x29F is followed by four good groups, so the count never
+  // passes 1 and the lane delivers every group. A last pass puts two more
+  // code errors after the 0x29F, which would unlock a lane that counted it
+  // twice.
+  task automatic check_comma_in_error();
+    localparam real ERROR_RATES [2] = '{1.1, 1.2375};
+    localparam bit [9:0] COMMA_ERROR = 10'h29F;
+    localparam bit [9:0] PLAIN_ERROR = 10'h1DD;
+    sdt_source_1000basex error_source [LANE_COUNT];
+    int                  errors_before [LANE_COUNT];
+    int                  lead;
+
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      disable_lane(l);
+      error_source[l] = new("1000BASE-X idle", seed * 20 + l);
+      replace_lane(l, error_source[l], ERROR_RATES[l / 2], (l % 2) ? 150.0 : -150.0, 0.10, 0.0, real'(l * 13 % 40) / 8.0);
+    end
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+    wait_locked(4'hF);
+    run(20);
+
+    for (int round = 0; round < 7; round++) begin
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        errors_before[l] = lane_check[l].code_errors_delivered;
+        lead = 1 + (round + 3 * l) % 5;
+        repeat (lead + 20) error_source[l].insert(8'hB5, 1'b0);
+        for (int i = 0; i < 4; i++) gen[l].send_code_at(lead + 5 * i, COMMA_ERROR);
+        if (round == 6)
+          for (int i = 1; i < 3; i++) gen[l].send_code_at(lead + 15 + i, PLAIN_ERROR);
+      end
+      run(60);
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        if (lane_check[l].code_errors_delivered - errors_before[l] != ((round == 6) ? 6 : 4))
+          fail($sformatf("lane %0d round %0d: %0d code errors delivered", l, round,
+               lane_check[l].code_errors_delivered - errors_before[l]));
+        if (lane_check[l].unlocks != 0) fail($sformatf("lane %0d round %0d lost lock on 0x29F", l, round));
+        if (lane_check[l].most_errors != ((round == 6) ? 3 : 1))
+          fail($sformatf("lane %0d round %0d: error count of the model reached %0d", l, round, lane_check[l].most_errors));
+      end
+    end
   endtask
 
   task automatic test_match();

@@ -525,6 +525,8 @@ package sdt_ref_pkg;
     int               disparity_errors_pending;
     int               slips_pending;
     int               planned [int];
+    code_t            planned_code [int];
+    bit               planned_bits [int][$];
 
     real              wander_switch;
     bit               wander_late;
@@ -585,9 +587,38 @@ package sdt_ref_pkg;
       planned[tx.size() + offset] = disparity ? 2 : 1;
     endfunction
 
+    // Send a given code group in place of the symbol that many symbols after
+    // the next one to be sent
+    function void send_code_at(int offset, code_t code);
+      planned_code[tx.size() + offset] = code;
+    endfunction
+
+    // A comma whose last bit is bit b of the stream
+    function bit comma_ends(int b);
+      bit [6:0] head;
+      if (b < 6 || b >= bit_value.size()) return 1'b0;
+      for (int i = 0; i < 7; i++) head[6-i] = bit_value[b-6+i];
+      return (head == 7'b0011111) || (head == 7'b1100000);
+    endfunction
+
+    // A comma at another offset whose last bit lies in the symbol
+    function bit other_comma(int j);
+      int first;
+      first = tx[j].first_bit;
+      for (int b = first; b < first + 10; b++)
+        if (b != first + 6 && comma_ends(b)) return 1'b1;
+      return 1'b0;
+    endfunction
+
     // Insert one extra bit before the next code group
     function void slip();
       slips_pending++;
+    endfunction
+
+    // Insert count bits of value, its bit count-1 first, before the symbol
+    // that many symbols after the next one to be sent
+    function void send_bits_at(int offset, bit [9:0] value, int count);
+      for (int i = count - 1; i >= 0; i--) planned_bits[tx.size() + offset].push_back(value[i]);
     endfunction
 
     function void push_bit(bit value, int symbol);
@@ -615,6 +646,12 @@ package sdt_ref_pkg;
         epoch++;
       end
 
+      if (planned_bits.exists(tx.size())) begin
+        foreach (planned_bits[tx.size()][i]) push_bit(planned_bits[tx.size()][i], -1);
+        planned_bits.delete(tx.size());
+        epoch++;
+      end
+
       source.next(data, k);
       void'(sdt_8b10b::encode(data, k, tx_rd, code, rd_out));
       symbol = '{data: data, k: k, code: code, injected_cerr: 1'b0, injected_derr: 1'b0,
@@ -627,7 +664,11 @@ package sdt_ref_pkg;
         planned.delete(tx.size());
       end
 
-      if (code_errors_pending > 0) begin
+      if (planned_code.exists(tx.size())) begin
+        symbol.code          = planned_code[tx.size()];
+        symbol.injected_cerr = !sdt_8b10b::valid_at[0][symbol.code] && !sdt_8b10b::valid_at[1][symbol.code];
+        planned_code.delete(tx.size());
+      end else if (code_errors_pending > 0) begin
         symbol.code          = sdt_8b10b::invalid_codes[rng.range(0, sdt_8b10b::invalid_codes.size() - 1)];
         symbol.injected_cerr = 1'b1;
         code_errors_pending--;
@@ -771,6 +812,7 @@ package sdt_ref_pkg;
     bit               expected_ready;
     decoded_t         expected;
     int               error_count;
+    int               most_errors;
     int               good_count;
     int               unlock_symbol;
     int               drop_due;
@@ -919,14 +961,23 @@ package sdt_ref_pkg;
                  name, cycle, j, cycle - enable_ack, enable_ack + hold_words, latest);
     endfunction
 
-    // Third aligned comma after a symbol, or -1 if not yet sent
+    // The symbol that the unlocked rule locks on, taking every comma whose
+    // last bit follows symbol j in the order of the bits. It is -1 if that
+    // comma is not yet sent or starts no symbol.
     function int third_comma_after(int j);
       int commas;
+      int last;
       commas = 0;
-      for (int i = j + 1; i < gen.tx.size(); i++) begin
-        if (gen.tx[i].epoch == gen.tx[j].epoch && is_comma(gen.tx[i].code)) begin
-          commas++;
-          if (commas == 3) return i;
+      last   = 0;
+      for (int b = gen.tx[j].first_bit + 10; b < gen.bit_value.size(); b++) begin
+        if (!gen.comma_ends(b)) continue;
+        if (commas > 0 && (b - last) % 10 == 0) commas++;
+        else commas = 1;
+        last = b;
+        if (commas == 3) begin
+          for (int i = j + 1; i < gen.tx.size(); i++)
+            if (gen.tx[i].first_bit == b - 6) return i;
+          return -1;
         end
       end
       return -1;
@@ -960,14 +1011,20 @@ package sdt_ref_pkg;
       expected_ready = 1'b1;
     endfunction
 
+    // A code error and a comma at another offset count once together
+    function bit bad_group();
+      return expected.cerr || gen.other_comma(next_symbol);
+    endfunction
+
     function bit counts_unlock();
-      return expected.cerr && error_count == 3;
+      return bad_group() && error_count == 3;
     endfunction
 
     function void consume();
-      if (expected.cerr) begin
+      if (bad_group()) begin
         error_count++;
         good_count = 0;
+        if (error_count > most_errors) most_errors = error_count;
       end else begin
         good_count++;
         if (good_count == 4) begin
