@@ -573,36 +573,51 @@ module sdt_lane
   // Stage 5: comma search
   // ==========================================================================
 
-  // The group ending at window bit p starts at bit p+9; only groups ending
-  // in this word's new bits are searched, so each offset is seen once.
+  // The group ending at window bit p starts at bit p+9, and a comma at its
+  // head ends at bit p+3. The lock count takes the commas of the groups that
+  // end in this word's new bits, oldest first. The error count takes the
+  // commas that end in the new bits and charges each to the group holding
+  // its last bit, which ends in this word or in a later one.
   logic [9:0]        search_group;
   logic              search_done;
   logic              search_found;
   logic              search_several;
+  logic              search_after;
   logic [3:0]        search_offset;
+  logic [3:0]        search_first;
   logic              search_polarity;
+  logic              search_other;
+  logic              other_pending;
 
+  logic [PICKS+2:0]  comma_end;
+  logic [PICKS+2:0]  negative_end;
   logic [PICKS-1:0]  comma_hit;
   logic [PICKS-1:0]  comma_negative;
   logic [PICKS-1:0]  new_group;
   logic              found_next;
   logic              several_next;
   logic [3:0]        newest_end;
+  logic [3:0]        oldest_end;
   logic              polarity_next;
   logic [4:0]        offset_sum;
   logic [3:0]        offset_next;
+  logic [4:0]        first_sum;
+  logic [3:0]        first_next;
   logic [4:0]        end_sum;
   logic [3:0]        group_end;
+  logic [PICKS-1:0]  end_match;
   logic [PICKS-1:0]  end_hit;
+  logic [PICKS+2:0]  owned;
+  logic [PICKS-1:0]  other_end;
   logic [9:0]        group_next;
   logic [3:0]        align_offset;
 
-  for (genvar p = 0; p < PICKS; p++) begin : g_comma
+  for (genvar c = 0; c < PICKS + 3; c++) begin : g_comma
     logic [6:0] head;
 
-    assign head              = gear_window[p+9:p+3];
-    assign comma_negative[p] = (head == 7'b0011111);
-    assign comma_hit[p]      = new_group[p] & (comma_negative[p] | (head == 7'b1100000));
+    assign head            = gear_window[c+6:c];
+    assign negative_end[c] = (head == 7'b0011111);
+    assign comma_end[c]    = negative_end[c] | (head == 7'b1100000);
   end
 
   assign new_group[6:0] = '1;
@@ -610,12 +625,25 @@ module sdt_lane
   assign new_group[8]   = (gear_count >= 2'd2);
   assign new_group[9]   = (gear_count == 2'd3);
 
+  assign comma_hit      = new_group & comma_end[PICKS+2:3];
+  assign comma_negative = negative_end[PICKS+2:3];
+
   always_comb begin
-    newest_end    = 4'd0;
-    polarity_next = 1'b0;
+    newest_end = 4'd0;
     for (int p = PICKS - 1; p >= 0; p--) begin
       if (comma_hit[p]) begin
-        newest_end    = 4'(p);
+        newest_end = 4'(p);
+      end
+    end
+  end
+
+  // Only the oldest comma of a word can complete a lock
+  always_comb begin
+    oldest_end    = 4'd0;
+    polarity_next = 1'b0;
+    for (int p = 0; p < PICKS; p++) begin
+      if (comma_hit[p]) begin
+        oldest_end    = 4'(p);
         polarity_next = comma_negative[p];
       end
     end
@@ -628,7 +656,8 @@ module sdt_lane
   assign group_end = (end_sum >= 5'd20) ? 4'(end_sum - 5'd20) : (end_sum >= 5'd10) ? 4'(end_sum - 5'd10) : end_sum[3:0];
 
   for (genvar p = 0; p < PICKS; p++) begin : g_end
-    assign end_hit[p] = new_group[p] & (group_end == 4'(p));
+    assign end_match[p] = (group_end == 4'(p));
+    assign end_hit[p]   = new_group[p] & end_match[p];
   end
 
   always_comb begin
@@ -638,10 +667,26 @@ module sdt_lane
     end
   end
 
+  // Bits at or before the end of this word's group
+  always_comb begin
+    owned[0] = end_hit[0];
+    for (int c = 1; c < PICKS; c++) begin
+      owned[c] = owned[c-1] | end_hit[c];
+    end
+    owned[PICKS+2:PICKS] = {3{owned[PICKS-1]}};
+  end
+
+  // Commas at another offset, by their last bit
+  for (genvar c = 0; c < PICKS; c++) begin : g_other
+    assign other_end[c] = new_group[c] & comma_end[c] & ~end_match[(c + 7) % 10];
+  end
+
   assign found_next   = |comma_hit;
   assign several_next = |(comma_hit & (comma_hit - 10'd1));
   assign offset_sum   = 5'(gear_index) + 5'd11 - 5'(newest_end);
   assign offset_next  = (offset_sum >= 5'd20) ? 4'(offset_sum - 5'd20) : (offset_sum >= 5'd10) ? 4'(offset_sum - 5'd10) : offset_sum[3:0];
+  assign first_sum    = 5'(gear_index) + 5'd11 - 5'(oldest_end);
+  assign first_next   = (first_sum >= 5'd20) ? 4'(first_sum - 5'd20) : (first_sum >= 5'd10) ? 4'(first_sum - 5'd10) : first_sum[3:0];
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -649,15 +694,23 @@ module sdt_lane
       search_done     <= 1'b0;
       search_found    <= 1'b0;
       search_several  <= 1'b0;
+      search_after    <= 1'b0;
       search_offset   <= '0;
+      search_first    <= '0;
       search_polarity <= 1'b0;
+      search_other    <= 1'b0;
+      other_pending   <= 1'b0;
     end else begin
       search_group    <= group_next;
       search_done     <= |end_hit;
       search_found    <= found_next;
       search_several  <= several_next;
+      search_after    <= |(comma_hit & ~owned[PICKS+2:3]);
       search_offset   <= offset_next;
+      search_first    <= first_next;
       search_polarity <= polarity_next;
+      search_other    <= other_pending | |(other_end & owned[PICKS-1:0]);
+      other_pending   <= (other_pending & ~|end_hit) | |(other_end & ~owned[PICKS-1:0]);
     end
   end
 
@@ -674,8 +727,7 @@ module sdt_lane
   logic [9:0]        check_negative;
   logic [9:0]        check_positive;
   logic              group_invalid;
-  logic              comma_same;
-  logic              comma_other;
+  logic              first_same;
   logic              bad_group;
   logic              good_group;
 
@@ -712,10 +764,9 @@ module sdt_lane
   assign check_positive = check_code(group, 1'b1);
   assign group_invalid  = ~check_negative[9] & ~check_positive[9];
 
-  assign comma_same  = search_found & ~search_several & (search_offset == align_offset);
-  assign comma_other = search_found & (search_several | (search_offset != align_offset));
-  assign bad_group   = (group_done & group_invalid) | comma_other;
-  assign good_group  = group_done & ~bad_group;
+  assign first_same = search_found & (search_first == align_offset);
+  assign bad_group  = group_done & (group_invalid | search_other);
+  assign good_group = group_done & ~bad_group;
 
   always_comb begin
     locked_next     = locked;
@@ -732,21 +783,28 @@ module sdt_lane
     end else if (!locked) begin
       if (!settled) begin
         comma_seen_next = 2'd0;
-      end else if (comma_same && comma_seen == 2'd2) begin
+      end else if (first_same && comma_seen == 2'd2) begin
         locked_next     = 1'b1;
         error_seen_next = 3'd0;
         good_seen_next  = 2'd0;
         deliver         = 1'b1;
         first           = 1'b1;
-      end else if (comma_same) begin
+      end else if (first_same && !search_several) begin
         comma_seen_next = comma_seen + 2'd1;
-      end else if (comma_other) begin
+      end else if (search_found) begin
         align_next      = search_offset;
         comma_seen_next = 2'd1;
       end
     end else if (bad_group && error_seen == 3'd3) begin
-      locked_next     = 1'b0;
-      comma_seen_next = 2'd0;
+      locked_next = 1'b0;
+
+      // Commas after the group that unlocks start the next count
+      if (search_after) begin
+        align_next      = search_offset;
+        comma_seen_next = 2'd1;
+      end else begin
+        comma_seen_next = 2'd0;
+      end
     end else begin
       deliver = group_done;
       if (bad_group) begin
