@@ -1078,6 +1078,111 @@ module sdt_lane_group_tb;
     run(300);
     for (int l = 0; l < LANE_COUNT; l++)
       if (lane_check[l].locks < 2) fail($sformatf("lane %0d locked %0d times, expected at least 2", l, lane_check[l].locks));
+
+    test_pull_in();
+  endtask
+
+  // ==========================================================================
+  // Pull-in after an enable with the picks on the edges
+  // ==========================================================================
+  // At 5.0 samples a bit each new stream puts its edges two or three samples
+  // after those of the stream before it, where the picks of a settled lane
+  // lie, and every edge is moved within the tolerated jitter. The phase loop
+  // must pull in during the comma hold, so that every enable locks on the
+  // third comma after the hold.
+  localparam int PULL_IN_ROUNDS = 40;
+
+  int pull_in_enables = 0;
+  int pull_in_late    = 0;
+  int pull_in_slowest = 0;
+
+  task automatic pull_in_round(int round, real edge_position [LANE_COUNT]);
+    sdt_source_random stream;
+    int               latency;
+    int               first;
+    int               last;
+    int               waited;
+    bit               done;
+
+    latency = lane_check[0].latency;
+    for (int l = 0; l < LANE_COUNT; l++) disable_lane(l);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      failures += lane_check[l].failures;
+      @(negedge clk);
+      stream    = new("random data with commas", seed * 1000 + 4 * round + l, 0, 16, 0);
+      source[l] = stream;
+      gen[l]    = new($sformatf("gen%0d", l), stream, pull_in_rate, pull_in_ppm, JITTER_UI, edge_position[l],
+                      seed * 7919 + 4 * round + l);
+      lane_check[l] = new($sformatf("lane%0d", l), gen[l], N_TERMS, latency);
+      lane_check[l].disable_lane(0);
+      restarted[l]  = 1'b1;
+    end
+    run(5 + round % 7);
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+
+    waited = 0;
+    done   = 1'b0;
+    while (!done && waited < 420) begin
+      @(negedge clk);
+      waited++;
+      done = 1'b1;
+      for (int l = 0; l < LANE_COUNT; l++)
+        if (lane_check[l].locks == 0) done = 1'b0;
+    end
+
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      pull_in_enables++;
+      if (lane_check[l].locks == 0) begin
+        pull_in_late++;
+        fail($sformatf("lane %0d, round %0d, edges at %0.2f: no lock within 400 cycles of the enable",
+             l, round, edge_position[l]));
+        continue;
+      end
+      if (lane_check[l].lock_cycle - lane_check[l].enable_ack > pull_in_slowest)
+        pull_in_slowest = lane_check[l].lock_cycle - lane_check[l].enable_ack;
+      first = lane_check[l].comma_from_word(lane_check[l].enable_ack + lane_check[l].hold_words + 1, 3, 1'b0);
+      last  = lane_check[l].comma_from_word(lane_check[l].enable_ack + lane_check[l].hold_words + 1, 3, 1'b1);
+      if (last >= 0 && lane_check[l].lock_cycle > lane_check[l].window_high(last)) begin
+        pull_in_late++;
+        fail($sformatf("lane %0d, round %0d, edges at %0.2f: lock %0d cycles after the enable, expected the third comma after the hold, symbol %0d to %0d, by cycle %0d",
+             l, round, edge_position[l], lane_check[l].lock_cycle - lane_check[l].enable_ack, first, last,
+             lane_check[l].window_high(last)));
+      end
+    end
+    run(60);
+  endtask
+
+  // Another rate (+pull_rate=, +pull_ppm=, +pull_rounds=) characterizes the
+  // pull-in there. Its edges move about half a bit each round, which at a
+  // period other than a whole number of samples spreads the start states
+  // over the whole bit.
+  real pull_in_rate = 1.1;
+  real pull_in_ppm  = 0.0;
+
+  task automatic test_pull_in();
+    sdt_random pick;
+    real       edge_position [LANE_COUNT];
+    real       unit;
+    int        rounds;
+    rounds = PULL_IN_ROUNDS;
+    void'($value$plusargs("pull_rate=%f", pull_in_rate));
+    void'($value$plusargs("pull_ppm=%f", pull_in_ppm));
+    void'($value$plusargs("pull_rounds=%d", rounds));
+    unit = real'(period_code(pull_in_rate)) / real'(1 << PERIOD_FRAC_BITS);
+    pick = new(seed + 55);
+
+    for (int l = 0; l < LANE_COUNT; l++) edge_position[l] = real'(pick.range(0, 4));
+    pull_in_round(0, edge_position);
+    for (int round = 1; round <= rounds; round++) begin
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        if (unit == 5.0) edge_position[l] += real'(pick.range(2, 3));
+        else edge_position[l] += unit * (0.4 + 0.2 * pick.uniform());
+        if (edge_position[l] >= unit) edge_position[l] -= unit;
+      end
+      pull_in_round(round, edge_position);
+    end
+    $display("pull-in at PERIOD 0x%04h, %0.0f ppm: %0d enables, %0d late, slowest lock %0d cycles after the enable",
+             period_code(pull_in_rate), pull_in_ppm, pull_in_enables, pull_in_late, pull_in_slowest);
   endtask
 
   task automatic test_registers();
