@@ -1096,7 +1096,7 @@ module sdt_lane_group_tb;
   int pull_in_late    = 0;
   int pull_in_slowest = 0;
 
-  task automatic pull_in_round(int round, real edge_position [LANE_COUNT]);
+  task automatic pull_in_round(int round, real edge_position [LANE_COUNT], real jitter = JITTER_UI, int cycles = 60);
     sdt_source_random stream;
     int               latency;
     int               first;
@@ -1111,7 +1111,7 @@ module sdt_lane_group_tb;
       @(negedge clk);
       stream    = new("random data with commas", seed * 1000 + 4 * round + l, 0, 16, 0);
       source[l] = stream;
-      gen[l]    = new($sformatf("gen%0d", l), stream, pull_in_rate, pull_in_ppm, JITTER_UI, edge_position[l],
+      gen[l]    = new($sformatf("gen%0d", l), stream, pull_in_rate, pull_in_ppm, jitter, edge_position[l],
                       seed * 7919 + 4 * round + l);
       lane_check[l] = new($sformatf("lane%0d", l), gen[l], N_TERMS, latency);
       lane_check[l].disable_lane(0);
@@ -1149,7 +1149,11 @@ module sdt_lane_group_tb;
              lane_check[l].window_high(last)));
       end
     end
-    run(60);
+    run(cycles);
+    for (int l = 0; l < LANE_COUNT; l++)
+      if (lane_check[l].unlocks != 0 || lane_check[l].code_errors_delivered != 0)
+        fail($sformatf("lane %0d, round %0d, edges at %0.2f, %0.2f UI: %0d code errors and %0d unlocks on a clean stream",
+             l, round, edge_position[l], jitter, lane_check[l].code_errors_delivered, lane_check[l].unlocks));
   endtask
 
   // Another rate (+pull_rate=, +pull_ppm=, +pull_rounds=) characterizes the
@@ -1180,6 +1184,13 @@ module sdt_lane_group_tb;
         if (edge_position[l] >= unit) edge_position[l] -= unit;
       end
       pull_in_round(round, edge_position);
+    end
+
+    // A settled lane keeps its picks near the bit centres, so more jitter
+    // than the tolerated figure still gives no error at any edge position.
+    for (int round = 0; round < 2; round++) begin
+      for (int l = 0; l < LANE_COUNT; l++) edge_position[l] = real'((l + 2 * round) % 5);
+      pull_in_round(rounds + 1 + round, edge_position, 0.45, 600);
     end
     $display("pull-in at PERIOD 0x%04h, %0.0f ppm: %0d enables, %0d late, slowest lock %0d cycles after the enable",
              period_code(pull_in_rate), pull_in_ppm, pull_in_enables, pull_in_late, pull_in_slowest);
