@@ -224,10 +224,14 @@ module sdt_top_tb;
     time_zero_pending = 1'b1;
   endtask
 
+  // The master takes its valids low with its reset, as AXI requires
   task automatic axi_reset_assert();
-    aresetn = 1'b0;
-    axi_fall = $realtime;
-    axi_rise = NEVER;
+    aresetn       = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+    axi_fall      = $realtime;
+    axi_rise      = NEVER;
   endtask
 
   task automatic axi_reset_release();
@@ -537,6 +541,12 @@ module sdt_top_tb;
     end
   end
 
+  always @(posedge aclk) begin
+    if (aresetn === 1'b0 && (s_axi_awvalid !== 1'b0 || s_axi_wvalid !== 1'b0 || s_axi_arvalid !== 1'b0))
+      fail($sformatf("master in reset: awvalid %b wvalid %b arvalid %b at an aclk edge, expected low",
+           s_axi_awvalid, s_axi_wvalid, s_axi_arvalid));
+  end
+
   // Values now are those that the aclk edge at next_edge samples
   function automatic void check_axi_edge(realtime next_edge);
     realtime previous_edge;
@@ -633,6 +643,38 @@ module sdt_top_tb;
     rd(addr, data);
     if ((data & mask) != (want & mask))
       fail($sformatf("read %04h %s: %08h, expected %08h (mask %08h)", addr, what, data & mask, want & mask, mask));
+  endtask
+
+  // A transfer presented until the slave raises its readies, then dropped by
+  // aresetn, with the valids taken low, before the edge that would take it.
+  // No transfer takes place, so nothing may reach the core.
+  task automatic drop_at_ready(bit is_write, logic [15:0] addr, logic [31:0] data, string what);
+    bit ready;
+    ready = 1'b0;
+    drive_point();
+    if (is_write) begin
+      s_axi_awaddr  = addr;
+      s_axi_wdata   = data;
+      s_axi_wstrb   = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+    end else begin
+      s_axi_araddr  = addr;
+      s_axi_arvalid = 1'b1;
+    end
+    for (int step = 0; step < 20 && !ready; step++) begin
+      sample_point();
+      ready = is_write ? (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) : (s_axi_arready === 1'b1);
+      if (!ready) drive_point();
+    end
+    if (!ready) fail($sformatf("%s: no ready in 20 aclk cycles", what));
+
+    // Address and data stay on the bus, as a master in reset may leave them
+    #(period_ns * 0.1);
+    axi_reset_assert();
+    #(16.0 * period_ns);
+    axi_reset_release();
+    wait_out_of_reset();
   endtask
 
   // Cycles of aclk from the edge that accepts the last read's address to the
@@ -1791,6 +1833,20 @@ module sdt_top_tb;
         reset_from_random_state(kind);
 
     reset_at_trigger();
+
+    // Writes whose readies meet valids already taken low by aresetn
+    dropped_write(a_stage(4, ST_TIMEOUT), 32'h00FF_FFFF);
+    dropped_write(a_term(13, 1, 0), '1);
+  endtask
+
+  task automatic dropped_write(logic [15:0] addr, logic [31:0] mask);
+    logic [31:0] old_value;
+    string       what;
+    old_value = rng.next() & mask;
+    what      = $sformatf("write %04h dropped by aresetn at its ready", addr);
+    wr(addr, old_value);
+    drop_at_ready(1'b1, addr, ~old_value & mask, what);
+    expect_rd(addr, old_value, '1, {what, ": register"});
   endtask
 
   // A term at its reset value hits on every symbol of a locked lane, so with
@@ -3834,6 +3890,26 @@ module sdt_top_tb;
       expect_rd(a_event(i, 0), entry_low[i], '1, "entry kept over EVT_CLEAR");
       expect_rd(a_event(i, 1), entry_high[i], '1, "entry kept over EVT_CLEAR");
     end
+
+    // A lower-word read dropped by aresetn at its ready edge keeps nothing,
+    // so entry 1 stays kept over the trigger that overwrites it
+    lane = 0;
+    while (lane < 3 && entry_high[1][16 + lane]) lane++;
+    if (entry_high[1][16 + lane]) fail($sformatf("entry 1 upper word %08h holds every lane 0 to 3", entry_high[1]));
+    rd(a_event(1, 0), value);
+    if (value != entry_low[1]) fail($sformatf("entry 1 reads %08h, expected %08h", value, entry_low[1]));
+    void'(send_pattern(lane_stream[lane], 8'(8'h20 + lane)));
+    wait_trigger_count(total + 4, 400);
+    clocks(4);
+    if (trig_cycles.size() != total + 4)
+      fail($sformatf("%0d triggers, expected %0d to overwrite entry 1", trig_cycles.size(), total + 4));
+    drop_at_ready(1'b0, a_event(7, 0), 32'd0, "lower-word read of entry 7 dropped by aresetn at its ready");
+    expect_rd(a_event(1, 1), entry_high[1], '1, "upper word of entry 1 kept over a dropped read");
+    entry_low[1]  = 32'(trig_times[total + 3]);
+    entry_high[1] = {16'(1 << lane), 16'(trig_times[total + 3] >> 32)};
+    expect_rd(a_event(1, 1), entry_high[1], '1, "upper word of entry 1 read alone after the dropped read");
+    expect_rd(a_event(1, 0), entry_low[1], '1, "lower word of entry 1 after the dropped read");
+    expect_rd(A_EVT_STATUS, 32'd2, '1, "EVT_STATUS after aresetn");
     wr(A_CTRL, CTRL_EVT_CLEAR);
 
     // Readout racing the writes of a fast trigger stream
