@@ -49,6 +49,8 @@ module sdt_axi_slave (
   state_t state;
   logic   accept_write;
   logic   accept_read;
+  logic   write_taken;
+  logic   read_taken;
   logic   forward;
   logic   core_done;
   logic   read_done;
@@ -60,9 +62,11 @@ module sdt_axi_slave (
 
   assign accept_write = (state == WRITE_ACCEPT);
   assign accept_read  = (state == READ_ACCEPT);
-  assign forward      = ((accept_write & (s_axi_wstrb == 4'hF)) | accept_read) & ~core_in_reset;
+  assign write_taken  = accept_write & s_axi_awvalid & s_axi_wvalid;
+  assign read_taken   = accept_read & s_axi_arvalid;
+  assign forward      = ((write_taken & (s_axi_wstrb == 4'hF)) | read_taken) & ~core_in_reset;
   assign core_done    = (state == WAIT_CORE) & (core_ack | core_in_reset);
-  assign read_done    = (accept_read & core_in_reset) | (core_done & ~request_write);
+  assign read_done    = (read_taken & core_in_reset) | (core_done & ~request_write);
 
   // ==========================================================================
   // Channel handshakes
@@ -70,6 +74,8 @@ module sdt_axi_slave (
   // Ready is raised for one cycle after both valids are seen, so write
   // address and data are taken in the same cycle and a write presented with
   // a read goes first. No ready opens while the core is in reset or busy.
+  // A master in reset takes its valids low while the readies are up, so a
+  // transfer is taken only if its valids are still high at the ready edge.
   always_ff @(posedge aclk or negedge reset_n) begin
     if (!reset_n) begin
       state         <= IDLE;
@@ -98,7 +104,9 @@ module sdt_axi_slave (
         WRITE_ACCEPT: begin
           s_axi_awready <= 1'b0;
           s_axi_wready  <= 1'b0;
-          if (forward) begin
+          if (!write_taken) begin
+            state <= IDLE;
+          end else if (forward) begin
             state <= WAIT_CORE;
           end else begin
             state        <= RESPOND;
@@ -109,7 +117,9 @@ module sdt_axi_slave (
 
         READ_ACCEPT: begin
           s_axi_arready <= 1'b0;
-          if (forward) begin
+          if (!read_taken) begin
+            state <= IDLE;
+          end else if (forward) begin
             state <= WAIT_CORE;
           end else begin
             state        <= RESPOND;
@@ -168,7 +178,9 @@ module sdt_axi_slave (
   // Request to the core
   // ==========================================================================
   // These registers are read by the core clock, so they are reset
-  // synchronously and change only on an aclk edge.
+  // synchronously and change only on an aclk edge. Address and data load at
+  // every ready edge, taken or not, which keeps the valids off the gate
+  // enables. The core reads them only while request is high.
   always_ff @(posedge aclk) begin
     if (!reset_n) begin
       request       <= 1'b0;
