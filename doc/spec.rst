@@ -149,7 +149,10 @@ The phase-select loop is the hardest path. The bit period is held as registered 
 (k = 0 to 10), so the loop is one adder, one compare against 40 and one select. The edge-based phase
 correction is computed from the previous cycle's edges and applied one cycle late, outside the loop, and
 is bounded to 1/8 sample per cycle so the pick count stays within 7 to 10 over the whole rate range (4.23
-to 5.50 samples per bit). The gearbox pointer loop uses the registered pick count.
+to 5.50 samples per bit). An edge between a picked sample and the next sample counts as four late
+votes. Within the tolerated jitter such an edge appears only while the picks sit on the bit edges, where
+the early and late votes balance, so the loop steps off the edges instead of wandering there. The gearbox
+pointer loop uses the registered pick count.
 
 The sequence engine keeps, for its current stage, the occurrences still needed and the cycles left. Both
 are loaded from the stage registers when the stage is entered and counted down, so completion and timeout
@@ -175,8 +178,8 @@ Jitter (UI)   1.0 Gb/s    1.0625 Gb/s  1.2288 Gb/s  1.25 Gb/s   1.3 Gb/s
 0.25          0           0            0            0           0
 0.35          0           0            0            0           0
 0.45          0           0            0            0           0
-0.50          0           0            0            1           0
-0.60          2           5            18           26          31
+0.50          0           0            0            1           1
+0.60          0           2            21           27          32
 ============  ==========  ===========  ===========  ==========  ==========
 
 A write that sets ``LANE_CTRL.ENABLE`` reaches the lane in the cycle of its ``cfg_ack``. The lane
@@ -185,8 +188,12 @@ in from wherever it stopped (half a bit at 5.625 samples takes 23 cycles at 1/8 
 lock stage works on a word six cycles after the word is at the sample pins, so the commas that are not
 counted are those whose last bit lies in a word presented up to 42 cycles after the cycle of
 ``cfg_ack``. The unlocked rule of the interface specification applies from the next comma on, and the
-first symbol delivered is the third comma after that word. In the sweep mode, 356 enables into a
-running 1000BASE-X idle stream at 0.25 UI, spread over the five rates, all locked on exactly that comma.
+first symbol delivered is the third comma after that word. The loop pulls in from every start state,
+including picks on the bit edges at a whole number of samples per bit. In the sweep mode, 356 enables
+into a running 1000BASE-X idle stream at 0.25 UI, spread over the five rates, all locked on exactly that
+comma. The partition bench's disable runs make 344 enables at 5.0 samples per bit and 0.25 UI, each into
+a stream whose edges lie two or three samples from the last stream's, and every one locks on that comma,
+at most 110 cycles after the write.
 
 4. Deskew
 =========
@@ -332,7 +339,7 @@ review or a failing test, named in its commit message. Coverage and mutants of b
 ----------------------------
 
 The changes below were made to the RTL after the freeze. Each gives its reason and the test that covers
-it. The partition's synthesized netlist is unchanged by each of them.
+it. Only the last two change the partition's synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -405,6 +412,40 @@ it. The partition's synthesized netlist is unchanged by each of them.
      - The top bench's register, event log and configuration tests through the copy, and an RTL
        assertion, in simulation only, that the copy equals the access registers at every falling clock
        edge once a reset has reached the bridge, which fires on a copy with one input bit inverted
+   * - The AXI4-Lite slave takes a transfer only at an ``aclk`` edge at which its valids and readies are
+       high, and otherwise drops its readies and returns to idle without a response. The read data
+       register is loaded only for a read that was taken.
+     - Simulation against the AMBA AXI specification (A3.2.1) and the interface specification (section
+       1.2): a write or read whose valids the master took low as ``aresetn`` fell, between the edge that
+       raised the readies and the next, was still forwarded with the bus as it stood, so a register took
+       a value that no transfer carried, and a dropped lower-word read replaced the event log's kept
+       entry.
+     - ``top:resets``: a write to a stage and to a lane register dropped by ``aresetn`` at its ready
+       edge, read back after the reset. ``top:event_log``: a dropped lower-word read between the lower
+       and upper read of a kept entry. A bench monitor fails any ``aclk`` edge with ``aresetn`` low and
+       a valid high.
+   * - The lane's comma search reports each comma in the word that holds its last bit, with the offset of
+       the oldest and of the newest comma of the word. A comma at another offset is charged to the code
+       group that holds its last bit, and each code group counts at most once towards the error count.
+       While unlocked, the commas of one word are taken in the order of their bits. Commas after the
+       group that unlocks a lane start the next count.
+     - Simulation against the interface specification (section 4.2): a code error that holds a comma at
+       another offset (0x29F) added two to the error count and unlocked a clean lane, and a K28.7 whose
+       following data group puts a second comma across the boundary restarted the count instead of
+       locking when both commas ended in one word.
+     - ``lane_group:errors``: D21.5 and four times 0x29F with four D21.5 each, at 8 and 9 bits a word
+       in seven placements. ``lane_group:lock``: two K28.5 and a K28.7 followed by D12.5 or D3.5, with
+       both commas in one word and in two, and a relock after an unlock by a group that ends in a comma.
+   * - The lane's phase detector also takes the edge between each of the first seven picked samples and
+       the next sample, and counts each such edge as four late votes in the phase step.
+     - Simulation against the specification (section 3.1) and the interface specification (section 4.2):
+       at 5.0 samples per bit with 0.25 UI of jitter and the new stream's edges on the old picks, about
+       one enable in six locked one or more commas late, up to 365 cycles after the write in the
+       partition bench and 532 cycles at the top, because the early and late votes balance with the
+       picks on the edges.
+     - ``lane_group:disable``: 172 enables a run at 5.0 samples per bit, each checked to lock on the third
+       comma after the hold, and two rounds at 0.45 UI that require the picks to stay near the bit
+       centres at every edge position
 
 The event log's worst setup path on the same database, -0.358 ns from the SRAM's ``A_DOUT`` to
 ``u_event_log/entry``, comes from the SRAM's clock arriving 1.1 ns after that of the entry registers, not
