@@ -12,9 +12,9 @@ OPENROAD       := openroad -exit -no_init -threads $(NUM_CORES)
 
 # Thread count of each level's layout stages, fixed because a run repeats
 # exactly only at the same count. The top's detailed route is the longest
-# step of the build, so it gets twice the partition's threads.
+# step of the build, so it gets most of a 15-core machine.
 THREADS_sdt_lane_group := 4
-THREADS_sdt_top        := 8
+THREADS_sdt_top        := 10
 LEVEL_OPENROAD  = openroad -exit -no_init -threads $(THREADS_$(1))
 STAMP          := scripts/stamp.sh
 export TMPDIR  := /tmp
