@@ -541,10 +541,17 @@ module sdt_top_tb;
     end
   end
 
+  // Write handshakes as the aclk edge takes them
+  int write_handshakes;
+
+  initial write_handshakes = 0;
+
   always @(posedge aclk) begin
     if (aresetn === 1'b0 && (s_axi_awvalid !== 1'b0 || s_axi_wvalid !== 1'b0 || s_axi_arvalid !== 1'b0))
       fail($sformatf("master in reset: awvalid %b wvalid %b arvalid %b at an aclk edge, expected low",
            s_axi_awvalid, s_axi_wvalid, s_axi_arvalid));
+    if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1)
+      write_handshakes++;
   end
 
   // Values now are those that the aclk edge at next_edge samples
@@ -1609,6 +1616,8 @@ module sdt_top_tb;
     logic [31:0] now_value;
     logic [1:0]  resp;
     bit          done;
+    bit          taken;
+    int          handshakes;
     realtime     accepted;
     longint      accept_cycle;
     string       what;
@@ -1618,7 +1627,8 @@ module sdt_top_tb;
     what      = $sformatf("%s %s %04h cut %0d cycles after valid", reset_name(kind), is_write ? "write" : "read",
                           addr, delay);
     wr(addr, old_value);
-    bfm_fast = 1'b1;
+    handshakes = write_handshakes;
+    bfm_fast   = 1'b1;
     fork
       begin
         accept_cycle = cycle + 100000;
@@ -1633,6 +1643,7 @@ module sdt_top_tb;
       begin
         drive_point();
         #(real'(delay) * period_ns + period_ns * (0.05 + 0.1 * rng.uniform()));
+        taken = write_handshakes != handshakes;
         reset_pulse(kind);
         if (!write_busy) first_access(spare, what);
         else first_access_skipped++;
@@ -1665,9 +1676,11 @@ module sdt_top_tb;
           fail($sformatf("%s: response %s, expected OKAY or none", what, resp_name(resp)));
         if (is_write && done && now_value != new_value)
           fail($sformatf("%s: write answered OKAY, register %08h, expected %08h", what, now_value, new_value));
-        if (is_write && !done && now_value != new_value && now_value != old_value)
+        if (is_write && !done && taken && now_value != new_value && now_value != old_value)
           fail($sformatf("%s: register %08h, expected the old %08h or the new %08h in full", what, now_value,
                old_value, new_value));
+        if (is_write && !taken && now_value != old_value)
+          fail($sformatf("%s: no write handshake, register %08h, expected the old %08h", what, now_value, old_value));
         if (!is_write && now_value != old_value)
           fail($sformatf("%s: register %08h after a read, expected %08h", what, now_value, old_value));
         if (!is_write && done && data != old_value)
@@ -3891,25 +3904,6 @@ module sdt_top_tb;
       expect_rd(a_event(i, 1), entry_high[i], '1, "entry kept over EVT_CLEAR");
     end
 
-    // A lower-word read dropped by aresetn at its ready edge keeps nothing,
-    // so entry 1 stays kept over the trigger that overwrites it
-    lane = 0;
-    while (lane < 3 && entry_high[1][16 + lane]) lane++;
-    if (entry_high[1][16 + lane]) fail($sformatf("entry 1 upper word %08h holds every lane 0 to 3", entry_high[1]));
-    rd(a_event(1, 0), value);
-    if (value != entry_low[1]) fail($sformatf("entry 1 reads %08h, expected %08h", value, entry_low[1]));
-    void'(send_pattern(lane_stream[lane], 8'(8'h20 + lane)));
-    wait_trigger_count(total + 4, 400);
-    clocks(4);
-    if (trig_cycles.size() != total + 4)
-      fail($sformatf("%0d triggers, expected %0d to overwrite entry 1", trig_cycles.size(), total + 4));
-    drop_at_ready(1'b0, a_event(7, 0), 32'd0, "lower-word read of entry 7 dropped by aresetn at its ready");
-    expect_rd(a_event(1, 1), entry_high[1], '1, "upper word of entry 1 kept over a dropped read");
-    entry_low[1]  = 32'(trig_times[total + 3]);
-    entry_high[1] = {16'(1 << lane), 16'(trig_times[total + 3] >> 32)};
-    expect_rd(a_event(1, 1), entry_high[1], '1, "upper word of entry 1 read alone after the dropped read");
-    expect_rd(a_event(1, 0), entry_low[1], '1, "lower word of entry 1 after the dropped read");
-    expect_rd(A_EVT_STATUS, 32'd2, '1, "EVT_STATUS after aresetn");
     wr(A_CTRL, CTRL_EVT_CLEAR);
 
     // Readout racing the writes of a fast trigger stream
@@ -3946,6 +3940,30 @@ module sdt_top_tb;
       expect_rd(a_event(n, 1), {expected[n].lanes, 16'(trig_times[n] >> 32)}, '1, $sformatf("entry %0d lanes", n));
     end
     expect_rd(A_EVT_STATUS, {23'd0, 1'b0, 8'(total)}, 32'h1FF, "EVT_STATUS after EVT_CLEAR and new triggers");
+
+    // A lower-word read dropped by aresetn at its ready edge keeps nothing,
+    // so entry 0 stays kept over EVT_CLEAR and the trigger that overwrites it
+    if (total == 0) fail("no triggers logged in the readout race");
+    kept_high = {expected[0].lanes, 16'(trig_times[0] >> 32)};
+    lane      = 0;
+    while (lane < 3 && 16'(1 << lane) == expected[0].lanes) lane++;
+    rd(a_event(0, 0), value);
+    if (value != 32'(trig_times[0])) fail($sformatf("entry 0 reads %08h, expected %08h", value, 32'(trig_times[0])));
+    wr(A_CTRL, CTRL_EVT_CLEAR);
+    void'(send_pattern(lane_stream[lane], 8'(8'h20 + lane)));
+    wait_trigger_count(total + 1, 400);
+    clocks(4);
+    if (trig_cycles.size() != total + 1)
+      fail($sformatf("%0d triggers, expected %0d to overwrite entry 0", trig_cycles.size(), total + 1));
+    entry_low[0]  = 32'(trig_times[total]);
+    entry_high[0] = {16'(1 << lane), 16'(trig_times[total] >> 32)};
+    if (entry_high[0] == kept_high)
+      fail($sformatf("entry 0 upper word %08h before and after the overwrite, so the kept word proves nothing", kept_high));
+    drop_at_ready(1'b0, a_event(7, 0), 32'd0, "lower-word read of entry 7 dropped by aresetn at its ready");
+    expect_rd(a_event(0, 1), kept_high, '1, "upper word of entry 0 kept over a dropped read");
+    expect_rd(a_event(0, 1), entry_high[0], '1, "upper word of entry 0 read alone after the dropped read");
+    expect_rd(a_event(0, 0), entry_low[0], '1, "lower word of entry 0 after the dropped read");
+    expect_rd(A_EVT_STATUS, 32'd1, '1, "EVT_STATUS after aresetn");
 
     // FREEZE_ON_TRIG, HIST_RELEASE and ARM
     disarm();
