@@ -348,7 +348,6 @@ module sdt_lane
   logic [1:0]                     pick_count;
   logic [PAIRS-1:0]               vote_early;
   logic [PAIRS-1:0]               vote_late;
-  logic [PAIRS-1:0]               vote_on_edge;
 
   // Positions in 4.4 format, one sample up so that the previous word's
   // last sample is index 0
@@ -358,7 +357,6 @@ module sdt_lane
   logic [PICKS-1:0]               pick_bits_next;
   logic [PAIRS-1:0]               vote_early_next;
   logic [PAIRS-1:0]               vote_late_next;
-  logic [PAIRS-1:0]               vote_on_edge_next;
 
   assign phase_coarse = phase[PHASE_BITS-1:PHASE_BITS-OFFSET_BITS];
 
@@ -389,21 +387,6 @@ module sdt_lane
     assign index             = pick_sum[k][8:4];
     assign pick_bits_next[k] = candidates[index];
 
-    // Edge between the picked sample and the next one. At the tolerated
-    // jitter it appears only while the picks sit near the bit edges.
-    if (k < PAIRS) begin : g_on_edge
-      logic [31:0] after_candidates;
-
-      for (genvar i = 0; i < 32; i++) begin : g_after
-        if (i <= REACH && 4 * k + i + 1 <= SAMPLES) begin : g_used
-          assign after_candidates[i] = edge_samples[4*k+i] ^ edge_samples[4*k+i+1];
-        end else begin : g_unused
-          assign after_candidates[i] = 1'b0;
-        end
-      end
-
-      assign vote_on_edge_next[k] = after_candidates[index];
-    end
   end
 
   // Boundary slot of pair p: edges left of it say late, right of it early.
@@ -498,19 +481,17 @@ module sdt_lane
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase        <= '0;
-      pick_bits    <= '0;
-      pick_count   <= '0;
-      vote_early   <= '0;
-      vote_late    <= '0;
-      vote_on_edge <= '0;
+      phase      <= '0;
+      pick_bits  <= '0;
+      pick_count <= '0;
+      vote_early <= '0;
+      vote_late  <= '0;
     end else begin
-      phase        <= phase_next;
-      pick_bits    <= pick_bits_next;
-      pick_count   <= count_next;
-      vote_early   <= vote_early_next;
-      vote_late    <= vote_late_next;
-      vote_on_edge <= vote_on_edge_next;
+      phase      <= phase_next;
+      pick_bits  <= pick_bits_next;
+      pick_count <= count_next;
+      vote_early <= vote_early_next;
+      vote_late  <= vote_late_next;
     end
   end
 
@@ -524,29 +505,38 @@ module sdt_lane
       else $error("pick count outside 7 to 10 at phase %0d, period %0d", phase, period);
   end
 
-  // Phase step from the previous word's votes. A pick on an edge counts as
-  // four late votes, so that a loop with its picks on the bit edges steps
-  // back off them, where the early and late votes alone balance.
-  logic signed [6:0] vote_balance;
+  // Phase step from the previous word's votes. A pair that votes both ways
+  // sees edges on both sides of its slot, which within the tolerated jitter
+  // happens only while the picks sit near the bit edges, where the early and
+  // late votes alone balance. The loop then takes the full late step for that
+  // word and the next, so that it steps off the edges.
+  logic signed [3:0] vote_balance;
+  logic              vote_both;
+  logic              vote_both_last;
   logic signed [3:0] step_next;
 
-  assign vote_balance = 7'($countones(vote_early)) - 7'($countones(vote_late)) - 7'(4 * $countones(vote_on_edge));
+  assign vote_balance = 4'($countones(vote_early)) - 4'($countones(vote_late));
+  assign vote_both    = |(vote_early & vote_late);
 
   always_comb begin
-    if (vote_balance > 7'(STEP_HIGH)) begin
+    if (vote_both || vote_both_last) begin
+      step_next = STEP_LOW;
+    end else if (vote_balance > STEP_HIGH) begin
       step_next = STEP_HIGH;
-    end else if (vote_balance < 7'(STEP_LOW)) begin
+    end else if (vote_balance < STEP_LOW) begin
       step_next = STEP_LOW;
     end else begin
-      step_next = 4'(vote_balance);
+      step_next = vote_balance;
     end
   end
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_step <= '0;
+      phase_step     <= '0;
+      vote_both_last <= 1'b0;
     end else begin
-      phase_step <= step_next;
+      phase_step     <= step_next;
+      vote_both_last <= vote_both;
     end
   end
 
