@@ -149,10 +149,10 @@ The phase-select loop is the hardest path. The bit period is held as registered 
 (k = 0 to 10), so the loop is one adder, one compare against 40 and one select. The edge-based phase
 correction is computed from the previous cycle's edges and applied one cycle late, outside the loop, and
 is bounded to 1/8 sample per cycle so the pick count stays within 7 to 10 over the whole rate range (4.23
-to 5.50 samples per bit). An edge between a picked sample and the next sample counts as four late
-votes. Within the tolerated jitter such an edge appears only while the picks sit on the bit edges, where
-the early and late votes balance, so the loop steps off the edges instead of wandering there. The gearbox
-pointer loop uses the registered pick count.
+to 5.50 samples per bit). A boundary slot whose early and late windows both see an edge makes the step
+the full late step, in that cycle and the next. Within the tolerated jitter this happens only while the
+picks sit on the bit edges, where the early and late votes balance, so the loop steps off the edges
+instead of wandering there. The gearbox pointer loop uses the registered pick count.
 
 The sequence engine keeps, for its current stage, the occurrences still needed and the cycles left. Both
 are loaded from the stage registers when the stage is entered and counted down, so completion and timeout
@@ -178,8 +178,8 @@ Jitter (UI)   1.0 Gb/s    1.0625 Gb/s  1.2288 Gb/s  1.25 Gb/s   1.3 Gb/s
 0.25          0           0            0            0           0
 0.35          0           0            0            0           0
 0.45          0           0            0            0           0
-0.50          0           0            0            1           1
-0.60          0           2            21           27          32
+0.50          0           0            0            1           0
+0.60          2           4            18           26          30
 ============  ==========  ===========  ===========  ==========  ==========
 
 A write that sets ``LANE_CTRL.ENABLE`` reaches the lane in the cycle of its ``cfg_ack``. The lane
@@ -436,8 +436,8 @@ it. Only the last two change the partition's synthesized netlist.
      - ``lane_group:errors``: D21.5 and four times 0x29F with four D21.5 each, at 8 and 9 bits a word
        in seven placements. ``lane_group:lock``: two K28.5 and a K28.7 followed by D12.5 or D3.5, with
        both commas in one word and in two, and a relock after an unlock by a group that ends in a comma.
-   * - The lane's phase detector also takes the edge between each of the first seven picked samples and
-       the next sample, and counts each such edge as four late votes in the phase step.
+   * - The lane's phase step is the full late step in the cycle after a word in which any boundary slot
+       had both its early and its late vote, and in the cycle after that.
      - Simulation against the specification (section 3.1) and the interface specification (section 4.2):
        at 5.0 samples per bit with 0.25 UI of jitter and the new stream's edges on the old picks, about
        one enable in six locked one or more commas late, up to 365 cycles after the write in the
