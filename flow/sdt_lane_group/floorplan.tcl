@@ -52,8 +52,11 @@ set row_height    3.78
 set aspect        1.3
 set core_width    [expr {$site_width * ceil(sqrt($core_area * $aspect) / $site_width)}]
 set core_height   [expr {$row_height * ceil($core_area / $core_width / $row_height)}]
-set core_margin   [expr {10 * $site_width}]
-set core_bottom   [expr {2 * $row_height}]
+# The core keeps 5 sites from the east and west die edges and one row from
+# the north and south ones, as the top does. The top's die grows by four
+# times each row that a partition gains.
+set core_margin   [expr {5 * $site_width}]
+set core_bottom   [expr {1 * $row_height}]
 set die_width     [expr {$core_width + 2 * $core_margin}]
 set die_height    [expr {$core_height + 2 * $core_bottom}]
 
