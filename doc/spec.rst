@@ -185,8 +185,8 @@ Jitter (UI)   1.0 Gb/s    1.0625 Gb/s  1.2288 Gb/s  1.25 Gb/s   1.3 Gb/s
 A write that sets ``LANE_CTRL.ENABLE`` reaches the lane in the cycle of its ``cfg_ack``. The lane
 restarts unlocked, and its lock stage counts no comma for the next 48 cycles, while the phase loop pulls
 in from wherever it stopped (half a bit at 5.625 samples takes 23 cycles at 1/8 sample a cycle). The
-lock stage works on a word six cycles after the word is at the sample pins, so the commas that are not
-counted are those whose last bit lies in a word presented up to 42 cycles after the cycle of
+lock stage works on a word six cycles after the word is at the sample pins, so a comma is not counted
+when the ten bits that start with it end in a word presented up to 42 cycles after the cycle of
 ``cfg_ack``. The unlocked rule of the interface specification applies from the next comma on, and the
 first symbol delivered is the third comma after that word. The loop pulls in from every start state,
 including picks on the bit edges at a whole number of samples per bit. In the sweep mode, 356 enables
