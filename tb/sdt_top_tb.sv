@@ -4076,6 +4076,128 @@ module sdt_top_tb;
     expect_rd(A_STATUS, 32'd0, 32'h1, $sformatf("lane %0d %s: disarmed by the trigger", lane, what));
   endtask
 
+  // Symbol on which the unlocked rule relocks, taking every comma whose last
+  // bit follows bit after_bit in the order of the bits; -1 if not yet sent
+  function automatic int relock_symbol(sdt_sample_gen g, int after_bit);
+    int commas;
+    int last;
+    commas = 0;
+    last   = 0;
+    for (int b = after_bit + 1; b < g.bit_value.size(); b++) begin
+      if (!g.comma_ends(b)) continue;
+      if (commas > 0 && (b - last) % 10 == 0) commas++;
+      else commas = 1;
+      last = b;
+      if (commas == 3) begin
+        foreach (g.tx[i])
+          if (g.tx[i].first_bit == b - 6) return i;
+        return -1;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Word and place in the word of a bit not yet sent, without jitter
+  function automatic int planned_bit_word(sdt_sample_gen g, int b);
+    return $rtoi(g.phase + (real'(b) + 0.5) * g.unit_interval + 0.5) / WORD_SAMPLES;
+  endfunction
+
+  function automatic int planned_bit_place(sdt_sample_gen g, int b);
+    int place;
+    place = 0;
+    while (b - place > 0 && planned_bit_word(g, b - place - 1) == planned_bit_word(g, b)) place++;
+    return place;
+  endfunction
+
+  // The fourth code error ends in 11000 and five inserted bits 00101 follow
+  // it, so a comma at the stream's new offset straddles its end. That comma
+  // is the first of the next count and the lane relocks on the K28.5 that
+  // is the third comma from it. Stage 0 waits for the three delivered code
+  // errors and stage 1 for the first field with that K28.5 oldest, which
+  // can hit only four symbols after the relock. The unlocking group ends in
+  // each bit place of its word on every lane in turn.
+  task automatic relock_after_unlock();
+    localparam bit [9:0]    PLAIN_ERROR = 10'h1DD;
+    localparam bit [9:0]    LAST_ERROR  = 10'h3D8;
+    localparam logic [31:0] K285_VALUE  = 32'hBC00_0000;
+    localparam logic [31:0] K285_MASK   = 32'hFF00_0000;
+    localparam logic [31:0] K285_K      = 32'h0000_0808;
+    sdt_sample_gen g;
+    hits_t         hits;
+    int            lead;
+    int            unlock_at;
+    int            last;
+    int            relock;
+    int            same_word;
+    int            placements;
+    longint        start;
+
+    for (int l = 0; l < 16; l++) set_term(l, 0, K285_VALUE, K285_MASK, K285_K);
+    set_stage(0, '0, 32'd0, 3, 0, 1'b0);
+    set_stage(1, '0, 32'd0, 1, 0, 1'b0);
+    set_seq_cfg(1, 1'b0, 1'b0);
+
+    same_word  = 0;
+    placements = 0;
+    for (int place = 0; place < 10; place++) begin
+      for (int l = 0; l < 16; l++) begin
+        g = gen[l];
+        wr(a_stage(0, ST_ERR_MASK), 32'(1) << l);
+        hits = hit_bit(l, 0);
+        wr(a_stage(1, ST_HIT_MASK0), hits[31:0]);
+        arm();
+        clocks(40);
+        clear_events();
+
+        // Earliest unlocking group that ends in the wanted bit place
+        lead = -1;
+        for (int offset = 4; offset < 16 && lead < 0; offset++)
+          if (planned_bit_place(g, g.bit_value.size() + 10 * (offset + 3) + 9) == place) lead = offset;
+        if (lead < 0) begin
+          disarm();
+          continue;
+        end
+        placements++;
+        unlock_at = g.tx.size() + lead + 3;
+        for (int i = 0; i < 3; i++) g.send_code_at(lead + i, PLAIN_ERROR);
+        g.send_code_at(lead + 3, LAST_ERROR);
+        g.send_bits_at(lead + 4, 10'b00101, 5);
+
+        // Relock symbol from the bits as sent
+        start  = cycle;
+        relock = -1;
+        while (relock < 0 || g.tx.size() <= relock + 3) begin
+          clocks(4);
+          if (g.tx.size() > unlock_at) relock = relock_symbol(g, g.tx[unlock_at].first_bit + 9);
+          if (cycle - start > 300) break;
+        end
+        last = g.tx[unlock_at].first_bit + 9;
+        if (!g.comma_ends(last + 2))
+          fail($sformatf("lane %0d place %0d: no comma straddles the end of symbol %0d", l, place, unlock_at));
+        if (relock < 0 || !(g.tx[relock].k && g.tx[relock].data == 8'hBC)) begin
+          fail($sformatf("lane %0d place %0d: no K28.5 relock symbol after symbol %0d", l, place, unlock_at));
+          disarm();
+          continue;
+        end
+        if (g.bit_centre[last] / WORD_SAMPLES == g.bit_centre[last + 5] / WORD_SAMPLES) same_word++;
+
+        expected.delete();
+        expect_pattern(16'(1 << l), relock + 3);
+        wait_cycle(g.tx[relock + 3].last_word + LATENCY_MAX + 4);
+        if (trig_cycles.size() == 0) disarm();
+        check_triggers($sformatf("lane %0d unlocked at symbol %0d, relock at symbol %0d", l, unlock_at, relock));
+      end
+    end
+    $display("relock after an unlock: %0d placements, %0d with the comma found in the word of the unlocking group",
+             placements, same_word);
+    if (same_word == 0) fail("no comma after an unlock was found in the word of the unlocking group");
+    for (int l = 0; l < 16; l++) set_term(l, 0, 32'd0, 32'd0, 32'd0);
+    set_stage(0, '0, 32'd0, 1, 0, 1'b0);
+    set_stage(1, '0, 32'd0, 1, 0, 1'b0);
+    expected.delete();
+    clear_events();
+  endtask
+
   task automatic test_lane_errors();
     logic [31:0] value;
     logic [31:0] counts [16];
@@ -4155,6 +4277,10 @@ module sdt_top_tb;
     for (int l = 0; l < 16; l++) gen[l].inject_code_error(4);
     wait_status(A_LANE_LOCK, 32'h0000_FFFF, 32'd0, 150, "every lane unlocked by four code errors");
     wait_lock(16'hFFFF);
+
+    // Relock after an unlock with a comma at another offset behind the
+    // unlocking group
+    relock_after_unlock();
 
     // Each partition as a group aligns on its marker. Groups are restarted
     // only while their link sends no marker, because a restart that falls
