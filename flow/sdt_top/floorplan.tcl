@@ -65,7 +65,7 @@ set sized_area    [expr {($cell_area + $scan_growth) * $repair_growth + $sram_ar
 # Die from the regions
 # ============================================================================
 
-# West to east: the 15 um port buffer column, the partition column and the
+# West to east: the 17 um port buffer column, the partition column and the
 # east strip. South to north: the four partitions with their channels from
 # the core's south edge, and the north band with the event SRAM, its pin keep-out and a
 # channel above u_lane_group0.
@@ -84,7 +84,12 @@ set partition_halo  2.0
 # of runs 20 and 21 (5,317,996 um2) lies 0.3% over the die-area goal.
 set core_margin     [expr {5 * $site_width}]
 set core_bottom     [expr {1 * $row_height}]
-set column_left     [expr {$core_margin + 22 * $site_width}]
+# The port buffer column takes a sample buffer and two delay cells of hold
+# repair in one row (11.04 um) beside the partition halo. At 22 sites it
+# took one delay cell a row, and with two on most of u_lane_group0's inputs
+# the legalizer moved delay cells up to 250 um from their pins (run 39).
+set column_sites    30
+set column_left     [expr {$core_margin + $column_sites * $site_width}]
 set column_bottom   $core_bottom
 set column_height   [expr {4 * $partition_height + 3 * $channel_height}]
 set column_top      [expr {$column_bottom + $column_height}]
@@ -92,10 +97,10 @@ set band_height     [expr {$sram_height + $sram_halo_y + $channel_height + 2 * $
 set core_height     [expr {$row_height * ceil(($column_top + $band_height - $core_bottom) / $row_height)}]
 
 # The east strip takes what the north band leaves of the region. The port
-# buffer column west of the partitions has rows too, so it counts as
-# placeable area.
+# buffer column west of the partitions has rows too, so its first 22 sites
+# count as placeable area. The sites added for the delay cells do not.
 set column_width    [expr {$column_left + $partition_width - $core_margin}]
-set buffer_column   [expr {($column_width - $partition_width) * $column_height}]
+set buffer_column   [expr {22 * $site_width * $column_height}]
 set region_area     [expr {$sized_area / $floorplan_utilization - $buffer_column}]
 set strip_width     [expr {($region_area - $column_width * $core_height + $column_width * $column_height) / $core_height}]
 set strip_width     [expr {$site_width * ceil($strip_width / $site_width)}]
