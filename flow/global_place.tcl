@@ -12,8 +12,28 @@ open_stage 4_pdn
 # target sits just above its padded utilization of 50.5%, so the strip
 # fills evenly.
 set density [expr {$level eq "sdt_top" ? 0.55 : $place_density}]
+
+# The top's port buffer column west of the partitions is for the sample
+# buffers and the delay cells that hold repair adds to them. Left open, the
+# placer filled its north end with the event log's tie cells, buffers and
+# registers, whose nets to the event SRAM then crossed u_lane_group0, and
+# the first global route overflowed (runs 39 and 40). The column is blocked
+# while the placer spreads the cells and opened again for the repairs.
+set column_blockage ""
+if {$level eq "sdt_top"} {
+  set block  [ord::get_db_block]
+  set core   [$block getCoreArea]
+  set north  [[$block findInst u_lane_group0] getBBox]
+  set south  [[$block findInst u_lane_group3] getBBox]
+  set column_blockage [odb::dbBlockage_create $block [$core xMin] [$south yMin] [$north xMin] [$north yMax]]
+}
+
 global_placement -density $density -timing_driven -routability_driven \
   -pad_left $cell_padding_sites -pad_right $cell_padding_sites
+
+if {$column_blockage ne ""} {
+  odb::dbBlockage_destroy $column_blockage
+}
 
 # The register bridge's decode registers sit at the centre of their loads.
 # Their data comes from the AXI slave at the north end of the strip with
