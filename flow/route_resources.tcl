@@ -22,8 +22,13 @@ proc set_routing_resources {} {
       set_global_routing_layer_adjustment $layer 0.15
     }
   } else {
-    set_global_routing_layer_adjustment Metal2 0.30
-    set_global_routing_layer_adjustment Metal3 0.30
+    # Beside u_lane_group0 the sequencer's stage registers meet the
+    # partition's configuration and symbol pins, and with 30% held back on
+    # Metal2 and Metal3 the first global route overflowed there by 495 (run
+    # 37) and 175 (run 41), mostly on Metal4 and in gcells over the
+    # partition's edge. A region adjustment can only take more away.
+    set_global_routing_layer_adjustment Metal2 0.25
+    set_global_routing_layer_adjustment Metal3 0.25
     foreach layer {Metal4 Metal5 TopMetal1} {
       set_global_routing_layer_adjustment $layer 0.0
     }
