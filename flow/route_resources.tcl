@@ -26,9 +26,10 @@ proc set_routing_resources {} {
     # partition's configuration and symbol pins, and with 30% held back on
     # Metal2 and Metal3 the first global route overflowed there by 495 (run
     # 37) and 175 (run 41), mostly on Metal4 and in gcells over the
-    # partition's edge. A region adjustment can only take more away.
-    set_global_routing_layer_adjustment Metal2 0.25
-    set_global_routing_layer_adjustment Metal3 0.25
+    # partition's edge. With 25% one gcell by the core's east edge stayed a
+    # track over. A region adjustment can only take more away.
+    set_global_routing_layer_adjustment Metal2 0.20
+    set_global_routing_layer_adjustment Metal3 0.20
     foreach layer {Metal4 Metal5 TopMetal1} {
       set_global_routing_layer_adjustment $layer 0.0
     }
