@@ -471,3 +471,75 @@ proc repair_macro_input_slew {share buffer_cell} {
   }
   return $buffered
 }
+
+# ============================================================================
+# Event SRAM read registers
+# ============================================================================
+
+# The event SRAM takes its clock from a tap of the free register tree 700 um
+# or more away (cts.tcl), and on run 41 no tap arrived early enough: at the
+# global route its clock came 1.26 ns after that of the entry registers that
+# take its read data, and 30 of those paths missed setup, by up to 0.348 ns.
+# The registers sit behind one clock gate, so a delay cell on the gate's
+# clock pin clocks them later. Each cell is tried, and the one that leaves
+# the best worst slack over the read paths and the registers' own fan-out is
+# kept. None is kept if none improves it.
+proc worst_setup_through {pins} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -through $pins -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc read_register_slack {reads outputs} {
+  return [expr {min([worst_setup_through $reads], [worst_setup_through $outputs])}]
+}
+
+proc delay_read_registers {sram gate registers cells} {
+  set block   [ord::get_db_block]
+  set db      [ord::get_db]
+  set dbu     [$block getDbUnitsPerMicron]
+  set reads   [get_pins $sram/A_DOUT*]
+  set outputs [get_pins $registers/Q]
+  if {[llength $reads] == 0 || [llength $outputs] == 0} { error "no read path from $sram to $registers" }
+  set before [read_register_slack $reads $outputs]
+
+  # The delay cell stands at the gate and drives its clock pin alone. It is
+  # made in the database, since insert_buffer's legalizer stopped on a
+  # divide by zero outside a placement session.
+  set gate_clock [[$block findInst $gate] findITerm CLK]
+  set clock      [$gate_clock getNet]
+  lassign [$gate_clock getAvgXY] found x y
+  set inst    [odb::dbInst_create $block [$db findMaster [lindex $cells 0]] sram_read_delay]
+  set delayed [odb::dbNet_create $block sram_read_delayed]
+  $delayed setSigType CLOCK
+  [$inst findITerm A] connect $clock
+  [$inst findITerm X] connect $delayed
+  $gate_clock connect $delayed
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+
+  set best ""
+  set best_slack $before
+  foreach cell $cells {
+    $inst swapMaster [$db findMaster $cell]
+    set trial [read_register_slack $reads $outputs]
+    puts [format "event SRAM read registers: %s on %s/CLK, worst slack %+.3f ns" $cell $gate $trial]
+    if {$trial > $best_slack} {
+      set best $cell
+      set best_slack $trial
+    }
+  }
+
+  if {$best eq ""} {
+    $gate_clock connect $clock
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $delayed
+    return [format "none, worst slack %+.3f ns" $before]
+  }
+  $inst swapMaster [$db findMaster $best]
+  dict set ::eco_buffer_sites [$inst getName] [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  lappend ::clock_slew_nets [$clock getName] [$delayed getName]
+  return [format "%s, worst slack %+.3f ns against %+.3f ns" $best $best_slack $before]
+}

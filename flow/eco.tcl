@@ -63,6 +63,8 @@ if {$level eq "sdt_top" && $first_pass} {
   lassign [repair_port_register_clocks 0.5 0.46 0.25 200 8] over moved
   puts "port register clocks: $over registers over 0.46 ns from their mean, $moved moved"
   puts "macro input slew repair: [repair_macro_input_slew 0.05 sg13g2_buf_8] buffers added"
+  puts "event SRAM read registers delayed: [delay_read_registers u_event_log/u_sram/u_macro \
+    u_event_log/u_entry_gate/u_cell u_event_log/entry* {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]"
   lassign [bridge_skew] worst pair centre crossings
   puts [format "bridge after the clock repairs: worst skew %.3f ns (%s to %s), clk less aclk centre %.3f ns" $worst {*}$pair $centre]
   report_worst_slack -min -digits 3
