@@ -292,7 +292,8 @@ east strip beside the partitions. The bridge's decode lies in the strip among th
 writes, and its access registers are placed beside it after global placement, so that the long wire from
 the north band falls on the request path, which has no logic. The east strip holds each partition's group port beside it, the
 deskew, sequence engine and time at mid-height, and the output registers under the east pins. A column
-15 um wide along the west edge holds one buffer per sample bit.
+17 um wide along the west edge holds one buffer per sample bit and the delay cells of its hold repair,
+and is kept free of other cells while the placer spreads them.
 
 Nothing can cross the partitions below TopMetal1. The partition's view blocks Metal1 to Metal5 over its
 whole outline and TopMetal1 only at its supply straps, so north-south wires can pass over the partitions
@@ -301,9 +302,10 @@ the configuration bus, and the partitions' answers return to the bridge on one r
 the group ports, one port a cycle. The top's placeable area (the strip, the north band and the buffer
 column) is sized at 54% of the top's cells and event SRAM, where the cells count the growth of 31% that
 runs 16 and 21 measured from the scan-replaced netlist to their final database and global route (the
-partition's is 15%). On the RTL changed after the freeze that gives a strip 205.44 um wide. The core
-keeps 2.4 um (5 sites) from the east and west die edges and 3.78 um (one row) from the north and south
-ones, so the die is 1,378.56 um by 3,836.70 um, 5.29 mm2, under the die-area goal of 5.30 mm2. A region
+partition's is 15%), with the buffer column's first 22 sites counted as placeable. On the repaired
+RTL that gives a strip 206.40 um wide. The core keeps 2.4 um (5 sites) from the east and west die edges
+and 3.78 um (one row) from the north and south ones, at both levels, so the partition is 1,158.72 um by
+895.86 um and the die 1,384.32 um by 3,821.58 um, 5.29 mm2, under the die-area goal of 5.30 mm2. A region
 sized with a growth of 1.28 in place of the frame's cut (run 22) failed global route.
 
 The partition routes signals on Metal1 to Metal5 and has its power grid on Metal5 and TopMetal1 with its
