@@ -103,8 +103,9 @@ Open, each listed in `signoff/pending` with its figure:
   drive-1 buffers inside the partition (374 of 456 on run 30; not counted on run 41). The ECO buffers only
   the pins on paths near setup, and neither sign-off nor the flow's repairs see these loads, because the
   partition's view carries no capacitance limit.
-- The review of the changes after the freeze found no RTL defect. Of its findings (design review,
-  section 2), A4 is open: the lane assertion's flag is still set in the pass action.
+- Of the findings of the design review's section 2 on the changes after the freeze, A4 is open: the
+  lane assertion's flag is still set in the pass action. That review found no RTL defect; the three
+  repairs above came from simulation against the interface specification.
 - The bridge skew: 0.482 ns against 150 ps on run 30's final database, the top before the repairs, although sign-off's hold across the bridge is met; not read on the repaired RTL. Two attempts on earlier runs failed: delay buffers at the bridge
   broke setup by 1.028 ns (record 3.46), and moving the access gate to another tap took setup to -1.090 ns
   and hold to -0.621 ns (record 3.51), because the access registers launch the decode paths from
@@ -127,7 +128,7 @@ Open, each listed in `signoff/pending` with its figure:
   incremental route does so is not known.
 - The ECO's reroutes lengthen long strip nets (record 3.47), and why they detour is not known.
 
-Known weaknesses, found by probes, helpers' reviews or reasoning, outside the listed runs:
+Known weaknesses, found by probes and by reasoning outside the listed runs:
 
 - The partition bench's pull-in test (344 enables) cannot catch a phase step that fails about once in
   2,500 enables: a weaker variant of the repair, with such a rate, passed it.
