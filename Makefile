@@ -133,7 +133,7 @@ ECO_FIRST_OUT_sdt_lane_group := 11_eco
 define eco_rule
 ifeq ($(ECO_$(1)),1)
 $(1)-eco: $(1)-detail_route
-	@$(STAMP) $(BUILD)/$(1)/eco.stamp flow/eco.tcl flow/extract.tcl $(if $(filter sdt_top,$(1)),flow/clock_slew.tcl flow/clock_match.tcl flow/port_paths.tcl) \
+	@$(STAMP) $(BUILD)/$(1)/eco.stamp flow/eco.tcl flow/extract.tcl $(if $(filter sdt_top,$(1)),flow/clock_slew.tcl flow/clock_match.tcl flow/clock_centre.tcl flow/port_paths.tcl) \
 	  $(call COMMON_INPUTS,$(1)) \
 	  $(BUILD)/$(1)/11_detail_route.odb -- \
 	  bash -c 'LEVEL=$(1) STAGE=11_detail_route $(call LEVEL_OPENROAD,$(1)) -log $(BUILD)/$(1)/logs/extract.log flow/extract.tcl > /dev/null && \
@@ -328,8 +328,9 @@ handoff: sdt_lane_group sdt_top
 # Own measurements
 # ============================================================================
 
-# Utilization and channels, estimated against extracted parasitics, and
-# the setup slack of each endpoint group at each stage. Every script runs,
+# Utilization and channels, estimated against extracted parasitics, the
+# setup slack of each endpoint group at each stage, the bridge skew and the
+# partitions' output loads at the top. Every script runs,
 # and the target fails if one did.
 measure: $(foreach level,$(LEVELS),$(level)-gds)
 	@failed=0; \
@@ -339,6 +340,7 @@ measure: $(foreach level,$(LEVELS),$(level)-gds)
 	   done; \
 	 done; \
 	 LEVEL=sdt_top STAGE=13_final $(OPENROAD) scripts/bridge_skew.tcl || failed=1; \
+	 LEVEL=sdt_top STAGE=13_final $(OPENROAD) scripts/partition_loads.tcl || failed=1; \
 	 [ $$failed -eq 0 ]
 
 # Flat timing of the top with each partition linked from its own netlist

@@ -151,11 +151,19 @@ proc buffer_loads {net iterms cell x y prefix} {
 # the clock pins 0.39 ns of slew at the slow corner; flat timing then read
 # the partitions' flip-flops 0.15 ns later than the views do, and an output
 # path through partition 1 -0.112 ns where sign-off read +0.040 ns (runs
-# record 3.46). Each partition clock pin's driver grows to the given cell.
+# record 3.46). Each partition clock pin's buffer grows to the given cell.
+# A delay cell that the tree stage chose for a partition's clock (cts.tcl,
+# centre_partition_clocks) keeps its delay and gets the given buffer beside
+# it, which drives the pin: on run 41 the drive-1 delay cells of
+# u_lane_group0 and u_lane_group1 gave their pins 0.74 ns of slew at the
+# slow corner into the view's 0.116 pF.
 proc sharpen_partition_clocks {cell} {
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set target [lsearch -exact $sizes $cell]
   if {$target < 0} { error "unknown buffer $cell" }
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
   set resized 0
   foreach pin [get_pins u_lane_group*/clk] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -163,14 +171,33 @@ proc sharpen_partition_clocks {cell} {
     if {$driver eq ""} { error "[get_full_name $pin] has no driving cell" }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    set index [lsearch -exact $sizes $master]
-    if {$index < 0} { error "[get_full_name $pin] is driven by $master, not a buffer" }
-    if {$index >= $target} { continue }
     set before [list [get_property $pin slew_max] [get_property $pin arrival_max_rise]]
-    replace_cell [get_cells [$inst getName]] $cell
+    if {[string match sg13g2_dlygate* $master]} {
+      # The buffer is made in the database beside the delay cell, as in
+      # delay_read_registers below, and legalized with the ECO's other cells
+      set net [$iterm getNet]
+      set buffer [odb::dbInst_create $block [$db findMaster $cell] [$inst getName]_sharp]
+      set sharp [odb::dbNet_create $block [$net getName]_sharp]
+      $sharp setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $sharp
+      $iterm connect $sharp
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict set ::eco_buffer_sites [$buffer getName] [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      lappend ::clock_slew_nets [$net getName] [$sharp getName]
+      set change "$master [$inst getName] kept, $cell [$buffer getName] added"
+    } else {
+      set index [lsearch -exact $sizes $master]
+      if {$index < 0} { error "[get_full_name $pin] is driven by $master, neither a buffer nor a delay cell" }
+      if {$index >= $target} { continue }
+      replace_cell [get_cells [$inst getName]] $cell
+      set change "driver [$inst getName] from $master to $cell"
+    }
     incr resized
-    puts [format "partition clock: %s driver %s from %s to %s, slow slew %.3f to %.3f ns, arrival %.3f to %.3f ns" \
-      [get_full_name $pin] [$inst getName] $master $cell [lindex $before 0] [get_property $pin slew_max] \
+    puts [format "partition clock: %s %s, slow slew %.3f to %.3f ns, arrival %.3f to %.3f ns" \
+      [get_full_name $pin] $change [lindex $before 0] [get_property $pin slew_max] \
       [lindex $before 1] [get_property $pin arrival_max_rise]]
   }
   return $resized

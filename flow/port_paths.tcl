@@ -183,3 +183,156 @@ proc upsize_electrical_drivers {} {
   }
   return $resized
 }
+
+# ============================================================================
+# Hold gates on setup paths
+# ============================================================================
+
+# Hold repair at the global route puts delay gates where the estimate gave
+# too little hold. On run 41's extraction one such gate, 0.676 ns at the
+# slow corner, sat on the output of u_reg_bridge/access_address[4] ahead
+# of the 1.9 mm net to the bridge's decode, whose paths missed setup by up
+# to 0.864 ns, while the extraction gave the hold path through it +0.734 ns
+# at the fast corner. A delay gate on a path that misses setup goes when the
+# hold slack through it, less its own delay, keeps more than keep at every
+# scene. The gate's delay and the hold slack are read from the worst hold
+# path through its output at each scene. Its loads move to its input net
+# (clock_centre.tcl, bypass_buffer). Returns the gates removed.
+proc hold_gate_margin {name scene} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -through [get_pins $name/X] -scenes $scene -format full -digits 4
+  set text [sta::redirect_string_end]
+  set delay ""
+  set slack ""
+  foreach line [split $text "\n"] {
+    if {[string first " $name/X (" $line] >= 0} { set delay [lindex $line 0] }
+    if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> value]} { set slack $value }
+  }
+  if {$delay eq "" || $slack eq ""} { error "no hold path through $name/X at $scene" }
+  return [expr {$slack - $delay}]
+}
+
+proc remove_hold_gates {keep scenes} {
+  set candidates [dict create]
+  foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach ref [[$end path] pins] {
+      set iterm [sta::sta_to_db_pin $ref]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} { continue }
+      # Only gates of hold repair: the clock repairs' delay cells drive clocks
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} { continue }
+      dict set candidates [$inst getName] $inst
+    }
+  }
+  set removed 0
+  dict for {name inst} $candidates {
+    set margins {}
+    foreach scene $scenes { lappend margins [hold_gate_margin $name $scene] }
+    set least [tcl::mathfunc::min {*}$margins]
+    if {$least <= $keep} {
+      puts [format "hold gate %s kept, hold slack less its delay %+.3f ns" $name $least]
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    bypass_buffer $inst
+    lappend ::clock_slew_nets [$input getName]
+    incr removed
+    puts [format "hold gate %s removed, hold slack less its delay %+.3f ns" $name $least]
+  }
+  return $removed
+}
+
+# ============================================================================
+# Repeaters on long nets of setup paths
+# ============================================================================
+
+# The bridge's access registers sit beside the AXI4-Lite slave and its
+# decode beside the partitions, 1.9 mm to the south in the top's strip. On
+# run 41's extraction the drive-8 buffers after access_address[2] and [4]
+# drove 0.6 to 0.7 pF of such wire, with 1.0 to 1.9 ns from the driver to
+# the decode's gates, which sizing cannot shorten. A net on a path that
+# misses setup whose driver, a standard cell, lies more than min_span from
+# one of the path's loads gets a repeater halfway between the driver and
+# the centre of the loads beyond 0.6 of that distance, which then drive
+# those loads: two halves of a wire have half its RC delay. A site inside a
+# macro or partition is left alone. Returns the repeaters added.
+proc repeat_long_nets {min_span cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+  }
+  # The path's load on each net, the farthest if several paths share it
+  set nets [dict create]
+  foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach ref [[$end path] pins] {
+      set iterm [sta::sta_to_db_pin $ref]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal]} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} { continue }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+      }
+      if {$driver eq ""} { continue }
+      if {[[[$driver getInst] getMaster] isBlock]} { continue }
+      lassign [$driver getAvgXY] found dx dy
+      lassign [$iterm getAvgXY] found lx ly
+      set span [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+      if {$span <= $min_span} { continue }
+      set key [$net getName]
+      if {![dict exists $nets $key] || [lindex [dict get $nets $key] 1] < $span} {
+        dict set nets $key [list $driver $span]
+      }
+    }
+  }
+  set added 0
+  dict for {name entry} $nets {
+    lassign $entry driver span
+    set net [$block findNet $name]
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} { continue }
+      lassign [$iterm getAvgXY] found lx ly
+      if {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu) > 0.6 * $span} {
+        lappend far $iterm
+        set sx [expr {$sx + $lx}]
+        set sy [expr {$sy + $ly}]
+      }
+    }
+    set x [expr {round(($dx + $sx / [llength $far]) / 2.0)}]
+    set y [expr {round(($dy + $sy / [llength $far]) / 2.0)}]
+    set inside 0
+    foreach box $macros {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set inside 1 }
+    }
+    if {$inside} {
+      puts [format "long net %s: %.0f um, its halfway site lies in a macro, left alone" $name $span]
+      continue
+    }
+    set pins {}
+    foreach iterm $far { lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+    set site [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins -location $site \
+      -buffer_name long_net_repeater -net_name long_net_repeated
+    set buffer ""
+    foreach other [[[lindex $far 0] getNet] getITerms] {
+      if {[$other isOutputSignal]} { set buffer [$other getInst] }
+    }
+    if {$buffer eq "" || [[$buffer getMaster] getName] ne $cell || [[lindex $far 0] getNet] eq $net} {
+      error "insert_buffer gave $name no $cell"
+    }
+    dict set ::eco_buffer_sites [$buffer getName] $site
+    incr added
+    puts [format "long net %s: %.0f um from %s, %s at (%.1f, %.1f) for %d loads" $name $span \
+      [[$driver getInst] getName] [$buffer getName] {*}$site [llength $far]]
+  }
+  return $added
+}
