@@ -92,9 +92,10 @@ if {$level eq "sdt_top"} {
   # extraction leaves it hold to spare (port_paths.tcl)
   source flow/clock_centre.tcl
   puts "hold gates removed from setup paths: [remove_hold_gates 0.10 {slow typ fast}]"
-  # A net of a path that misses setup and spans more than 1 mm gets a
-  # repeater halfway (port_paths.tcl)
-  puts "long net repeaters: [repeat_long_nets 1000 sg13g2_buf_8]"
+  # A net of a path that misses setup, or of a pin over its slew limit,
+  # that spans more than 1 mm gets a repeater halfway (port_paths.tcl)
+  puts "long net repeaters for setup: [repeat_long_nets 1000 sg13g2_buf_8 [setup_miss_loads]]"
+  puts "long net repeaters for slew: [repeat_long_nets 1000 sg13g2_buf_8 [electrical_violators]]"
   # A partition output pin on a path within 0.15 ns of setup that drives
   # more than the partition's 20 fF gets a buffer beside it (port_paths.tcl);
   # sizing cannot strengthen a partition's pin

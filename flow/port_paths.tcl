@@ -146,11 +146,13 @@ proc buffer_partition_outputs {max_load cell scope} {
 # record 3.47). The driver of each net with a pin over its slew or
 # capacitance limit on this extraction, when it is a buffer or inverter,
 # grows one drive step. Returns the number of cells resized.
-proc upsize_electrical_drivers {} {
+# The pins over their slew or capacitance limit on this extraction, read
+# from the timer's report
+proc electrical_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -digits 4
   set text [sta::redirect_string_end]
-  set drivers [dict create]
+  set iterms {}
   foreach line [split $text "\n"] {
     set line [string trim $line]
     if {$line eq "" || [regexp {^(max slew|max capacitance|Pin +Limit|-+$)} $line]} { continue }
@@ -159,7 +161,15 @@ proc upsize_electrical_drivers {} {
     }
     set pin [get_pins -quiet $name]
     if {$pin eq ""} { error "no pin $name in the electrical report" }
-    set iterm [sta::sta_to_db_pin $pin]
+    lappend iterms [sta::sta_to_db_pin $pin]
+  }
+  return $iterms
+}
+
+proc upsize_electrical_drivers {} {
+  set drivers [dict create]
+  foreach iterm [electrical_violators] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set net [$iterm getNet]
     set driver ""
     foreach other [$net getITerms] {
@@ -253,41 +263,51 @@ proc remove_hold_gates {keep scenes} {
 # run 41's extraction the drive-8 buffers after access_address[2] and [4]
 # drove 0.6 to 0.7 pF of such wire, with 1.0 to 1.9 ns from the driver to
 # the decode's gates, which sizing cannot shorten. A net on a path that
-# misses setup whose driver, a standard cell, lies more than min_span from
-# one of the path's loads gets a repeater halfway between the driver and
-# the centre of the loads beyond 0.6 of that distance, which then drive
-# those loads: two halves of a wire have half its RC delay. A site inside a
-# macro or partition is left alone. Returns the repeaters added.
-proc repeat_long_nets {min_span cell} {
+# misses setup (setup_miss_loads), or the net of a pin over its slew limit
+# after a reroute (electrical_violators), whose driver, a standard cell,
+# lies more than min_span from one of those loads gets a repeater halfway
+# between the driver and the centre of the loads beyond 0.6 of that
+# distance, which then drive those loads: two halves of a wire have half
+# its RC delay. A site inside a macro or partition moves just beyond its
+# nearest edge. Returns the repeaters added.
+proc setup_miss_loads {} {
+  set iterms {}
+  foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach ref [[$end path] pins] {
+      set iterm [sta::sta_to_db_pin $ref]
+      if {$iterm ne "NULL"} { lappend iterms $iterm }
+    }
+  }
+  return $iterms
+}
+
+proc repeat_long_nets {min_span cell loads} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
   }
-  # The path's load on each net, the farthest if several paths share it
+  # The farthest of the given loads on each net
   set nets [dict create]
-  foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
-                 -endpoint_path_count 1 -slack_max 0.0] {
-    foreach ref [[$end path] pins] {
-      set iterm [sta::sta_to_db_pin $ref]
-      if {$iterm eq "NULL" || ![$iterm isInputSignal]} { continue }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} { continue }
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { set driver $other }
-      }
-      if {$driver eq ""} { continue }
-      if {[[[$driver getInst] getMaster] isBlock]} { continue }
-      lassign [$driver getAvgXY] found dx dy
-      lassign [$iterm getAvgXY] found lx ly
-      set span [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
-      if {$span <= $min_span} { continue }
-      set key [$net getName]
-      if {![dict exists $nets $key] || [lindex [dict get $nets $key] 1] < $span} {
-        dict set nets $key [list $driver $span]
-      }
+  foreach iterm $loads {
+    if {![$iterm isInputSignal]} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} { continue }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { continue }
+    if {[[[$driver getInst] getMaster] isBlock]} { continue }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$iterm getAvgXY] found lx ly
+    set span [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+    if {$span <= $min_span} { continue }
+    set key [$net getName]
+    if {![dict exists $nets $key] || [lindex [dict get $nets $key] 1] < $span} {
+      dict set nets $key [list $driver $span]
     }
   }
   set added 0
@@ -309,6 +329,20 @@ proc repeat_long_nets {min_span cell} {
     }
     set x [expr {round(($dx + $sx / [llength $far]) / 2.0)}]
     set y [expr {round(($dy + $sy / [llength $far]) / 2.0)}]
+    # A site inside a macro or partition moves 10 um beyond its nearest edge
+    set clear [expr {round(10.0 * $dbu)}]
+    foreach box $macros {
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} { continue }
+      set edges [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+                      [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+      switch [lindex [lsort -integer -stride 2 -index 0 $edges] 1] {
+        west  { set x [expr {[$box xMin] - $clear}] }
+        east  { set x [expr {[$box xMax] + $clear}] }
+        south { set y [expr {[$box yMin] - $clear}] }
+        north { set y [expr {[$box yMax] + $clear}] }
+      }
+      break
+    }
     set inside 0
     foreach box $macros {
       if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set inside 1 }
