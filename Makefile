@@ -112,7 +112,7 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),fill,eco,flow/fill.t
 # Its earlier form, with rebuffering, electrical repair and a full reroute,
 # never reached a sign-off (runs records 3.28 to 3.43).
 ECO_sdt_lane_group := 1
-ECO_sdt_top        := 1
+ECO_sdt_top        := 3
 
 # The top's ECO runs a second and a third pass, each on the last pass's
 # routed result, from that result's extraction, for what the last reroute
@@ -120,25 +120,33 @@ ECO_sdt_top        := 1
 # 0.33 ns after a first pass that had met setup on the estimate, and on
 # run 30 the second pass's reroute took a test-mode net over its slew
 # limit (runs records 3.46 and 3.47). A pass that finds nothing to mend
-# leaves the routing as it is.
-ECO_PASS_sdt_top = && LEVEL=$(1) STAGE=$(2) $(call LEVEL_OPENROAD,$(1)) \
-	             -log $(BUILD)/$(1)/logs/extract_$(2).log flow/extract.tcl > /dev/null && \
-	           LEVEL=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(call LEVEL_OPENROAD,$(1)) \
-	             -log $(BUILD)/$(1)/logs/$(4).log flow/eco.tcl > /dev/null
-ECO_PASS2_sdt_top = $(call ECO_PASS_sdt_top,$(1),11_eco_first,11_eco_second,eco_second) \
-	            $(call ECO_PASS_sdt_top,$(1),11_eco_second,11_eco,eco_third)
-ECO_FIRST_OUT_sdt_top := 11_eco_first
+# leaves the routing as it is. Each pass has a stamp of its own, because
+# each reroute of run 41's top took over an hour, so that a pass that has
+# ended stands when a later one is stopped.
+ECO_SCRIPTS_sdt_top := flow/clock_slew.tcl flow/clock_match.tcl flow/clock_centre.tcl flow/port_paths.tcl
 ECO_FIRST_OUT_sdt_lane_group := 11_eco
+
+define eco_pass_rule
+$(1)-$(2): $(1)-$(3)
+	@$(STAMP) $(BUILD)/$(1)/$(2).stamp flow/eco.tcl flow/extract.tcl $(ECO_SCRIPTS_$(1)) \
+	  $(call COMMON_INPUTS,$(1)) $(BUILD)/$(1)/$(4).odb -- \
+	  bash -c 'LEVEL=$(1) STAGE=$(4) $(call LEVEL_OPENROAD,$(1)) -log $(BUILD)/$(1)/logs/extract_$(4).log flow/extract.tcl > /dev/null && \
+	           LEVEL=$(1) ECO_IN=$(4) ECO_OUT=$(5) $(call LEVEL_OPENROAD,$(1)) -log $(BUILD)/$(1)/logs/$(2).log flow/eco.tcl > /dev/null'
+endef
 
 define eco_rule
 ifeq ($(ECO_$(1)),1)
 $(1)-eco: $(1)-detail_route
-	@$(STAMP) $(BUILD)/$(1)/eco.stamp flow/eco.tcl flow/extract.tcl $(if $(filter sdt_top,$(1)),flow/clock_slew.tcl flow/clock_match.tcl flow/clock_centre.tcl flow/port_paths.tcl) \
+	@$(STAMP) $(BUILD)/$(1)/eco.stamp flow/eco.tcl flow/extract.tcl \
 	  $(call COMMON_INPUTS,$(1)) \
 	  $(BUILD)/$(1)/11_detail_route.odb -- \
 	  bash -c 'LEVEL=$(1) STAGE=11_detail_route $(call LEVEL_OPENROAD,$(1)) -log $(BUILD)/$(1)/logs/extract.log flow/extract.tcl > /dev/null && \
 	           LEVEL=$(1) ECO_OUT=$(ECO_FIRST_OUT_$(1)) $(call LEVEL_OPENROAD,$(1)) -log $(BUILD)/$(1)/logs/eco.log flow/eco.tcl > /dev/null \
 	           $(call ECO_PASS2_$(1),$(1))'
+else ifeq ($(ECO_$(1)),3)
+$$(eval $$(call eco_pass_rule,$(1),eco_first,detail_route-cells,11_detail_route,11_eco_first))
+$$(eval $$(call eco_pass_rule,$(1),eco_second,eco_first,11_eco_first,11_eco_second))
+$$(eval $$(call eco_pass_rule,$(1),eco,eco_second,11_eco_second,11_eco))
 else
 $(1)-eco: $(1)-detail_route
 	@$(STAMP) $(BUILD)/$(1)/eco.stamp $(BUILD)/$(1)/11_detail_route.odb -- \
