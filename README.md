@@ -7,18 +7,22 @@ sliding 32-bit field against value and mask terms, deskews the lanes of a link o
 an eight-stage ordered sequence engine that raises a time-stamped trigger, at 137.5 MHz. Four hardened
 lane-group partitions (`sdt_lane_group`) sit under the top (`sdt_top`), with nine SRAMs in all.
 
-![sdt_lane_group routed](runs/sdt_lane_group_routed.png) ![sdt_top at its global route](runs/sdt_top_run41_global_route.png)
+![sdt_lane_group routed](runs/sdt_lane_group_routed.png) ![sdt_top after its detailed route](runs/sdt_top_run41_detail_route.png)
 
-The routed partition `sdt_lane_group` (run 38) and the top of run 41 at its global route are shown above, cells coloured
-by unit. Run 30's final top, before the repairs, is in `runs/sdt_top_routed.png` and its placement density and
-routing usage map in `runs/sdt_top_heatmap.png`. Runs 38 and 41 are built from the RTL with the lane's lock and phase repairs and the AXI4-Lite slave's repair (specification,
+The routed partition `sdt_lane_group` (run 38) and the top of run 41 after its detailed route, before its ECO, are
+shown above, cells coloured by unit; that database's placement density and routing usage map is in
+`runs/sdt_top_run41_heatmap.png`. Run 30's final top, before the repairs, is in `runs/sdt_top_routed.png` and
+`runs/sdt_top_heatmap.png`. Runs 38 and 41 are built from the RTL with the lane's lock and phase repairs and the AXI4-Lite slave's repair (specification,
 section 9.1) and from the constraints that time the scan ports in the shift mode. The partition gives
 **SIGNOFF PASS** on run 38 (record 3.53, `runs/sdt_lane_group_signoff.rpt`), with setup met by 0.004 ns
 and hold by 0.069 ns, and wrote the partition's row of `runs/signoff.csv`. The top of the repaired RTL, run 41 on run 38's
-partition (flow of commit d07350a), reached its detailed route without global-route overflow, with setup at
--0.261 ns and hold at -0.075 ns on the global route's estimate. It was still in its detailed route at
-this stop, so the top is not signed off on the repaired RTL and its own checks were not run on it
-(record 3.54). The project's own checks do not all pass (listed under Open), so release 1.0 is not made.
+partition, routed without overflow and without detailed-route or antenna violations. On the flow's own
+extraction of that database setup reads -0.864 ns (TNS -20.501 ns), on the bridge's decode paths through
+1.9 mm nets and a hold gate that the extraction does not need, and hold -0.050 ns. The ECO now removes
+such hold gates and puts repeaters on long nets of setup and slew misses (commits abe18ae and a607f05).
+The ECO's first pass (commit a607f05) was still in its reroute at this stop, at 419
+violations after ten iterations. The top is not signed off on the repaired RTL, and its own checks were
+not run on it (records 3.54 and 3.55). The project's own checks do not all pass (listed under Open), so release 1.0 is not made.
 
 The layout before these repairs, run 13's partition and run 30's top, gave SIGNOFF PASS at both levels
 and was rebuilt byte for byte by `make signoff` from commit a136f1b (record 3.49). Its RTL and
@@ -35,19 +39,19 @@ The table lists each target of the specification with its measured figure.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run with `--record` (`runs/sdt_lane_group_signoff.rpt`) | run 38, RTL and flow of commit 018468d (record 3.53) |
-| Sign-off, top | SIGNOFF PASS | not run on the repaired RTL: run 41 was in its detailed route at this stop. Run 30, the top before the repairs, gave SIGNOFF PASS (`runs/sdt_top_signoff.rpt`, record 3.47) | run 41 (record 3.54) |
+| Sign-off, top | SIGNOFF PASS | not run on the repaired RTL: run 41 was in its ECO at this stop. Run 30, the top before the repairs, gave SIGNOFF PASS (`runs/sdt_top_signoff.rpt`, record 3.47) | run 41 (record 3.55) |
 | Setup, slow corner, partition | 0 ns | +0.004 ns (sign-off, extracted, maximum RC) | run 38 |
 | Hold, fast corner, partition | 0 ns | +0.069 ns (sign-off, extracted, minimum RC) | run 38 |
-| Setup, slow corner, top | 0 ns | -0.261 ns (TNS -7.152 ns) on the global route's estimate, on the event SRAM's read path; not extracted. Run 30: +0.162 ns (sign-off) | run 41 at its global route |
-| Hold, top | 0 ns | -0.075 ns on the global route's estimate at the fast corner; not extracted. Run 30: +0.085 ns (sign-off) | run 41 at its global route |
-| Clock slew, top | at most 150 ps at the typical corner | not read on run 41. Run 30: 144.4 ps (sign-off) | run 41 at its global route |
-| Port skew, top | within 500 ps of the mean at every corner | not read on run 41. Run 30: 0.423 ns (sign-off) | run 41 at its global route |
-| Flat timing across the hierarchy | met in both modes | not read on the repaired RTL. Run 30: functional setup -0.068 ns on a scan input path whose setup is now false in that mode (integration notes, section 3) | run 41 at its global route |
+| Setup, slow corner, top | 0 ns | -0.864 ns (TNS -20.501 ns, 46 endpoints) on the flow's own extraction of the detailed route, before the ECO, on the bridge's decode from `access_address`; -0.261 ns on the global route's estimate. Run 30: +0.162 ns (sign-off) | run 41 after its detailed route (record 3.55) |
+| Hold, top | 0 ns | -0.050 ns on the flow's own extraction of the detailed route, before the ECO; -0.075 ns on the global route's estimate. Run 30: +0.085 ns (sign-off) | run 41 after its detailed route (record 3.55) |
+| Clock slew, top | at most 150 ps at the typical corner | not read by sign-off on run 41; the ECO's first pass found three leaf nets from 158.3 to 240.8 ps at the typical corner on its extraction and mended them on its estimate. Run 30: 144.4 ps (sign-off) | run 41 after its detailed route |
+| Port skew, top | within 500 ps of the mean at every corner | not read on run 41. Run 30: 0.423 ns (sign-off) | run 41 |
+| Flat timing across the hierarchy | met in both modes | not read on the repaired RTL. Run 30: functional setup -0.068 ns on a scan input path whose setup is now false in that mode (integration notes, section 3) | run 41 |
 | Static IR drop, partition | 1.5% | 0.079% (sign-off) | run 38 |
-| Static IR drop, top | 1.5% | not read on run 41. Run 30: 0.190% (sign-off) | run 41 at its global route |
+| Static IR drop, top | 1.5% | not read on run 41. Run 30: 0.190% (sign-off) | run 41 |
 | Partition cells | ceiling 34,000, about 17,000 planned | 20,770 synthesized, 24,480 placed with tree and repair | run 38 |
-| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,292 synthesized, which the sign-off size check holds to the ceiling, and 25,625 with tree, repair and diodes at the global route | run 41 at its global route |
-| Utilization at sizing | 54% | partition 54%, 55.54% routed (run 38); top 54% at sizing, routed figure not read (run 41) | runs 38 and 41 |
+| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,292 synthesized, which the sign-off size check holds to the ceiling, and 26,173 with tree, repair and diodes after the detailed route | run 41 |
+| Utilization at sizing | 54% | partition 54%, 55.54% routed (run 38); top 54% at sizing, routed figure not read by `make measure` (run 41) | runs 38 and 41 |
 | Die area | partition at most 1,060,000 um2, top at most 5,300,000 um2 | partition 1,038,050 um2 (1,158.72 by 895.86 um, run 38); top 5,290,290 um2 (1,384.32 by 3,821.58 um) | runs 38 to 41 |
 | Partition aspect ratio | 1.3 | 1.30 (core 1,153.92 by 888.30 um) | run 38 |
 | Channels between partitions | at most 25 um | 20.16 um | runs 14 to 41 |
@@ -59,7 +63,7 @@ The table lists each target of the specification with its measured figure.
 | Mutants, partition | 85% and 70% | 100% (30 of 30) and 100% | sign-off of run 38 |
 | Coverage, top | 90% lines and branches | 99.83% lines, 99.54% branches | `make ci` on commit d97e2b8 |
 | Mutants, top | 85% and 70% | 96.7% (29 of 30) and 100% | `make ci` on commit d97e2b8 |
-| Aclk to clk skew at the bridge | at most 150 ps | not read on run 41. Run 30: 0.482 ns on the final database (`scripts/bridge_skew.tcl`) | run 41 at its global route |
+| Aclk to clk skew at the bridge | at most 150 ps | 0.644 ns on the flow's own extraction of run 41's detailed route, as the ECO reads it before its repairs (`u_axi_slave/request_data[4]` to `u_reg_bridge/cfg_wdata[4]`); 0.559 ns by `scripts/bridge_skew.tcl` on the global route's estimate. Run 30: 0.482 ns on the final database | run 41 (record 3.55) |
 | Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.3%, +1.6% and -0.2% and wire delay -6.9%, -0.7% and -2.8% at placement, tree and global route, 54.0% to 57.7% of nets within 15% in capacitance and 28.3% to 44.9% in wire delay (run 38); top: not read on run 41; on run 30, before the repairs, capacitance -0.8%, +1.3% and -1.2% and wire delay -5.4%, -4.0% and -6.3%, at nominal RC | runs 38 and 41 |
 
 ## Closed and open
@@ -94,19 +98,25 @@ Open, each listed in `signoff/pending` with its figure:
 
 - Release 1.0 is not made, because the project's own checks below do not all pass. The release bars
   were last run on run 13's partition and run 30's top (record 3.48) and not on runs 38 and 41.
-- The top of the repaired RTL is not signed off. Run 41 reached its detailed route with no overflow and -0.261 ns of setup on the global route's estimate, on the event SRAM's read path, where the SRAM's clock tap arrives 1.26 ns after the entry registers. The ECO's first pass now delays those registers' clock gate by a delay cell (commit d07350a). The run, its ECO, sign-off, `make measure` and `make flat` were not finished at this stop (record 3.54). `make signoff` rebuilds it.
+- The top of the repaired RTL is not signed off. Run 41 routed without violations, and its extraction
+  reads -0.864 ns of setup and -0.050 ns of hold before the ECO (record 3.55). The ECO's first pass was
+  still in its reroute at this stop. Its second and third ECO passes, fill, final stage, GDS, sign-off,
+  `make measure` and `make flat` were not reached. Each ECO pass now has a stamp of its own (commit
+  52665d0). `make signoff` rebuilds the run.
 - The partition meets setup by 4 ps at sign-off (run 38). Its reset recovery and clock-gate enable paths
   from `rst_n` miss by 0.041 ns in its own flat timing (`runs/sdt_lane_group_measure.rpt`), which reads
   the port budget from another reference register than sign-off does. A later RTL change to the
   partition has no margin.
 - Partition output pins still drive more than the 20 fF that the partition is closed with, through
-  drive-1 buffers inside the partition (374 of 456 on run 30; not counted on run 41). The ECO buffers only
+  drive-1 buffers inside the partition: 374 of 456 on run 30, and 337 of the 392 connected pins on the
+  flow's own extraction of run 41's detailed route, up to 216.9 fF at `u_lane_group1/sym_data[3]`
+  (`scripts/partition_loads.tcl`, which `make measure` now runs on the final database). The ECO buffers only
   the pins on paths near setup, and neither sign-off nor the flow's repairs see these loads, because the
   partition's view carries no capacitance limit.
 - Of the findings of the design review's section 2 on the changes after the freeze, A4 is open: the
   lane assertion's flag is still set in the pass action. That review found no RTL defect; the three
   repairs above came from simulation against the interface specification.
-- The bridge skew: 0.482 ns against 150 ps on run 30's final database, the top before the repairs, although sign-off's hold across the bridge is met; not read on the repaired RTL. Two attempts on earlier runs failed: delay buffers at the bridge
+- The bridge skew: 0.482 ns against 150 ps on run 30's final database, the top before the repairs, although sign-off's hold across the bridge is met, and 0.644 ns on run 41's extraction before its ECO. Two attempts on earlier runs failed: delay buffers at the bridge
   broke setup by 1.028 ns (record 3.46), and moving the access gate to another tap took setup to -1.090 ns
   and hold to -0.621 ns (record 3.51), because the access registers launch the decode paths from
   `access_address`, which have to get shorter first.
@@ -127,6 +137,13 @@ Open, each listed in `signoff/pending` with its figure:
   after antenna repair), because the incremental route gave the repaired nets far worse routes. Why the
   incremental route does so is not known.
 - The ECO's reroutes lengthen long strip nets (record 3.47), and why they detour is not known.
+- The ECO's reroute of run 41's first pass, 285 nets, began at 20,683 violations after its first
+  iteration, which took 14.6 minutes on 10 threads, against 5,970 on run 30. At 5 to 24 minutes an
+  iteration it had run two hours at this stop, and why so few nets leave so many violations is not
+  known (record 3.55).
+- The event SRAM's input slew buffers of the ECO's first pass are legalized 220 to 273 um from their
+  sites, halfway between driver and pin, which fall inside `u_lane_group0` (record 3.55); the site
+  rule of the long-net repeaters, beyond the macro's nearest edge, is not applied to them.
 
 Known weaknesses, found by probes and by reasoning outside the listed runs:
 
