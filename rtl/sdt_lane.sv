@@ -507,20 +507,32 @@ module sdt_lane
 
   // Phase step from the previous word's votes. A pair that votes both ways
   // sees edges on both sides of its slot, which within the tolerated jitter
-  // happens only while the picks sit near the bit edges, where the early and
-  // late votes alone balance. The loop then takes the full late step for that
-  // word and the next, so that it steps off the edges.
+  // happens while the picks lie within about half a sample of the bit edges.
+  // There the votes lean away from the nearer edge only weakly, and with the
+  // picks on the edges they balance. A word with such a pair starts or
+  // prolongs an escape: the full step for that word and the next
+  // ESCAPE_CYCLES - 1 cycles, early if the votes lean early as the escape
+  // starts and late otherwise, in the same direction as long as such words
+  // follow within that time. The loop so leaves the edges in one direction
+  // and pulls in from either side.
+  localparam logic [2:0] ESCAPE_CYCLES = 3'd4;
+
   logic signed [3:0] vote_balance;
   logic              vote_both;
-  logic              vote_both_last;
+  logic [2:0]        escape_count;
+  logic              escape_early;
+  logic              escape_start;
+  logic              escape_now;
   logic signed [3:0] step_next;
 
   assign vote_balance = 4'($countones(vote_early)) - 4'($countones(vote_late));
   assign vote_both    = |(vote_early & vote_late);
+  assign escape_start = vote_both && (escape_count == 3'd0);
+  assign escape_now   = escape_start ? (vote_balance > 4'sd0) : escape_early;
 
   always_comb begin
-    if (vote_both || vote_both_last) begin
-      step_next = STEP_LOW;
+    if (vote_both || escape_count != 3'd0) begin
+      step_next = escape_now ? STEP_HIGH : STEP_LOW;
     end else if (vote_balance > STEP_HIGH) begin
       step_next = STEP_HIGH;
     end else if (vote_balance < STEP_LOW) begin
@@ -532,11 +544,17 @@ module sdt_lane
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_step     <= '0;
-      vote_both_last <= 1'b0;
+      phase_step   <= '0;
+      escape_count <= '0;
+      escape_early <= 1'b0;
     end else begin
-      phase_step     <= step_next;
-      vote_both_last <= vote_both;
+      phase_step   <= step_next;
+      escape_early <= escape_now;
+      if (vote_both) begin
+        escape_count <= ESCAPE_CYCLES - 3'd1;
+      end else if (escape_count != 3'd0) begin
+        escape_count <= escape_count - 3'd1;
+      end
     end
   end
 
@@ -590,6 +608,11 @@ module sdt_lane
   // end in this word's new bits, oldest first. The error count takes the
   // commas that end in the new bits and charges each to the group holding
   // its last bit, which ends in this word or in a later one.
+  //
+  // A comma whose last bit is one of a word's three newest bits reaches the
+  // lock count only in the next word. The search therefore also gives the
+  // next word's commas without those whose last bit lay at or before the end
+  // of this word's group, for the word after a group that unlocks the lane.
   logic [9:0]        search_group;
   logic              search_done;
   logic              search_found;
@@ -620,6 +643,21 @@ module sdt_lane
   logic [PICKS-1:0]  end_match;
   logic [PICKS-1:0]  end_hit;
   logic [PICKS+2:0]  owned;
+  logic [2:0]        tail_owned;
+  logic [PICKS-1:0]  stale;
+  logic [PICKS-1:0]  comma_fresh;
+  logic              found_fresh;
+  logic              several_fresh;
+  logic [3:0]        newest_fresh;
+  logic [3:0]        oldest_fresh;
+  logic [4:0]        offset_fresh_sum;
+  logic [3:0]        offset_fresh_next;
+  logic [4:0]        first_fresh_sum;
+  logic [3:0]        first_fresh_next;
+  logic              search_found_fresh;
+  logic              search_several_fresh;
+  logic [3:0]        search_offset_fresh;
+  logic [3:0]        search_first_fresh;
   logic [PICKS-1:0]  other_end;
   logic [9:0]        group_next;
   logic [3:0]        align_offset;
@@ -688,6 +726,47 @@ module sdt_lane
     owned[PICKS+2:PICKS] = {3{owned[PICKS-1]}};
   end
 
+  // Commas of this word whose last bit was one of the last word's three
+  // newest bits at or before the end of its group. This word's new bits
+  // number 7 plus its pick count, so the last word's newest bit j lies at
+  // window bit 7 + gear_count + j, and a comma ending there is the group
+  // hit at p = 4 + gear_count + j.
+  always_comb begin
+    stale = '0;
+    for (int j = 0; j < 3; j++) begin
+      stale[4 + 32'(gear_count) + j] = tail_owned[j];
+    end
+  end
+
+  assign comma_fresh = comma_hit & ~stale;
+
+  always_comb begin
+    newest_fresh = 4'd0;
+    for (int p = PICKS - 1; p >= 0; p--) begin
+      if (comma_fresh[p]) begin
+        newest_fresh = 4'(p);
+      end
+    end
+  end
+
+  always_comb begin
+    oldest_fresh = 4'd0;
+    for (int p = 0; p < PICKS; p++) begin
+      if (comma_fresh[p]) begin
+        oldest_fresh = 4'(p);
+      end
+    end
+  end
+
+  assign found_fresh       = |comma_fresh;
+  assign several_fresh     = |(comma_fresh & (comma_fresh - 10'd1));
+  assign offset_fresh_sum  = 5'(gear_index) + 5'd11 - 5'(newest_fresh);
+  assign offset_fresh_next = (offset_fresh_sum >= 5'd20) ? 4'(offset_fresh_sum - 5'd20) :
+                             (offset_fresh_sum >= 5'd10) ? 4'(offset_fresh_sum - 5'd10) : offset_fresh_sum[3:0];
+  assign first_fresh_sum   = 5'(gear_index) + 5'd11 - 5'(oldest_fresh);
+  assign first_fresh_next  = (first_fresh_sum >= 5'd20) ? 4'(first_fresh_sum - 5'd20) :
+                             (first_fresh_sum >= 5'd10) ? 4'(first_fresh_sum - 5'd10) : first_fresh_sum[3:0];
+
   // Commas at another offset, by their last bit
   for (genvar c = 0; c < PICKS; c++) begin : g_other
     assign other_end[c] = new_group[c] & comma_end[c] & ~end_match[(c + 7) % 10];
@@ -712,6 +791,11 @@ module sdt_lane
       search_polarity <= 1'b0;
       search_other    <= 1'b0;
       other_pending   <= 1'b0;
+      tail_owned      <= '0;
+      search_found_fresh   <= 1'b0;
+      search_several_fresh <= 1'b0;
+      search_offset_fresh  <= '0;
+      search_first_fresh   <= '0;
     end else begin
       search_group    <= group_next;
       search_done     <= |end_hit;
@@ -723,6 +807,11 @@ module sdt_lane
       search_polarity <= polarity_next;
       search_other    <= other_pending | |(other_end & owned[PICKS-1:0]);
       other_pending   <= (other_pending & ~|end_hit) | |(other_end & ~owned[PICKS-1:0]);
+      tail_owned      <= owned[2:0];
+      search_found_fresh   <= found_fresh;
+      search_several_fresh <= several_fresh;
+      search_offset_fresh  <= offset_fresh_next;
+      search_first_fresh   <= first_fresh_next;
     end
   end
 
@@ -742,6 +831,12 @@ module sdt_lane
   logic              first_same;
   logic              bad_group;
   logic              good_group;
+
+  logic              relock_word;
+  logic              count_found;
+  logic              count_several;
+  logic [3:0]        count_offset;
+  logic [3:0]        count_first;
 
   logic              locked_next;
   logic [3:0]        align_next;
@@ -776,7 +871,14 @@ module sdt_lane
   assign check_positive = check_code(group, 1'b1);
   assign group_invalid  = ~check_negative[9] & ~check_positive[9];
 
-  assign first_same = search_found & (search_first == align_offset);
+  // In the word after the group that unlocked the lane, the lock count
+  // takes only the commas whose last bit follows that group
+  assign count_found   = relock_word ? search_found_fresh   : search_found;
+  assign count_several = relock_word ? search_several_fresh : search_several;
+  assign count_offset  = relock_word ? search_offset_fresh  : search_offset;
+  assign count_first   = relock_word ? search_first_fresh   : search_first;
+
+  assign first_same = count_found & (count_first == align_offset);
   assign bad_group  = group_done & (group_invalid | search_other);
   assign good_group = group_done & ~bad_group;
 
@@ -801,10 +903,10 @@ module sdt_lane
         good_seen_next  = 2'd0;
         deliver         = 1'b1;
         first           = 1'b1;
-      end else if (first_same && !search_several) begin
+      end else if (first_same && !count_several) begin
         comma_seen_next = comma_seen + 2'd1;
-      end else if (search_found) begin
-        align_next      = search_offset;
+      end else if (count_found) begin
+        align_next      = count_offset;
         comma_seen_next = 2'd1;
       end
     end else if (bad_group && error_seen == 3'd3) begin
@@ -834,12 +936,14 @@ module sdt_lane
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       locked       <= 1'b0;
+      relock_word  <= 1'b0;
       align_offset <= '0;
       comma_seen   <= '0;
       error_seen   <= '0;
       good_seen    <= '0;
     end else begin
       locked       <= locked_next;
+      relock_word  <= locked & ~locked_next & ~restart;
       align_offset <= align_next;
       comma_seen   <= comma_seen_next;
       error_seen   <= error_seen_next;

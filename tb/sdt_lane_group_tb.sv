@@ -876,6 +876,7 @@ module sdt_lane_group_tb;
     run(200);
     check_comma_pair_lock();
     check_comma_after_unlock();
+    check_comma_of_unlocking_group();
   endtask
 
   // Two K28.5 at one offset, then K28.7 and a data group that puts a second
@@ -988,6 +989,77 @@ module sdt_lane_group_tb;
     end
     $display("comma after an unlock: %0d placements with the comma found in the word of the unlocking group", same_word);
     if (same_word == 0) fail("no comma after an unlock was found in the word of the unlocking group");
+  endtask
+
+  // Four 0x29F (1010011111) unlock a locked lane. Each holds the comma
+  // 0011111 three bits after its boundary, ending at its own last bit, so the
+  // fourth one's comma belongs to the group that unlocks the lane and does
+  // not count. Three D21.5, each after one bit that repeats the complement
+  // of the bit before it, move the boundary to that comma's offset; 90 data
+  // groups and three K28.5 at that offset follow, with one to four data
+  // groups between them. The lane must relock on the third K28.5, which the
+  // checker predicts from the bits. At 8 and 9 bits a word, placements where
+  // the ten bits that start with the comma end in the word after its last
+  // bit are counted, since there the comma reaches the lock count only once
+  // the lane has unlocked.
+  task automatic check_comma_of_unlocking_group();
+    localparam bit [9:0] COMMA_ERROR    = 10'h29F;
+    localparam real      OWNED_RATES [2] = '{1.1, 1.2375};
+    sdt_source_1000basex owned_source [LANE_COUNT];
+    sdt_random           pick;
+    int                  unlock_at [LANE_COUNT];
+    int                  locks_before [LANE_COUNT];
+    int                  next_word;
+    int                  same_word;
+    int                  last;
+    int                  lead;
+
+    pick = new(seed + 67);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      disable_lane(l);
+      owned_source[l] = new("1000BASE-X idle", seed * 40 + l);
+      replace_lane(l, owned_source[l], OWNED_RATES[l % 2], (l < 2) ? 80.0 : -80.0, 0.05, 0.0,
+                   real'((seed * 7 + l * 13) % 40) / 8.0);
+    end
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+    wait_locked(4'hF);
+    run(60);
+
+    next_word = 0;
+    same_word = 0;
+    for (int round = 0; round < 8; round++) begin
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        lead            = (round + 3 * l) % 5;
+        locks_before[l] = lane_check[l].locks;
+        unlock_at[l]    = gen[l].tx.size() + lead + 3;
+        repeat (lead + 7) owned_source[l].insert(8'hB5, 1'b0);
+        repeat (90) owned_source[l].insert(8'(pick.range(0, 255)), 1'b0);
+        for (int i = 0; i < 3; i++) begin
+          owned_source[l].insert(8'hBC, 1'b1);
+          if (i < 2) repeat (pick.range(1, 4)) owned_source[l].insert(8'(pick.range(0, 255)), 1'b0);
+        end
+        for (int i = 0; i < 4; i++) gen[l].send_code_at(lead + i, COMMA_ERROR);
+        gen[l].send_bits_at(lead + 4, 10'b0, 1);
+        gen[l].send_bits_at(lead + 5, 10'b1, 1);
+        gen[l].send_bits_at(lead + 6, 10'b1, 1);
+      end
+      run(260);
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        last = gen[l].tx[unlock_at[l]].first_bit + 9;
+        if (gen[l].tx[unlock_at[l]].code != COMMA_ERROR || !gen[l].comma_ends(last))
+          fail($sformatf("lane %0d round %0d: symbol %0d is not a 0x29F with its comma at its last bit",
+               l, round, unlock_at[l]));
+        if (gen[l].bit_centre[last] / WORD_SAMPLES == gen[l].bit_centre[last + 3] / WORD_SAMPLES) same_word++;
+        else next_word++;
+        if (lane_check[l].locks != locks_before[l] + 1)
+          fail($sformatf("lane %0d round %0d: %0d locks after the unlock at symbol %0d, expected one", l, round,
+               lane_check[l].locks - locks_before[l], unlock_at[l]));
+      end
+    end
+    $display("comma of the unlocking group: %0d placements with its ten bits ending in the next word, %0d in the same word",
+             next_word, same_word);
+    if (next_word == 0 || same_word == 0)
+      fail("the comma of the unlocking group was not tried with its ten bits ending in the next word and in the same word");
   endtask
 
   task automatic test_errors();
@@ -1238,6 +1310,7 @@ module sdt_lane_group_tb;
       if (lane_check[l].locks < 2) fail($sformatf("lane %0d locked %0d times, expected at least 2", l, lane_check[l].locks));
 
     test_pull_in();
+    test_pull_in_near_edges();
   endtask
 
   // ==========================================================================
@@ -1253,8 +1326,14 @@ module sdt_lane_group_tb;
   int pull_in_enables = 0;
   int pull_in_late    = 0;
   int pull_in_slowest = 0;
+  int pull_in_early   = 0;
 
-  task automatic pull_in_round(int round, real edge_position [LANE_COUNT], real jitter = JITTER_UI, int cycles = 60);
+  // Each lane gets a new stream of random data with a K28.5 every
+  // comma_period symbols and control_percent control symbols without a
+  // comma, and is enabled; with from_reset a core reset comes between.
+  task automatic pull_in_round(int round, real edge_position [LANE_COUNT], real jitter [LANE_COUNT],
+                               int cycles = 60, bit from_reset = 1'b0, int comma_period = 16,
+                               int control_percent = 0);
     sdt_source_random stream;
     int               latency;
     int               first;
@@ -1267,14 +1346,16 @@ module sdt_lane_group_tb;
     for (int l = 0; l < LANE_COUNT; l++) begin
       failures += lane_check[l].failures;
       @(negedge clk);
-      stream    = new("random data with commas", seed * 1000 + 4 * round + l, 0, 16, 0);
+      stream    = new("random data with commas", seed * 1000 + 4 * round + l, 0, comma_period, control_percent,
+                      1'b0);
       source[l] = stream;
-      gen[l]    = new($sformatf("gen%0d", l), stream, pull_in_rate, pull_in_ppm, jitter, edge_position[l],
+      gen[l]    = new($sformatf("gen%0d", l), stream, pull_in_rate, pull_in_ppm, jitter[l], edge_position[l],
                       seed * 7919 + 4 * round + l);
       lane_check[l] = new($sformatf("lane%0d", l), gen[l], N_TERMS, latency);
       lane_check[l].disable_lane(0);
       restarted[l]  = 1'b1;
     end
+    if (from_reset) reset_dut();
     run(5 + round % 7);
     for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
 
@@ -1296,6 +1377,7 @@ module sdt_lane_group_tb;
              l, round, edge_position[l]));
         continue;
       end
+      if (lane_check[l].early_locks != 0) pull_in_early++;
       if (lane_check[l].lock_cycle - lane_check[l].enable_ack > pull_in_slowest)
         pull_in_slowest = lane_check[l].lock_cycle - lane_check[l].enable_ack;
       first = lane_check[l].comma_from_word(lane_check[l].enable_ack + lane_check[l].hold_words + 1, 3, 1'b0);
@@ -1311,7 +1393,7 @@ module sdt_lane_group_tb;
     for (int l = 0; l < LANE_COUNT; l++)
       if (lane_check[l].unlocks != 0 || lane_check[l].code_errors_delivered != 0)
         fail($sformatf("lane %0d, round %0d, edges at %0.2f, %0.2f UI: %0d code errors and %0d unlocks on a clean stream",
-             l, round, edge_position[l], jitter, lane_check[l].code_errors_delivered, lane_check[l].unlocks));
+             l, round, edge_position[l], jitter[l], lane_check[l].code_errors_delivered, lane_check[l].unlocks));
   endtask
 
   // Another rate (+pull_rate=, +pull_ppm=, +pull_rounds=) characterizes the
@@ -1324,6 +1406,7 @@ module sdt_lane_group_tb;
   task automatic test_pull_in();
     sdt_random pick;
     real       edge_position [LANE_COUNT];
+    real       jitter [LANE_COUNT];
     real       unit;
     int        rounds;
     rounds = PULL_IN_ROUNDS;
@@ -1333,25 +1416,76 @@ module sdt_lane_group_tb;
     unit = real'(period_code(pull_in_rate)) / real'(1 << PERIOD_FRAC_BITS);
     pick = new(seed + 55);
 
-    for (int l = 0; l < LANE_COUNT; l++) edge_position[l] = real'(pick.range(0, 4));
-    pull_in_round(0, edge_position);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      edge_position[l] = real'(pick.range(0, 4));
+      jitter[l]        = JITTER_UI;
+    end
+    pull_in_round(0, edge_position, jitter);
     for (int round = 1; round <= rounds; round++) begin
       for (int l = 0; l < LANE_COUNT; l++) begin
         if (unit == 5.0) edge_position[l] += real'(pick.range(2, 3));
         else edge_position[l] += unit * (0.4 + 0.2 * pick.uniform());
         if (edge_position[l] >= unit) edge_position[l] -= unit;
       end
-      pull_in_round(round, edge_position);
+      pull_in_round(round, edge_position, jitter);
     end
 
     // A settled lane keeps its picks near the bit centres, so more jitter
     // than the tolerated figure still gives no error at any edge position.
     for (int round = 0; round < 2; round++) begin
-      for (int l = 0; l < LANE_COUNT; l++) edge_position[l] = real'((l + 2 * round) % 5);
-      pull_in_round(rounds + 1 + round, edge_position, 0.45, 600);
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        edge_position[l] = real'((l + 2 * round) % 5);
+        jitter[l]        = 0.45;
+      end
+      pull_in_round(rounds + 1 + round, edge_position, jitter, 600);
     end
     $display("pull-in at PERIOD 0x%04h, %0.0f ppm: %0d enables, %0d late, slowest lock %0d cycles after the enable",
              period_code(pull_in_rate), pull_in_ppm, pull_in_enables, pull_in_late, pull_in_slowest);
+  endtask
+
+  // Edges 0.30 to 0.45 samples before a sample instant at 5.0 samples a bit,
+  // each moved within 0.18 to 0.25 UI, K28.5 every 8 symbols with control
+  // symbols that hold no comma between. Even rounds enable after a core
+  // reset, from the loop's reset phase; odd rounds first lock each lane on
+  // a stream at a random phase and disable it. Each enable must lock on the
+  // third comma after the hold (+edge_rounds= sets the round count).
+  localparam int EDGE_ROUNDS = 400;
+
+  task automatic test_pull_in_near_edges();
+    sdt_random pick;
+    real       edge_position [LANE_COUNT];
+    real       jitter [LANE_COUNT];
+    int        rounds;
+    int        enables_before;
+    int        late_before;
+    int        early_before;
+    rounds = EDGE_ROUNDS;
+    void'($value$plusargs("edge_rounds=%d", rounds));
+    pick = new(seed + 91);
+    pull_in_rate   = 1.1;
+    pull_in_ppm    = 0.0;
+    enables_before = pull_in_enables;
+    late_before    = pull_in_late;
+    early_before   = pull_in_early;
+    watchdog_limit = cycle + WATCHDOG_CYCLES + 400 * rounds;
+
+    for (int round = 0; round < rounds; round++) begin
+      if (round % 2 == 1) begin
+        for (int l = 0; l < LANE_COUNT; l++) begin
+          edge_position[l] = 5.0 * pick.uniform();
+          jitter[l]        = 0.18 + 0.07 * pick.uniform();
+        end
+        pull_in_round(1000 + 2 * round, edge_position, jitter, 20, 1'b0, 8, 5);
+      end
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        edge_position[l] = real'(pick.range(0, 4)) + 0.55 + 0.15 * pick.uniform();
+        jitter[l]        = 0.18 + 0.07 * pick.uniform();
+      end
+      pull_in_round(1001 + 2 * round, edge_position, jitter, 20, round % 2 == 0, 8, 5);
+    end
+    $display("pull-in near the edges at PERIOD 0x%04h: %0d enables, %0d late, %0d early",
+             period_code(pull_in_rate), pull_in_enables - enables_before, pull_in_late - late_before,
+             pull_in_early - early_before);
   endtask
 
   task automatic test_registers();

@@ -470,23 +470,28 @@ package sdt_ref_pkg;
   class sdt_source_random extends sdt_symbol_source;
     int comma_period;
     int control_percent;
+    bit comma_controls;
 
     function new(string name, int unsigned seed, int preamble_symbols = 64,
-                 int comma_period = 8, int control_percent = 5);
+                 int comma_period = 8, int control_percent = 5, bit comma_controls = 1'b1);
       super.new(name, seed, preamble_symbols);
       this.comma_period    = comma_period;
       this.control_percent = control_percent;
+      this.comma_controls  = comma_controls;
     endfunction
 
     // K28.7 is left out because it forms commas across group boundaries.
+    // Without comma controls, K28.1 and K28.5 are left out too, so that the
+    // K28.5 of every comma_period-th symbol is the only comma.
     virtual function void produce(output bit [7:0] data, output bit k);
       bit [7:0] controls [11] = '{8'h1C, 8'h3C, 8'h5C, 8'h7C, 8'h9C, 8'hBC, 8'hDC,
                                    8'hF7, 8'hFB, 8'hFD, 8'hFE};
+      bit [7:0] plain [9]     = '{8'h1C, 8'h5C, 8'h7C, 8'h9C, 8'hDC, 8'hF7, 8'hFB, 8'hFD, 8'hFE};
       if (count % comma_period == 0) begin
         data = 8'hBC;
         k    = 1'b1;
       end else if (rng.range(0, 99) < control_percent) begin
-        data = controls[rng.range(0, 10)];
+        data = comma_controls ? controls[rng.range(0, 10)] : plain[rng.range(0, 8)];
         k    = 1'b1;
       end else begin
         data = random_data();
