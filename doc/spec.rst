@@ -149,10 +149,13 @@ The phase-select loop is the hardest path. The bit period is held as registered 
 (k = 0 to 10), so the loop is one adder, one compare against 40 and one select. The edge-based phase
 correction is computed from the previous cycle's edges and applied one cycle late, outside the loop, and
 is bounded to 1/8 sample per cycle so the pick count stays within 7 to 10 over the whole rate range (4.23
-to 5.50 samples per bit). A boundary slot whose early and late windows both see an edge makes the step
-the full late step, in that cycle and the next. Within the tolerated jitter this happens only while the
-picks sit on the bit edges, where the early and late votes balance, so the loop steps off the edges
-instead of wandering there. The gearbox pointer loop uses the registered pick count.
+to 5.50 samples per bit). A boundary slot whose early and late windows both see an edge shows that the
+picks lie within about half a sample of the bit edges, where the votes lean away from the nearer edge
+only weakly, and balance with the picks on the edges. Such a word starts or prolongs an escape: the full
+step in that cycle and the three after it, early if the votes lean early as the escape starts and late
+otherwise, in the same direction for as long as such words follow within those cycles. The loop so
+leaves the edges in one direction and then pulls in from either side. The gearbox pointer loop uses the
+registered pick count.
 
 The sequence engine keeps, for its current stage, the occurrences still needed and the cycles left. Both
 are loaded from the stage registers when the stage is entered and counted down, so completion and timeout
@@ -178,8 +181,8 @@ Jitter (UI)   1.0 Gb/s    1.0625 Gb/s  1.2288 Gb/s  1.25 Gb/s   1.3 Gb/s
 0.25          0           0            0            0           0
 0.35          0           0            0            0           0
 0.45          0           0            0            0           0
-0.50          0           0            0            1           0
-0.60          2           4            18           26          30
+0.50          0           0            0            0           0
+0.60          2           4            18           24          30
 ============  ==========  ===========  ===========  ==========  ==========
 
 A write that sets ``LANE_CTRL.ENABLE`` reaches the lane in the cycle of its ``cfg_ack``. The lane
@@ -189,11 +192,15 @@ lock stage works on a word six cycles after the word is at the sample pins, so a
 when the ten bits that start with it end in a word presented up to 42 cycles after the cycle of
 ``cfg_ack``. The unlocked rule of the interface specification applies from the next comma on, and the
 first symbol delivered is the third comma after that word. The loop pulls in from every start state,
-including picks on the bit edges at a whole number of samples per bit. In the sweep mode, 356 enables
-into a running 1000BASE-X idle stream at 0.25 UI, spread over the five rates, all locked on exactly that
-comma. The partition bench's disable runs make 344 enables at 5.0 samples per bit and 0.25 UI, each into
-a stream whose edges lie two or three samples from the last stream's, and every one locks on that comma,
-at most 110 cycles after the write.
+including picks on the bit edges at a whole number of samples per bit. In the sweep mode's idle runs
+(``+stream=idle``, three seeds of 30 rounds at 0.25 UI, spread over the five rates, each seed's rounds
+after the first into a running 1000BASE-X idle stream), all 360 enables locked on exactly that comma.
+The partition bench's two disable runs make 344 enables at 5.0 samples per bit and 0.25 UI, each into a
+stream whose edges lie two or three samples from the last stream's, and every one locks on that comma,
+at most 110 cycles after the write. They also make 4,800 enables at 5.0 samples per bit into streams
+whose edges lie 0.30 to 0.45 samples before a sample instant, with 0.18 to 0.25 UI of jitter and a K28.5
+every eight symbols, half of them after a core reset and half after a lock at a random phase, and every
+one locks on that comma, at most 80 cycles after the write.
 
 4. Deskew
 =========
@@ -426,28 +433,38 @@ it. Only the last two change the partition's synthesized netlist.
        edge, read back after the reset. ``top:event_log``: a dropped lower-word read between the lower
        and upper read of a kept entry. A bench monitor fails any ``aclk`` edge with ``aresetn`` low and
        a valid high.
-   * - The lane's comma search reports each comma in the word that holds its last bit, with the offset of
-       the oldest and of the newest comma of the word. A comma at another offset is charged to the code
-       group that holds its last bit, and each code group counts at most once towards the error count.
-       While unlocked, the commas of one word are taken in the order of their bits. Commas after the
-       group that unlocks a lane start the next count.
+   * - The lane's comma search charges a comma at another offset to the code group that holds its last
+       bit, and gives the lock count, in the word in which the ten bits that start with a comma end, the
+       offsets of the oldest and the newest such comma. Each code group counts at most once towards the
+       error count. While unlocked, the commas of one word are taken in the order of their bits. The
+       count towards a relock starts with the first comma whose last bit follows the group that unlocks
+       the lane, whether its ten bits end in the word of that group or in the next.
      - Simulation against the interface specification (section 4.2): a code error that holds a comma at
        another offset (0x29F) added two to the error count and unlocked a clean lane, and a K28.7 whose
        following data group puts a second comma across the boundary restarted the count instead of
-       locking when both commas ended in one word.
+       locking when both commas ended in one word. Later, a comma that ends at the last bit of the
+       unlocking group counted towards the relock where its ten bits ended in the next word, so the lane
+       relocked one comma early.
      - ``lane_group:errors``: D21.5 and four times 0x29F with four D21.5 each, at 8 and 9 bits a word
        in seven placements. ``lane_group:lock``: two K28.5 and a K28.7 followed by D12.5 or D3.5, with
-       both commas in one word and in two, and a relock after an unlock by a group that ends in a comma.
-   * - The lane's phase step is the full late step in the cycle after a word in which any boundary slot
-       had both its early and its late vote, and in the cycle after that.
+       both commas in one word and in two, a relock after an unlock by a group that ends in a comma, and
+       four 0x29F followed by three D21.5 after one extra bit each, 90 data groups and three K28.5 at the
+       comma's offset, at 8 and 9 bits a word in 32 placements, checked to relock on the third K28.5.
+   * - The lane's phase step is the full step of an escape in the cycle after a word in which any
+       boundary slot had both its early and its late vote, and in the three cycles after that, early if
+       the votes leaned early as the escape started and late otherwise, in one direction while such words
+       follow (section 3).
      - Simulation against the specification (section 3.1) and the interface specification (section 4.2):
        at 5.0 samples per bit with 0.25 UI of jitter and the new stream's edges on the old picks, about
        one enable in six locked one or more commas late, up to 365 cycles after the write in the
        partition bench and 532 cycles at the top, because the early and late votes balance with the
-       picks on the edges.
-     - ``lane_group:disable``: 172 enables a run at 5.0 samples per bit, each checked to lock on the third
-       comma after the hold, and two rounds at 0.45 UI that require the picks to stay near the bit
-       centres at every edge position
+       picks on the edges. A full late step in that case alone then worked against the loop's pull on one
+       side of an edge: with the edges 0.30 to 0.45 samples before a sample instant and 0.18 to 0.25 UI of
+       jitter, 14 of 4,800 enables in the partition bench locked one or more commas late.
+     - ``lane_group:disable``: 172 enables a run at 5.0 samples per bit with the edges on the samples and
+       2,400 with the edges 0.30 to 0.45 samples before them, from the reset phase and after a lock at a
+       random phase, each checked to lock on the third comma after the hold, and two rounds at 0.45 UI
+       that require the picks to stay near the bit centres at every edge position
 
 The event log's worst setup path on the same database, -0.358 ns from the SRAM's ``A_DOUT`` to
 ``u_event_log/entry``, comes from the SRAM's clock arriving 1.1 ns after that of the entry registers, not

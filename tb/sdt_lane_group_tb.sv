@@ -1459,6 +1459,7 @@ module sdt_lane_group_tb;
     int        enables_before;
     int        late_before;
     int        early_before;
+    int        slowest_before;
     rounds = EDGE_ROUNDS;
     void'($value$plusargs("edge_rounds=%d", rounds));
     pick = new(seed + 91);
@@ -1467,6 +1468,8 @@ module sdt_lane_group_tb;
     enables_before = pull_in_enables;
     late_before    = pull_in_late;
     early_before   = pull_in_early;
+    slowest_before = pull_in_slowest;
+    pull_in_slowest = 0;
     watchdog_limit = cycle + WATCHDOG_CYCLES + 400 * rounds;
 
     for (int round = 0; round < rounds; round++) begin
@@ -1483,9 +1486,10 @@ module sdt_lane_group_tb;
       end
       pull_in_round(1001 + 2 * round, edge_position, jitter, 20, round % 2 == 0, 8, 5);
     end
-    $display("pull-in near the edges at PERIOD 0x%04h: %0d enables, %0d late, %0d early",
+    $display("pull-in near the edges at PERIOD 0x%04h: %0d enables, %0d late, %0d early, slowest lock %0d cycles after the enable",
              period_code(pull_in_rate), pull_in_enables - enables_before, pull_in_late - late_before,
-             pull_in_early - early_before);
+             pull_in_early - early_before, pull_in_slowest);
+    if (slowest_before > pull_in_slowest) pull_in_slowest = slowest_before;
   endtask
 
   task automatic test_registers();
