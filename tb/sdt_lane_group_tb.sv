@@ -877,6 +877,7 @@ module sdt_lane_group_tb;
     check_comma_pair_lock();
     check_comma_after_unlock();
     check_comma_of_unlocking_group();
+    check_comma_pair_after_unlock();
   endtask
 
   // Two K28.5 at one offset, then K28.7 and a data group that puts a second
@@ -1060,6 +1061,115 @@ module sdt_lane_group_tb;
              next_word, same_word);
     if (next_word == 0 || same_word == 0)
       fail("the comma of the unlocking group was not tried with its ten bits ending in the next word and in the same word");
+  endtask
+
+  // The unlock of check_comma_after_unlock with a K28.5 right after the
+  // five inserted bits, so that its comma, ten bits after the comma that
+  // straddles the end of the unlocking group, is the second of the next
+  // count. Placements are counted where the straddling comma ends in the
+  // word of the unlocking group and the K28.5 ends at the last bit of the
+  // next word with the new alignment at ALIGN 0, where the count takes the
+  // K28.5 as the oldest comma of that word at the count's offset. The unlock
+  // moves the alignment by five bits, so a lane locked at an ALIGN other
+  // than 5 slips its stream by one bit, and the lead before the errors is
+  // chosen from the bit centres so that the words fall as required. Every
+  // lane must reach such a placement.
+  // Bit i's undisturbed centre in samples, as the generator places it, and
+  // whether the words fall as above around an unlocking group that ends at
+  // bit u, each bit at least the generator's boundary margin from a word
+  // boundary (half a sample before a word's first sample)
+  function automatic real centre_of(int l, int i);
+    return gen[l].phase + (real'(i) + 0.5) * gen[l].unit_interval;
+  endfunction
+
+  function automatic bit pair_placed(int l, int u);
+    int  w;
+    real first;
+    real second;
+    w      = $rtoi(centre_of(l, u) + 0.5) / WORD_SAMPLES;
+    first  = real'((w + 1) * WORD_SAMPLES) - 0.5;
+    second = real'((w + 2) * WORD_SAMPLES) - 0.5;
+    return centre_of(l, u + 5) + gen[l].boundary_margin <= first &&
+           centre_of(l, u + 15) >= first + gen[l].boundary_margin &&
+           centre_of(l, u + 15) + gen[l].boundary_margin <= second &&
+           centre_of(l, u + 16) >= second + gen[l].boundary_margin;
+  endfunction
+
+  task automatic check_comma_pair_after_unlock();
+    localparam bit [9:0] PLAIN_ERROR    = 10'h1DD;
+    localparam bit [9:0] LAST_ERROR     = 10'h3D8;
+    localparam real      PAIR_RATES [2] = '{1.1, 1.2375};
+    sdt_source_1000basex pair_source [LANE_COUNT];
+    bit                  lock;
+    bit [3:0]            align;
+    bit [7:0]            count;
+    bit                  injected [LANE_COUNT];
+    int                  unlock_at [LANE_COUNT];
+    int                  locks_before [LANE_COUNT];
+    int                  hits [LANE_COUNT];
+    int                  tries;
+    int                  reached;
+    int                  u;
+    int                  lead;
+
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      disable_lane(l);
+      pair_source[l] = new("1000BASE-X idle", seed * 50 + l);
+      replace_lane(l, pair_source[l], PAIR_RATES[l % 2], (l < 2) ? 60.0 : -60.0, 0.05, 0.0,
+                   real'((seed * 3 + l * 17) % 40) / 8.0);
+      hits[l] = 0;
+    end
+    for (int l = 0; l < LANE_COUNT; l++) enable_lane(l);
+    wait_locked(4'hF);
+    run(40);
+
+    tries = 0;
+    for (int round = 0; round < 120; round++) begin
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        injected[l] = 1'b0;
+        if (hits[l] != 0) continue;
+        read_status(l, lock, align, count);
+        if (!lock) continue;
+        if (align != 4'd5) begin
+          gen[l].slip();
+          continue;
+        end
+        lead = 0;
+        for (int k = 9; k >= 0; k--)
+          if (pair_placed(l, gen[l].bit_value.size() + 10 * k + 39)) lead = k;
+        locks_before[l] = lane_check[l].locks;
+        unlock_at[l]    = gen[l].tx.size() + lead + 3;
+        repeat (lead + 4) pair_source[l].insert(8'hB5, 1'b0);
+        pair_source[l].insert(8'hBC, 1'b1);
+        for (int i = 0; i < 3; i++) gen[l].send_code_at(lead + i, PLAIN_ERROR);
+        gen[l].send_code_at(lead + 3, LAST_ERROR);
+        gen[l].send_bits_at(lead + 4, 10'b00101, 5);
+        injected[l] = 1'b1;
+        tries++;
+      end
+      run(120);
+      reached = 0;
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        if (injected[l]) begin
+          if (lane_check[l].locks != locks_before[l] + 1)
+            fail($sformatf("lane %0d round %0d: %0d locks after the unlock at symbol %0d, expected one", l, round,
+                 lane_check[l].locks - locks_before[l], unlock_at[l]));
+          u = gen[l].tx[unlock_at[l]].first_bit + 9;
+          if (gen[l].bit_centre[u] != $rtoi(centre_of(l, u) + 0.5))
+            fail($sformatf("lane %0d round %0d: bit %0d centred at sample %0d, expected %0.1f", l, round, u,
+                 gen[l].bit_centre[u], centre_of(l, u)));
+          read_status(l, lock, align, count);
+          if (lock && align == 4'd0 && pair_placed(l, u)) hits[l]++;
+        end
+        if (hits[l] != 0) reached++;
+      end
+      if (reached == LANE_COUNT) break;
+    end
+    run(20);
+    $display("second comma after an unlock at the last bit of a word: %0d, %0d, %0d and %0d placements on lanes 0 to 3 in %0d tries",
+             hits[0], hits[1], hits[2], hits[3], tries);
+    for (int l = 0; l < LANE_COUNT; l++)
+      if (hits[l] == 0) fail($sformatf("lane %0d: no unlock placed its second comma at the last bit of the next word", l));
   endtask
 
   task automatic test_errors();
