@@ -4279,8 +4279,9 @@ module sdt_top_tb;
     wait_lock(16'hFFFF);
 
     // Relock after an unlock with a comma at another offset behind the
-    // unlocking group
+    // unlocking group, and after one whose comma ends at its last bit
     relock_after_unlock();
+    relock_after_owned_comma();
 
     // Each partition as a group aligns on its marker. Groups are restarted
     // only while their link sends no marker, because a restart that falls
@@ -4311,6 +4312,110 @@ module sdt_top_tb;
       expect_rd(A_GROUP_STATUS, 32'd0, 32'(1) << g, $sformatf("group %0d after lane 0 lost lock, no marker since", g));
       lane_enable(0, 1'b1);
     end
+  endtask
+
+  // Four 0x29F (1010011111) unlock a lane. The fourth one's comma ends at
+  // its own last bit, so it belongs to the unlocking group and does not
+  // count. Three D21.5, each after one bit that repeats the complement of
+  // the bit before it, move the boundary to that comma's offset, and 90
+  // D21.5 and three K28.5 at that offset follow, with one to four D21.5
+  // between them, so the lane relocks on the third K28.5. All are codes
+  // sent in place of the stream's symbols, so the lane keeps its place in
+  // its partition's stream (the first unbalanced symbol after them may
+  // carry a disparity error, which neither stage counts). Each lane is tried with the ten bits that start that
+  // comma ending in the word after its last bit, where the comma reaches
+  // the lock count only after the unlock. Stage 0 waits for the three
+  // delivered code errors and stage 1 for the first field with the relock
+  // symbol oldest.
+  task automatic relock_after_owned_comma();
+    localparam bit [9:0]    COMMA_ERROR = 10'h29F;
+    localparam bit [9:0]    D215        = 10'h2AA;
+    localparam bit [9:0]    K285_MINUS  = 10'h0FA;
+    localparam logic [31:0] K285_VALUE  = 32'hBC00_0000;
+    localparam logic [31:0] K285_MASK   = 32'hFF00_0000;
+    localparam logic [31:0] K285_K      = 32'h0000_0808;
+    sdt_sample_gen g;
+    hits_t         hits;
+    int            lead;
+    int            unlock_at;
+    int            last;
+    int            relock;
+    int            placements;
+    int            next;
+    longint        start;
+
+    for (int l = 0; l < 16; l++) set_term(l, 0, K285_VALUE, K285_MASK, K285_K);
+    set_stage(0, '0, 32'd0, 3, 0, 1'b0);
+    set_stage(1, '0, 32'd0, 1, 0, 1'b0);
+    set_seq_cfg(1, 1'b0, 1'b0);
+
+    placements = 0;
+    for (int l = 0; l < 16; l++) begin
+      g = gen[l];
+      wr(a_stage(0, ST_ERR_MASK), 32'(1) << l);
+      hits = hit_bit(l, 0);
+      wr(a_stage(1, ST_HIT_MASK0), hits[31:0]);
+      arm();
+      clocks(40);
+      clear_events();
+
+      // Earliest fourth error whose comma's ten bits end in the next word,
+      // with the word boundary one bit after the comma's last bit
+      lead = -1;
+      for (int offset = 0; offset < 16 && lead < 0; offset++) begin
+        last = g.bit_value.size() + 10 * (offset + 3) + 9;
+        if (planned_bit_word(g, last) == planned_bit_word(g, last + 1) &&
+            planned_bit_word(g, last + 1) != planned_bit_word(g, last + 2)) lead = offset;
+      end
+      if (lead < 0) begin
+        disarm();
+        continue;
+      end
+      placements++;
+      unlock_at = g.tx.size() + lead + 3;
+      for (int i = 0; i < 4; i++) g.send_code_at(lead + i, COMMA_ERROR);
+      for (int i = 4; i < 97; i++) g.send_code_at(lead + i, D215);
+      next = lead + 97;
+      for (int i = 0; i < 3; i++) begin
+        g.send_code_at(next, K285_MINUS);
+        next += (i < 2) ? 2 + (l + i) % 4 : 1;
+        for (int j = next - ((i < 2) ? 1 + (l + i) % 4 : 0); j < next; j++) g.send_code_at(j, D215);
+      end
+      g.send_bits_at(lead + 4, 10'b0, 1);
+      g.send_bits_at(lead + 5, 10'b1, 1);
+      g.send_bits_at(lead + 6, 10'b1, 1);
+
+      // Relock symbol from the bits as sent
+      start  = cycle;
+      relock = -1;
+      while (relock < 0 || g.tx.size() <= relock + 3) begin
+        clocks(4);
+        if (g.tx.size() > unlock_at) relock = relock_symbol(g, g.tx[unlock_at].first_bit + 9);
+        if (cycle - start > 600) break;
+      end
+      last = g.tx[unlock_at].first_bit + 9;
+      if (g.tx[unlock_at].code != COMMA_ERROR || !g.comma_ends(last))
+        fail($sformatf("lane %0d: symbol %0d is not a 0x29F with its comma at its last bit", l, unlock_at));
+      if (relock < 0 || g.tx[relock].code != K285_MINUS) begin
+        fail($sformatf("lane %0d: no K28.5 relock symbol after symbol %0d", l, unlock_at));
+        disarm();
+        continue;
+      end
+
+      expected.delete();
+      expect_pattern(16'(1 << l), relock + 3);
+      wait_cycle(g.tx[relock + 3].last_word + LATENCY_MAX + 4);
+      if (trig_cycles.size() == 0) disarm();
+      check_triggers($sformatf("lane %0d unlocked by its comma at symbol %0d, relock at symbol %0d", l, unlock_at, relock));
+    end
+    $display("relock after an unlock by a group that ends in a comma: %0d lanes with its ten bits ending in the next word",
+             placements);
+    if (placements < 12) fail($sformatf("only %0d lanes had the unlocking comma's ten bits end in the next word", placements));
+    for (int l = 0; l < 16; l++) set_term(l, 0, 32'd0, 32'd0, 32'd0);
+    set_stage(0, '0, 32'd0, 1, 0, 1'b0);
+    set_stage(1, '0, 32'd0, 1, 0, 1'b0);
+    expected.delete();
+    clear_events();
   endtask
 
   // --------------------------------------------------------------------------
