@@ -4314,6 +4314,24 @@ module sdt_top_tb;
     end
   endtask
 
+  // Whether the word boundary falls right after bit last + j, and the
+  // number of bits in the word that holds bit b, for bits not yet sent
+  function automatic bit owned_comma_placed(sdt_sample_gen g, int last, int j);
+    for (int b = last; b < last + j; b++)
+      if (planned_bit_word(g, b + 1) != planned_bit_word(g, last)) return 1'b0;
+    return planned_bit_word(g, last + j + 1) != planned_bit_word(g, last);
+  endfunction
+
+  function automatic int planned_word_bits(sdt_sample_gen g, int b);
+    int count;
+    count = planned_bit_place(g, b) + 1;
+    while (planned_bit_word(g, b + 1) == planned_bit_word(g, b)) begin
+      b++;
+      count++;
+    end
+    return count;
+  endfunction
+
   // Four 0x29F (1010011111) unlock a lane. The fourth one's comma ends at
   // its own last bit, so it belongs to the unlocking group and does not
   // count. Three D21.5, each after one bit that repeats the complement of
@@ -4324,9 +4342,12 @@ module sdt_top_tb;
   // its partition's stream (the first unbalanced symbol after them may
   // carry a disparity error, which neither stage counts). Each lane is tried with the ten bits that start that
   // comma ending in the word after its last bit, where the comma reaches
-  // the lock count only after the unlock. Stage 0 waits for the three
-  // delivered code errors and stage 1 for the first field with the relock
-  // symbol oldest.
+  // the lock count only after the unlock, first at 1.25 Gb/s (9 and 10
+  // bits a word) and then, with every lane started again on its
+  // partition's stream, at 1.0625 Gb/s (7 and 8 bits a word), after which
+  // the lanes return to 1.25 Gb/s. Stage 0 waits for the three delivered
+  // code errors and stage 1 for the first field with the relock symbol
+  // oldest.
   task automatic relock_after_owned_comma();
     localparam bit [9:0]    COMMA_ERROR = 10'h29F;
     localparam bit [9:0]    D215        = 10'h2AA;
@@ -4334,6 +4355,7 @@ module sdt_top_tb;
     localparam logic [31:0] K285_VALUE  = 32'hBC00_0000;
     localparam logic [31:0] K285_MASK   = 32'hFF00_0000;
     localparam logic [31:0] K285_K      = 32'h0000_0808;
+    localparam real         RATES [2]   = '{1.25, 1.0625};
     sdt_sample_gen g;
     hits_t         hits;
     int            lead;
@@ -4349,6 +4371,14 @@ module sdt_top_tb;
     set_stage(1, '0, 32'd0, 1, 0, 1'b0);
     set_seq_cfg(1, 1'b0, 1'b0);
 
+    for (int pass = 0; pass < 2; pass++) begin
+    if (pass == 1) begin
+      enable_all_lanes(1'b0);
+      for (int l = 0; l < 16; l++) lane_start(l, partition_stream[l / 4], RATES[1], 0.0, 0.0, random_phase());
+      enable_all_lanes(1'b1);
+      wait_lock(16'hFFFF);
+      clocks(60);
+    end
     placements = 0;
     for (int l = 0; l < 16; l++) begin
       g = gen[l];
@@ -4360,13 +4390,16 @@ module sdt_top_tb;
       clear_events();
 
       // Earliest fourth error whose comma's ten bits end in the next word,
-      // with the word boundary one bit after the comma's last bit
+      // with the word boundary 1 + (l + pass) % 3 bits after the comma's
+      // last bit and, where one comes within 24 symbols, a next word of the
+      // lane's turn of its two bit counts
       lead = -1;
-      for (int offset = 0; offset < 16 && lead < 0; offset++) begin
-        last = g.bit_value.size() + 10 * (offset + 3) + 9;
-        if (planned_bit_word(g, last) == planned_bit_word(g, last + 1) &&
-            planned_bit_word(g, last + 1) != planned_bit_word(g, last + 2)) lead = offset;
-      end
+      for (int exact = 1; exact >= 0 && lead < 0; exact--)
+        for (int offset = 0; offset < 24 && lead < 0; offset++) begin
+          last = g.bit_value.size() + 10 * (offset + 3) + 9;
+          if (owned_comma_placed(g, last, (l + pass) % 3) &&
+              (!exact || planned_word_bits(g, last + (l + pass) % 3 + 1) % 2 == l % 2)) lead = offset;
+        end
       if (lead < 0) begin
         disarm();
         continue;
@@ -4408,9 +4441,17 @@ module sdt_top_tb;
       if (trig_cycles.size() == 0) disarm();
       check_triggers($sformatf("lane %0d unlocked by its comma at symbol %0d, relock at symbol %0d", l, unlock_at, relock));
     end
-    $display("relock after an unlock by a group that ends in a comma: %0d lanes with its ten bits ending in the next word",
-             placements);
-    if (placements < 12) fail($sformatf("only %0d lanes had the unlocking comma's ten bits end in the next word", placements));
+    $display("relock after an unlock by a group that ends in a comma at %0.4f Gb/s: %0d lanes with its ten bits ending in the next word",
+             RATES[pass], placements);
+    if (placements < 12)
+      fail($sformatf("only %0d lanes at %0.4f Gb/s had the unlocking comma's ten bits end in the next word", placements,
+           RATES[pass]));
+    end
+    enable_all_lanes(1'b0);
+    start_partition_lanes();
+    enable_all_lanes(1'b1);
+    wait_lock(16'hFFFF);
+    clocks(60);
     for (int l = 0; l < 16; l++) set_term(l, 0, 32'd0, 32'd0, 32'd0);
     set_stage(0, '0, 32'd0, 1, 0, 1'b0);
     set_stage(1, '0, 32'd0, 1, 0, 1'b0);
