@@ -1,18 +1,18 @@
 name,figure,value
 sdt_lane_group,bench_partition_latency_cycles,8
 sdt_lane_group,bench_symbol_throughput_pct,100
-sdt_lane_group,cell_area_um2,376733
-sdt_lane_group,core_area_um2,1.02503e+06
-sdt_lane_group,die_area_um2,1.03805e+06
+sdt_lane_group,cell_area_um2,386023
+sdt_lane_group,core_area_um2,1.04235e+06
+sdt_lane_group,die_area_um2,1.05548e+06
 sdt_lane_group,excepted_endpoints,8
 sdt_lane_group,exceptions,6
-sdt_lane_group,hold_slack_ns,0.068601
+sdt_lane_group,hold_slack_ns,0.081574
 sdt_lane_group,period_ns,7.2727
-sdt_lane_group,power_mw,44.5331
-sdt_lane_group,setup_slack_ns,0.004025
-sdt_lane_group,synth_cells,20770
-sdt_lane_group,timed_endpoints,15788
-sdt_lane_group,wire_length_um,997555
+sdt_lane_group,power_mw,45.6881
+sdt_lane_group,setup_slack_ns,0.573976
+sdt_lane_group,synth_cells,21275
+sdt_lane_group,timed_endpoints,16196
+sdt_lane_group,wire_length_um,1.0116e+06
 sdt_top,bench_symbol_throughput_pct,100
 sdt_top,bench_trigger_latency_cycles,15
 sdt_top,bench_trigger_latency_spread_cycles,0
