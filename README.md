@@ -9,20 +9,19 @@ lane-group partitions (`sdt_lane_group`) sit under the top (`sdt_top`), with nin
 
 ![sdt_lane_group routed](runs/sdt_lane_group_routed.png) ![sdt_top after its detailed route](runs/sdt_top_run41_detail_route.png)
 
-The routed partition `sdt_lane_group` (run 38) and the top of run 41 after its detailed route, before its ECO, are
+The routed partition `sdt_lane_group` (run 42) and the top of run 41 after its detailed route, before its ECO, are
 shown above, cells coloured by unit; that database's placement density and routing usage map is in
 `runs/sdt_top_run41_heatmap.png`. Run 30's final top, before the repairs, is in `runs/sdt_top_routed.png` and
-`runs/sdt_top_heatmap.png`. Runs 38 and 41 are built from the RTL with the lane's lock and phase repairs and the AXI4-Lite slave's repair (specification,
-section 9.1) and from the constraints that time the scan ports in the shift mode. The partition gives
-**SIGNOFF PASS** on run 38 (record 3.53, `runs/sdt_lane_group_signoff.rpt`), with setup met by 0.004 ns
-and hold by 0.069 ns, and wrote the partition's row of `runs/signoff.csv`. The top of the repaired RTL, run 41 on run 38's
-partition, routed without overflow and without detailed-route or antenna violations. On the flow's own
-extraction of that database setup reads -0.864 ns (TNS -20.501 ns), on the bridge's decode paths through
-1.9 mm nets and a hold gate that the extraction does not need, and hold -0.050 ns. The ECO now removes
-such hold gates and puts repeaters on long nets of setup and slew misses (commits abe18ae and a607f05).
-The ECO's first pass (commit a607f05) was still in its reroute at this stop, at 419
-violations after ten iterations. The top is not signed off on the repaired RTL, and its own checks were
-not run on it (records 3.54 and 3.55). The project's own checks do not all pass (listed under Open), so release 1.0 is not made.
+`runs/sdt_top_heatmap.png`. Run 42 is built from main's RTL: the lane's lock and phase repairs with the
+phase loop's escape from the bit edges and the relock count after an unlocking group (commit 4026198),
+and the AXI4-Lite slave's repair (specification, section 9.1), with the constraints that time the scan
+ports in the shift mode. Its partition gives **SIGNOFF PASS** (record 3.56,
+`runs/sdt_lane_group_signoff.rpt`), with setup met by 0.574 ns and hold by 0.082 ns, and wrote the
+partition's rows of `runs/signoff.csv`. The top of run 42 is routed on that partition and had not
+reached its ECO at this stop; its outline, 5,361,733 um2, lies over the die-area goal of 5,300,000 um2
+(signoff/pending). The top is not signed off on main's RTL, and its own checks were not run on it. Run
+41, the top on run 38's partition of the RTL before commit 4026198, is in its ECO (records 3.55 and
+3.56). The project's own checks do not all pass (listed under Open), so release 1.0 is not made.
 
 The layout before these repairs, run 13's partition and run 30's top, gave SIGNOFF PASS at both levels
 and was rebuilt byte for byte by `make signoff` from commit a136f1b (record 3.49). Its RTL and
@@ -38,33 +37,33 @@ The table lists each target of the specification with its measured figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run with `--record` (`runs/sdt_lane_group_signoff.rpt`) | run 38, RTL and flow of commit 018468d (record 3.53) |
-| Sign-off, top | SIGNOFF PASS | not run on the repaired RTL: run 41 was in its ECO at this stop. Run 30, the top before the repairs, gave SIGNOFF PASS (`runs/sdt_top_signoff.rpt`, record 3.47) | run 41 (record 3.55) |
-| Setup, slow corner, partition | 0 ns | +0.004 ns (sign-off, extracted, maximum RC) | run 38 |
-| Hold, fast corner, partition | 0 ns | +0.069 ns (sign-off, extracted, minimum RC) | run 38 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run with `--record` (`runs/sdt_lane_group_signoff.rpt`) | run 42, RTL of commit 4026198, flow of commit c48db15, signed off at commit d08fc14 (record 3.56) |
+| Sign-off, top | SIGNOFF PASS | not run on main's RTL: run 42 had not reached its ECO at this stop. Run 30, the top before the repairs, gave SIGNOFF PASS (`runs/sdt_top_signoff.rpt`, record 3.47) | run 42 (record 3.56) |
+| Setup, slow corner, partition | 0 ns | +0.574 ns (sign-off, extracted, maximum RC) | run 42 |
+| Hold, fast corner, partition | 0 ns | +0.082 ns (sign-off, extracted, minimum RC) | run 42 |
 | Setup, slow corner, top | 0 ns | -0.864 ns (TNS -20.501 ns, 46 endpoints) on the flow's own extraction of the detailed route, before the ECO, on the bridge's decode from `access_address`; -0.261 ns on the global route's estimate. Run 30: +0.162 ns (sign-off) | run 41 after its detailed route (record 3.55) |
 | Hold, top | 0 ns | -0.050 ns on the flow's own extraction of the detailed route, before the ECO; -0.075 ns on the global route's estimate. Run 30: +0.085 ns (sign-off) | run 41 after its detailed route (record 3.55) |
 | Clock slew, top | at most 150 ps at the typical corner | not read by sign-off on run 41; the ECO's first pass found three leaf nets from 158.3 to 240.8 ps at the typical corner on its extraction and mended them on its estimate. Run 30: 144.4 ps (sign-off) | run 41 after its detailed route |
 | Port skew, top | within 500 ps of the mean at every corner | not read on run 41. Run 30: 0.423 ns (sign-off) | run 41 |
 | Flat timing across the hierarchy | met in both modes | not read on the repaired RTL. Run 30: functional setup -0.068 ns on a scan input path whose setup is now false in that mode (integration notes, section 3) | run 41 |
-| Static IR drop, partition | 1.5% | 0.079% (sign-off) | run 38 |
+| Static IR drop, partition | 1.5% | 0.088% (sign-off) | run 42 |
 | Static IR drop, top | 1.5% | not read on run 41. Run 30: 0.190% (sign-off) | run 41 |
-| Partition cells | ceiling 34,000, about 17,000 planned | 20,770 synthesized, 24,480 placed with tree and repair | run 38 |
+| Partition cells | ceiling 34,000, about 17,000 planned | 21,275 synthesized, 24,996 routed with tree, repair and diodes | run 42 |
 | Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,292 synthesized, which the sign-off size check holds to the ceiling, and 26,173 with tree, repair and diodes after the detailed route | run 41 |
-| Utilization at sizing | 54% | partition 54%, 55.54% routed (run 38); top 54% at sizing, routed figure not read by `make measure` (run 41) | runs 38 and 41 |
-| Die area | partition at most 1,060,000 um2, top at most 5,300,000 um2 | partition 1,038,050 um2 (1,158.72 by 895.86 um, run 38); top 5,290,290 um2 (1,384.32 by 3,821.58 um) | runs 38 to 41 |
-| Partition aspect ratio | 1.3 | 1.30 (core 1,153.92 by 888.30 um) | run 38 |
-| Channels between partitions | at most 25 um | 20.16 um | runs 14 to 41 |
-| Global route overflow, top | 0 | 0 on run 41 with 20% of Metal2 and Metal3 held back, where 30% gave 175 and 25% gave 9; 495 in run 37, 27,844 in run 39 and 8,512 in run 40 (GRT-0116); 0 in runs 14 to 16, 19 to 21, 23, 24, 28, 29, 31 and 35 | runs 14 to 41 |
-| Symbol throughput | 100% | 100% at both levels | sign-off benches of runs 38 and 41 |
+| Utilization at sizing | 54% | partition 54%, 55.50% routed (run 42); top 54% at sizing, routed figure not read by `make measure` | runs 41 and 42 |
+| Die area | partition at most 1,060,000 um2, top at most 5,300,000 um2 | partition 1,055,480 um2 (1,168.32 by 903.42 um, run 42); top 5,361,733 um2 (1,392.00 by 3,851.82 um, run 42), over the goal (signoff/pending); run 41, on run 38's partition of 1,038,050 um2, 5,290,290 um2 | runs 41 and 42 |
+| Partition aspect ratio | 1.3 | 1.30 (core 1,163.52 by 895.86 um) | run 42 |
+| Channels between partitions | at most 25 um | 20.16 um | runs 14 to 42 |
+| Global route overflow, top | 0 | 0 on runs 41 and 42 with 20% of Metal2 and Metal3 held back, where 30% gave 175 and 25% gave 9 on run 41; 495 in run 37, 27,844 in run 39 and 8,512 in run 40 (GRT-0116); 0 in runs 14 to 16, 19 to 21, 23, 24, 28, 29, 31 and 35 | runs 14 to 42 |
+| Symbol throughput | 100% | 100% at both levels | sign-off bench of run 42's partition; top bench of commit 97ce50b |
 | Trigger latency beyond deskew | at most 18 cycles | 15 cycles, constant | top bench of commit 018468d and later |
 | Trigger latency spread | 0 | 0 | top bench of commit 018468d and later |
-| Coverage, partition | 90% lines and branches | 100% lines, 99.57% branches | sign-off of run 38 |
-| Mutants, partition | 85% and 70% | 100% (30 of 30) and 100% | sign-off of run 38 |
-| Coverage, top | 90% lines and branches | 99.83% lines, 99.54% branches | `make ci` on commit d97e2b8 |
-| Mutants, top | 85% and 70% | 96.7% (29 of 30) and 100% | `make ci` on commit d97e2b8 |
+| Coverage, partition | 90% lines and branches | 100% lines, 99.62% branches | sign-off of run 42 |
+| Mutants, partition | 85% and 70% | 100% (30 of 30) and 100% | sign-off of run 42 |
+| Coverage, top | 90% lines and branches | 99.84% lines, 99.57% branches | `signoff run signoff/sdt_top.toml --only lock,design,bench,coverage,mutants` on commit 97ce50b |
+| Mutants, top | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20) | the same run on commit 97ce50b |
 | Aclk to clk skew at the bridge | at most 150 ps | 0.644 ns on the flow's own extraction of run 41's detailed route, as the ECO reads it before its repairs (`u_axi_slave/request_data[4]` to `u_reg_bridge/cfg_wdata[4]`); 0.559 ns by `scripts/bridge_skew.tcl` on the global route's estimate. Run 30: 0.482 ns on the final database | run 41 (record 3.55) |
-| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.3%, +1.6% and -0.2% and wire delay -6.9%, -0.7% and -2.8% at placement, tree and global route, 54.0% to 57.7% of nets within 15% in capacitance and 28.3% to 44.9% in wire delay (run 38); top: not read on run 41; on run 30, before the repairs, capacitance -0.8%, +1.3% and -1.2% and wire delay -5.4%, -4.0% and -6.3%, at nominal RC | runs 38 and 41 |
+| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.4%, +1.5% and -0.3% and wire delay -6.9%, -0.3% and -2.9% at placement, tree and global route, 55.7% to 59.0% of nets within 15% in capacitance and 28.5% to 46.2% in wire delay (run 42); top: not read on runs 41 and 42; on run 30, before the repairs, capacitance -0.8%, +1.3% and -1.2% and wire delay -5.4%, -4.0% and -6.3%, at nominal RC | run 42 |
 
 ## Closed and open
 
@@ -83,12 +82,12 @@ at each corner's RC as sign-off reads it, the definition of the parasitic correl
 section 10) with its causes measured at both levels, and the cell lists checked on every netlist that
 synthesis and the layout stages write (`make netlist-checks`).
 
-The three RTL repairs, each with bench checks that fail on the RTL before it (records 3.52 and 3.53):
+The RTL repairs, each with bench checks that fail on the RTL before it (records 3.52, 3.53 and 3.56):
 
 | Repair | Rule | Bench checks |
 |---|---|---|
-| The lane's comma search reports each comma in the word of its last bit, charges a comma at another offset to the code group that holds that bit, and takes the commas of one word in the order of their bits | interface specification, section 4.2 | partition `errors` (0x29F among D21.5 at 8 and 9 bits a word) and `lock` (K28.7 with a second comma across the boundary, relock after an unlock); top `lane_errors` (relock on every lane) |
-| The lane's phase step is the full late step for a word in which a boundary slot votes both ways, and for the next word | specification, section 3.1; interface specification, section 4.2 | partition `disable`: 344 enables at 5.0 samples a bit and 0.25 UI with the edges on the old picks, each locked on the third comma after the hold |
+| The lane's comma search charges a comma at another offset to the code group that holds its last bit, takes the commas of one word in the order of their bits, and after an unlock counts only commas whose last bit follows the unlocking group | interface specification, section 4.2 | partition `errors` (0x29F among D21.5 at 8 and 9 bits a word) and `lock` (K28.7 with a second comma across the boundary, relocks after an unlock, four 0x29F before three K28.5 at the comma's offset in 32 placements, a relock's second comma at the last bit of a word); top `lane_errors` (relocks on every lane, after four 0x29F at 1.25 and 1.0625 Gb/s) |
+| The lane's phase loop takes an escape of four full steps for a word in which a boundary slot votes both ways, early if the votes lean early as it starts and late otherwise, in one direction while such words follow | specification, section 3.1; interface specification, section 4.2 | partition `disable`: 344 enables at 5.0 samples a bit and 0.25 UI with the edges on the old picks and 4,800 with the edges 0.30 to 0.45 samples before a sample instant and 0.18 to 0.25 UI, after a core reset and after a lock at a random phase, each locked on the third comma after the hold |
 | The AXI4-Lite slave takes a transfer only at an `aclk` edge with its valids and readies high | AMBA AXI A3.2.1; interface specification, section 1.2 | top `resets` (writes dropped by `aresetn` at their ready edge) and `event_log` (a dropped read between the two reads of a kept entry), and a monitor of the valids in reset |
 
 The scan ports' setup paths are false in the functional mode, where `scan_en` is 0 by case analysis, and
@@ -97,16 +96,15 @@ their budgets apply in the shift mode, with every hold check kept (integration n
 Open, each listed in `signoff/pending` with its figure:
 
 - Release 1.0 is not made, because the project's own checks below do not all pass. The release bars
-  were last run on run 13's partition and run 30's top (record 3.48) and not on runs 38 and 41.
-- The top of the repaired RTL is not signed off. Run 41 routed without violations, and its extraction
-  reads -0.864 ns of setup and -0.050 ns of hold before the ECO (record 3.55). The ECO's first pass was
-  still in its reroute at this stop. Its second and third ECO passes, fill, final stage, GDS, sign-off,
-  `make measure` and `make flat` were not reached. Each ECO pass now has a stamp of its own (commit
-  52665d0). `make signoff` rebuilds the run.
-- The partition meets setup by 4 ps at sign-off (run 38). Its reset recovery and clock-gate enable paths
-  from `rst_n` miss by 0.041 ns in its own flat timing (`runs/sdt_lane_group_measure.rpt`), which reads
-  the port budget from another reference register than sign-off does. A later RTL change to the
-  partition has no margin.
+  were last run on run 13's partition and run 30's top (record 3.48) and not on runs 38 to 42.
+- The top of main's RTL is not signed off. Run 42's top was in its detailed route's antenna repair at
+  this stop; its ECO, fill, final stage, GDS, sign-off, `make measure` and `make flat` were not reached.
+  `make signoff` rebuilds the run. Run 41, the top on run 38's partition of the RTL before commit
+  4026198, was in its first ECO pass (record 3.56).
+- The top's outline of run 42 is 5,361,733 um2 against the die-area goal of 5,300,000 um2, because the
+  partition grew with the lane repairs and the column holds four of it (signoff/pending). The top's
+  sizing rule does not reach the goal with any repair growth and channel height that the earlier runs
+  routed.
 - Partition output pins still drive more than the 20 fF that the partition is closed with, through
   drive-1 buffers inside the partition: 374 of 456 on run 30, and 337 of the 392 connected pins on the
   flow's own extraction of run 41's detailed route, up to 216.9 fF at `u_lane_group1/sym_data[3]`
@@ -114,8 +112,8 @@ Open, each listed in `signoff/pending` with its figure:
   the pins on paths near setup, and neither sign-off nor the flow's repairs see these loads, because the
   partition's view carries no capacitance limit.
 - Of the findings of the design review's section 2 on the changes after the freeze, A4 is open: the
-  lane assertion's flag is still set in the pass action. That review found no RTL defect; the three
-  repairs above came from simulation against the interface specification.
+  lane assertion's flag is still set in the pass action. That review found no RTL defect; the
+  repairs above came from simulation against the specifications.
 - The bridge skew: 0.482 ns against 150 ps on run 30's final database, the top before the repairs, although sign-off's hold across the bridge is met, and 0.644 ns on run 41's extraction before its ECO. Two attempts on earlier runs failed: delay buffers at the bridge
   broke setup by 1.028 ns (record 3.46), and moving the access gate to another tap took setup to -1.090 ns
   and hold to -0.621 ns (record 3.51), because the access registers launch the decode paths from
@@ -125,11 +123,11 @@ Open, each listed in `signoff/pending` with its figure:
   target on runs 40 and 41, since no tap within 800 um arrives early enough, and the ECO delays the
   entry registers' clock gate instead.
 - Correlation: no RC table reaches 95% of nets within 15% at either level, because coupling to the
-  neighbouring wires sets most of the spread (record 3.36, `runs/correlation_attempts.rpt`). Run 38's
+  neighbouring wires sets most of the spread (record 3.36, `runs/correlation_attempts.rpt`). Run 42's
   wire-delay mean misses at placement (-6.9%). The top was last read on run 30, before the repairs (capacitance means within 5%, wire-delay means -5.4% and -6.3% at placement and global route).
-- Stage margins are still the starting values. Run 38's SRAM and output groups lose up to 0.643 ns from
-  placement to extraction against 0.15 ns. The top was last read on run 30, before the repairs, with 43 group and stage pairs beyond their margins.
-- The partition's flow keeps nominal RC, as it did for run 13; run 38 was built so, and signs off at the
+- Stage margins are still the starting values. Run 42's SRAM group loses 0.538 ns and its register file
+  0.381 ns from placement to extraction against 0.15 ns. The top was last read on run 30, before the repairs, with 43 group and stage pairs beyond their margins.
+- The partition's flow keeps nominal RC, as it did for run 13; run 42 was built so, and signs off at the
   corners' RC.
 - The top's global route holds back 20% of Metal2 and Metal3 since run 41, against 30% before, after
   overflows beside `u_lane_group0` (records 3.53 and 3.54).
@@ -138,20 +136,22 @@ Open, each listed in `signoff/pending` with its figure:
   incremental route does so is not known.
 - The ECO's reroutes lengthen long strip nets (record 3.47), and why they detour is not known.
 - The ECO's reroute of run 41's first pass, 285 nets, began at 20,683 violations after its first
-  iteration, which took 14.6 minutes on 10 threads, against 5,970 on run 30. At 5 to 24 minutes an
-  iteration it had run two hours at this stop, and why so few nets leave so many violations is not
-  known (record 3.55).
+  iteration, against 5,970 on run 30. The detailed router keeps the routed nets and routes only those
+  without wires (a probe of three nets, record 3.56), so the count comes from the long nets that the
+  pass rewires through the congested strip.
 - The event SRAM's input slew buffers of the ECO's first pass are legalized 220 to 273 um from their
   sites, halfway between driver and pin, which fall inside `u_lane_group0` (record 3.55); the site
   rule of the long-net repeaters, beyond the macro's nearest edge, is not applied to them.
 
 Known weaknesses, found by probes and by reasoning outside the listed runs:
 
-- The partition bench's pull-in test (344 enables) cannot catch a phase step that fails about once in
-  2,500 enables: a weaker variant of the repair, with such a rate, passed it.
-- The partition's die has about 1,100 um2 of cell and scan area left before its core grows by a row.
-- Beyond the tolerated jitter the repaired loop errs differently: at 0.60 UI the runs with errors are
-  2, 4, 18, 26 and 30 at the five rates, against 2, 5, 18, 26 and 31 before (specification, section 3.1).
+- The partition bench's disable runs (5,144 enables in all) cannot catch a phase loop that fails a few
+  times in 50,000 enables: an escape of three steps, which locked late in 3 of 51,440 enables on 20
+  further seeds, passes both runs.
+- Beyond the tolerated jitter the escape errs differently: at 0.60 UI the runs with errors are 2, 4,
+  18, 24 and 30 at the five rates, against 2, 4, 18, 26 and 30 before it (specification, section 3.1).
+- The escape counter's reset is a surviving mutant at the top: without it the loop takes up to seven
+  full late steps at the first enable after a reset, which the comma hold absorbs, so no output changes.
 - An inverted `early_wide` of one vote pair in the first form of the phase repair moved single symbols
   by one cycle at word boundaries, which the interface specification leaves open; no check written from
   the specification catches such a change, since the bench accepts either cycle within 1.5 samples of a
@@ -165,7 +165,7 @@ Known weaknesses, found by probes and by reasoning outside the listed runs:
   counts it; the two differ only for an invalid group that starts with a comma. The model makes no relock
   prediction when the third comma does not start a symbol. The 0x29F placements of the partition's
   `errors` run do not change with the seed.
-- At the top one mutant survives: the timestamp's carry into bits 47 to 32, which needs 2^32 cycles.
+- At the top the timestamp's carry into bits 47 to 32, which needs 2^32 cycles, is a surviving mutant.
 - At PERIOD 4.0 samples (1.375 Gb/s, outside the tracking range) a probe saw every lane fail latency
   learning.
 
