@@ -312,10 +312,10 @@ runs 16 and 21 measured from the scan-replaced netlist to their final database a
 partition's is 15%), with the buffer column's first 22 sites counted as placeable. On the RTL with the
 lane repairs of section 9.1 that gives a strip 204.48 um wide. The core keeps 2.4 um (5 sites) from the
 east and west die edges and 3.78 um (one row) from the north and south ones, at both levels, so the
-partition is 1,168.32 um by 903.42 um and the die 1,392.00 um by 3,851.82 um, 5.36 mm2, over the
-die-area goal of 5.30 mm2. The partition's synthesized cells grew by 6,468 um2 (2.2%) with the phase loop's escape and
-the relock count, and the column holds it four times. A region sized with a growth of 1.28 in place of
-the frame's cut (run 22) failed global route, and the rule reaches 5.30 mm2 only with a growth of 1.26
+partition is 1,168.32 um by 903.42 um and the die 1,392.00 um by 3,851.82 um, 5.36 mm2, over the die-area
+goal of 5.30 mm2. The partition's synthesized cells grew by 6,468 um2 (2.2%) with the phase loop's escape
+and the relock count, and the column holds it four times. A region sized with a growth of 1.28 in place
+of the frame's cut (run 22) failed global route, and the rule reaches 5.30 mm2 only with a growth of 1.26
 and channels of 12.6 um.
 
 The partition routes signals on Metal1 to Metal5 and has its power grid on Metal5 and TopMetal1 with its
