@@ -4109,45 +4109,84 @@ module sdt_top_tb;
     return place;
   endfunction
 
+  // The relock checks watch one lane at a time: stage 0 waits for its three
+  // delivered code errors and stage 1 for the first field with a K28.5
+  // oldest, which after a relock can hit only four symbols after the relock
+  // symbol.
+  localparam logic [31:0] K285_VALUE = 32'hBC00_0000;
+  localparam logic [31:0] K285_MASK  = 32'hFF00_0000;
+  localparam logic [31:0] K285_K     = 32'h0000_0808;
+
+  task automatic relock_terms(bit on);
+    for (int l = 0; l < 16; l++) begin
+      if (on) set_term(l, 0, K285_VALUE, K285_MASK, K285_K);
+      else set_term(l, 0, 32'd0, 32'd0, 32'd0);
+    end
+    set_stage(0, '0, 32'd0, on ? 3 : 1, 0, 1'b0);
+    set_stage(1, '0, 32'd0, 1, 0, 1'b0);
+    if (on) set_seq_cfg(1, 1'b0, 1'b0);
+    expected.delete();
+    if (!on) clear_events();
+  endtask
+
+  task automatic relock_arm(int l);
+    hits_t hits;
+    wr(a_stage(0, ST_ERR_MASK), 32'(1) << l);
+    hits = hit_bit(l, 0);
+    wr(a_stage(1, ST_HIT_MASK0), hits[31:0]);
+    arm();
+    clocks(40);
+    clear_events();
+  endtask
+
+  // The relock symbol from the bits as sent, which must be a K28.5, and the
+  // trigger of the field that it starts
+  task automatic relock_judge(int l, int unlock_at, string what);
+    sdt_sample_gen g;
+    int            relock;
+    longint        start;
+    g      = gen[l];
+    start  = cycle;
+    relock = -1;
+    while (relock < 0 || g.tx.size() <= relock + 3) begin
+      clocks(4);
+      if (g.tx.size() > unlock_at) relock = relock_symbol(g, g.tx[unlock_at].first_bit + 9);
+      if (cycle - start > 600) break;
+    end
+    if (relock < 0 || !(g.tx[relock].code inside {10'h0FA, 10'h305})) begin
+      fail($sformatf("lane %0d: no K28.5 relock symbol after symbol %0d", l, unlock_at));
+      disarm();
+      return;
+    end
+    expected.delete();
+    expect_pattern(16'(1 << l), relock + 3);
+    wait_cycle(g.tx[relock + 3].last_word + LATENCY_MAX + 4);
+    if (trig_cycles.size() == 0) disarm();
+    check_triggers($sformatf("lane %0d %s at symbol %0d, relock at symbol %0d", l, what, unlock_at, relock));
+  endtask
+
   // The fourth code error ends in 11000 and five inserted bits 00101 follow
   // it, so a comma at the stream's new offset straddles its end. That comma
   // is the first of the next count and the lane relocks on the K28.5 that
-  // is the third comma from it. Stage 0 waits for the three delivered code
-  // errors and stage 1 for the first field with that K28.5 oldest, which
-  // can hit only four symbols after the relock. The unlocking group ends in
-  // each bit place of its word on every lane in turn.
+  // is the third comma from it. The unlocking group ends in each bit place
+  // of its word on every lane in turn.
   task automatic relock_after_unlock();
-    localparam bit [9:0]    PLAIN_ERROR = 10'h1DD;
-    localparam bit [9:0]    LAST_ERROR  = 10'h3D8;
-    localparam logic [31:0] K285_VALUE  = 32'hBC00_0000;
-    localparam logic [31:0] K285_MASK   = 32'hFF00_0000;
-    localparam logic [31:0] K285_K      = 32'h0000_0808;
+    localparam bit [9:0] PLAIN_ERROR = 10'h1DD;
+    localparam bit [9:0] LAST_ERROR  = 10'h3D8;
     sdt_sample_gen g;
-    hits_t         hits;
     int            lead;
     int            unlock_at;
     int            last;
-    int            relock;
     int            same_word;
     int            placements;
-    longint        start;
 
-    for (int l = 0; l < 16; l++) set_term(l, 0, K285_VALUE, K285_MASK, K285_K);
-    set_stage(0, '0, 32'd0, 3, 0, 1'b0);
-    set_stage(1, '0, 32'd0, 1, 0, 1'b0);
-    set_seq_cfg(1, 1'b0, 1'b0);
-
+    relock_terms(1'b1);
     same_word  = 0;
     placements = 0;
     for (int place = 0; place < 10; place++) begin
       for (int l = 0; l < 16; l++) begin
         g = gen[l];
-        wr(a_stage(0, ST_ERR_MASK), 32'(1) << l);
-        hits = hit_bit(l, 0);
-        wr(a_stage(1, ST_HIT_MASK0), hits[31:0]);
-        arm();
-        clocks(40);
-        clear_events();
+        relock_arm(l);
 
         // Earliest unlocking group that ends in the wanted bit place
         lead = -1;
@@ -4162,40 +4201,125 @@ module sdt_top_tb;
         for (int i = 0; i < 3; i++) g.send_code_at(lead + i, PLAIN_ERROR);
         g.send_code_at(lead + 3, LAST_ERROR);
         g.send_bits_at(lead + 4, 10'b00101, 5);
-
-        // Relock symbol from the bits as sent
-        start  = cycle;
-        relock = -1;
-        while (relock < 0 || g.tx.size() <= relock + 3) begin
-          clocks(4);
-          if (g.tx.size() > unlock_at) relock = relock_symbol(g, g.tx[unlock_at].first_bit + 9);
-          if (cycle - start > 300) break;
-        end
+        while (g.tx.size() <= unlock_at) clocks(4);
         last = g.tx[unlock_at].first_bit + 9;
+        while (g.bit_value.size() <= last + 5) clocks(4);
         if (!g.comma_ends(last + 2))
           fail($sformatf("lane %0d place %0d: no comma straddles the end of symbol %0d", l, place, unlock_at));
-        if (relock < 0 || !(g.tx[relock].k && g.tx[relock].data == 8'hBC)) begin
-          fail($sformatf("lane %0d place %0d: no K28.5 relock symbol after symbol %0d", l, place, unlock_at));
-          disarm();
-          continue;
-        end
         if (g.bit_centre[last] / WORD_SAMPLES == g.bit_centre[last + 5] / WORD_SAMPLES) same_word++;
-
-        expected.delete();
-        expect_pattern(16'(1 << l), relock + 3);
-        wait_cycle(g.tx[relock + 3].last_word + LATENCY_MAX + 4);
-        if (trig_cycles.size() == 0) disarm();
-        check_triggers($sformatf("lane %0d unlocked at symbol %0d, relock at symbol %0d", l, unlock_at, relock));
+        relock_judge(l, unlock_at, "unlocked");
       end
     end
     $display("relock after an unlock: %0d placements, %0d with the comma found in the word of the unlocking group",
              placements, same_word);
     if (same_word == 0) fail("no comma after an unlock was found in the word of the unlocking group");
-    for (int l = 0; l < 16; l++) set_term(l, 0, 32'd0, 32'd0, 32'd0);
-    set_stage(0, '0, 32'd0, 1, 0, 1'b0);
-    set_stage(1, '0, 32'd0, 1, 0, 1'b0);
-    expected.delete();
-    clear_events();
+    relock_terms(1'b0);
+  endtask
+
+  // Whether the word boundary falls right after bit last + j, and the
+  // number of bits in the word that holds bit b, for bits not yet sent
+  function automatic bit owned_comma_placed(sdt_sample_gen g, int last, int j);
+    for (int b = last; b < last + j; b++)
+      if (planned_bit_word(g, b + 1) != planned_bit_word(g, last)) return 1'b0;
+    return planned_bit_word(g, last + j + 1) != planned_bit_word(g, last);
+  endfunction
+
+  function automatic int planned_word_bits(sdt_sample_gen g, int b);
+    int count;
+    count = planned_bit_place(g, b) + 1;
+    while (planned_bit_word(g, b + 1) == planned_bit_word(g, b)) begin
+      b++;
+      count++;
+    end
+    return count;
+  endfunction
+
+  // Four 0x29F (1010011111) unlock a lane. The fourth one's comma ends at
+  // its own last bit, so it belongs to the unlocking group and does not
+  // count. Three D21.5, each after one bit that repeats the complement of
+  // the bit before it, move the boundary to that comma's offset, and 90
+  // D21.5 and three K28.5 at that offset follow, with one to four D21.5
+  // between them, so the lane relocks on the third K28.5. All are codes
+  // sent in place of the stream's symbols, so the lane keeps its place in
+  // its partition's stream (the first unbalanced symbol after them may
+  // carry a disparity error, which neither stage counts). Each lane is
+  // tried with the ten bits that start that comma ending in the word after
+  // its last bit, where the comma reaches the lock count only after the
+  // unlock, first at 1.25 Gb/s (9 and 10 bits a word) and then, with every
+  // lane started again on its partition's stream, at 1.0625 Gb/s (7 and 8
+  // bits a word), after which the lanes return to 1.25 Gb/s.
+  task automatic relock_after_owned_comma();
+    localparam bit [9:0] COMMA_ERROR = 10'h29F;
+    localparam bit [9:0] D215        = 10'h2AA;
+    localparam bit [9:0] K285_MINUS  = 10'h0FA;
+    localparam real      RATES [2]   = '{1.25, 1.0625};
+    sdt_sample_gen g;
+    int            lead;
+    int            unlock_at;
+    int            last;
+    int            placements;
+    int            next;
+
+    relock_terms(1'b1);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        enable_all_lanes(1'b0);
+        for (int l = 0; l < 16; l++) lane_start(l, partition_stream[l / 4], RATES[1], 0.0, 0.0, random_phase());
+        enable_all_lanes(1'b1);
+        wait_lock(16'hFFFF);
+        clocks(60);
+      end
+      placements = 0;
+      for (int l = 0; l < 16; l++) begin
+        g = gen[l];
+        relock_arm(l);
+
+        // Earliest fourth error whose comma's ten bits end in the next word,
+        // with the word boundary 1 + (l + pass) % 3 bits after the comma's
+        // last bit and, where one comes within 24 symbols, a next word of the
+        // lane's turn of its two bit counts
+        lead = -1;
+        for (int exact = 1; exact >= 0 && lead < 0; exact--)
+          for (int offset = 0; offset < 24 && lead < 0; offset++) begin
+            last = g.bit_value.size() + 10 * (offset + 3) + 9;
+            if (owned_comma_placed(g, last, (l + pass) % 3) &&
+                (!exact || planned_word_bits(g, last + (l + pass) % 3 + 1) % 2 == l % 2)) lead = offset;
+          end
+        if (lead < 0) begin
+          disarm();
+          continue;
+        end
+        placements++;
+        unlock_at = g.tx.size() + lead + 3;
+        for (int i = 0; i < 4; i++) g.send_code_at(lead + i, COMMA_ERROR);
+        for (int i = 4; i < 97; i++) g.send_code_at(lead + i, D215);
+        next = lead + 97;
+        for (int i = 0; i < 3; i++) begin
+          g.send_code_at(next, K285_MINUS);
+          next += (i < 2) ? 2 + (l + i) % 4 : 1;
+          for (int j = next - ((i < 2) ? 1 + (l + i) % 4 : 0); j < next; j++) g.send_code_at(j, D215);
+        end
+        g.send_bits_at(lead + 4, 10'b0, 1);
+        g.send_bits_at(lead + 5, 10'b1, 1);
+        g.send_bits_at(lead + 6, 10'b1, 1);
+        while (g.tx.size() <= unlock_at) clocks(4);
+        last = g.tx[unlock_at].first_bit + 9;
+        if (g.tx[unlock_at].code != COMMA_ERROR || !g.comma_ends(last))
+          fail($sformatf("lane %0d: symbol %0d is not a 0x29F with its comma at its last bit", l, unlock_at));
+        relock_judge(l, unlock_at, "unlocked by its own comma");
+      end
+      $display("relock after an unlock by a group that ends in a comma at %0.4f Gb/s: %0d lanes with its ten bits ending in the next word",
+               RATES[pass], placements);
+      if (placements < 12)
+        fail($sformatf("only %0d lanes at %0.4f Gb/s had the unlocking comma's ten bits end in the next word", placements,
+             RATES[pass]));
+    end
+    enable_all_lanes(1'b0);
+    start_partition_lanes();
+    enable_all_lanes(1'b1);
+    wait_lock(16'hFFFF);
+    clocks(60);
+    relock_terms(1'b0);
   endtask
 
   task automatic test_lane_errors();
@@ -4312,151 +4436,6 @@ module sdt_top_tb;
       expect_rd(A_GROUP_STATUS, 32'd0, 32'(1) << g, $sformatf("group %0d after lane 0 lost lock, no marker since", g));
       lane_enable(0, 1'b1);
     end
-  endtask
-
-  // Whether the word boundary falls right after bit last + j, and the
-  // number of bits in the word that holds bit b, for bits not yet sent
-  function automatic bit owned_comma_placed(sdt_sample_gen g, int last, int j);
-    for (int b = last; b < last + j; b++)
-      if (planned_bit_word(g, b + 1) != planned_bit_word(g, last)) return 1'b0;
-    return planned_bit_word(g, last + j + 1) != planned_bit_word(g, last);
-  endfunction
-
-  function automatic int planned_word_bits(sdt_sample_gen g, int b);
-    int count;
-    count = planned_bit_place(g, b) + 1;
-    while (planned_bit_word(g, b + 1) == planned_bit_word(g, b)) begin
-      b++;
-      count++;
-    end
-    return count;
-  endfunction
-
-  // Four 0x29F (1010011111) unlock a lane. The fourth one's comma ends at
-  // its own last bit, so it belongs to the unlocking group and does not
-  // count. Three D21.5, each after one bit that repeats the complement of
-  // the bit before it, move the boundary to that comma's offset, and 90
-  // D21.5 and three K28.5 at that offset follow, with one to four D21.5
-  // between them, so the lane relocks on the third K28.5. All are codes
-  // sent in place of the stream's symbols, so the lane keeps its place in
-  // its partition's stream (the first unbalanced symbol after them may
-  // carry a disparity error, which neither stage counts). Each lane is tried with the ten bits that start that
-  // comma ending in the word after its last bit, where the comma reaches
-  // the lock count only after the unlock, first at 1.25 Gb/s (9 and 10
-  // bits a word) and then, with every lane started again on its
-  // partition's stream, at 1.0625 Gb/s (7 and 8 bits a word), after which
-  // the lanes return to 1.25 Gb/s. Stage 0 waits for the three delivered
-  // code errors and stage 1 for the first field with the relock symbol
-  // oldest.
-  task automatic relock_after_owned_comma();
-    localparam bit [9:0]    COMMA_ERROR = 10'h29F;
-    localparam bit [9:0]    D215        = 10'h2AA;
-    localparam bit [9:0]    K285_MINUS  = 10'h0FA;
-    localparam logic [31:0] K285_VALUE  = 32'hBC00_0000;
-    localparam logic [31:0] K285_MASK   = 32'hFF00_0000;
-    localparam logic [31:0] K285_K      = 32'h0000_0808;
-    localparam real         RATES [2]   = '{1.25, 1.0625};
-    sdt_sample_gen g;
-    hits_t         hits;
-    int            lead;
-    int            unlock_at;
-    int            last;
-    int            relock;
-    int            placements;
-    int            next;
-    longint        start;
-
-    for (int l = 0; l < 16; l++) set_term(l, 0, K285_VALUE, K285_MASK, K285_K);
-    set_stage(0, '0, 32'd0, 3, 0, 1'b0);
-    set_stage(1, '0, 32'd0, 1, 0, 1'b0);
-    set_seq_cfg(1, 1'b0, 1'b0);
-
-    for (int pass = 0; pass < 2; pass++) begin
-    if (pass == 1) begin
-      enable_all_lanes(1'b0);
-      for (int l = 0; l < 16; l++) lane_start(l, partition_stream[l / 4], RATES[1], 0.0, 0.0, random_phase());
-      enable_all_lanes(1'b1);
-      wait_lock(16'hFFFF);
-      clocks(60);
-    end
-    placements = 0;
-    for (int l = 0; l < 16; l++) begin
-      g = gen[l];
-      wr(a_stage(0, ST_ERR_MASK), 32'(1) << l);
-      hits = hit_bit(l, 0);
-      wr(a_stage(1, ST_HIT_MASK0), hits[31:0]);
-      arm();
-      clocks(40);
-      clear_events();
-
-      // Earliest fourth error whose comma's ten bits end in the next word,
-      // with the word boundary 1 + (l + pass) % 3 bits after the comma's
-      // last bit and, where one comes within 24 symbols, a next word of the
-      // lane's turn of its two bit counts
-      lead = -1;
-      for (int exact = 1; exact >= 0 && lead < 0; exact--)
-        for (int offset = 0; offset < 24 && lead < 0; offset++) begin
-          last = g.bit_value.size() + 10 * (offset + 3) + 9;
-          if (owned_comma_placed(g, last, (l + pass) % 3) &&
-              (!exact || planned_word_bits(g, last + (l + pass) % 3 + 1) % 2 == l % 2)) lead = offset;
-        end
-      if (lead < 0) begin
-        disarm();
-        continue;
-      end
-      placements++;
-      unlock_at = g.tx.size() + lead + 3;
-      for (int i = 0; i < 4; i++) g.send_code_at(lead + i, COMMA_ERROR);
-      for (int i = 4; i < 97; i++) g.send_code_at(lead + i, D215);
-      next = lead + 97;
-      for (int i = 0; i < 3; i++) begin
-        g.send_code_at(next, K285_MINUS);
-        next += (i < 2) ? 2 + (l + i) % 4 : 1;
-        for (int j = next - ((i < 2) ? 1 + (l + i) % 4 : 0); j < next; j++) g.send_code_at(j, D215);
-      end
-      g.send_bits_at(lead + 4, 10'b0, 1);
-      g.send_bits_at(lead + 5, 10'b1, 1);
-      g.send_bits_at(lead + 6, 10'b1, 1);
-
-      // Relock symbol from the bits as sent
-      start  = cycle;
-      relock = -1;
-      while (relock < 0 || g.tx.size() <= relock + 3) begin
-        clocks(4);
-        if (g.tx.size() > unlock_at) relock = relock_symbol(g, g.tx[unlock_at].first_bit + 9);
-        if (cycle - start > 600) break;
-      end
-      last = g.tx[unlock_at].first_bit + 9;
-      if (g.tx[unlock_at].code != COMMA_ERROR || !g.comma_ends(last))
-        fail($sformatf("lane %0d: symbol %0d is not a 0x29F with its comma at its last bit", l, unlock_at));
-      if (relock < 0 || g.tx[relock].code != K285_MINUS) begin
-        fail($sformatf("lane %0d: no K28.5 relock symbol after symbol %0d", l, unlock_at));
-        disarm();
-        continue;
-      end
-
-      expected.delete();
-      expect_pattern(16'(1 << l), relock + 3);
-      wait_cycle(g.tx[relock + 3].last_word + LATENCY_MAX + 4);
-      if (trig_cycles.size() == 0) disarm();
-      check_triggers($sformatf("lane %0d unlocked by its comma at symbol %0d, relock at symbol %0d", l, unlock_at, relock));
-    end
-    $display("relock after an unlock by a group that ends in a comma at %0.4f Gb/s: %0d lanes with its ten bits ending in the next word",
-             RATES[pass], placements);
-    if (placements < 12)
-      fail($sformatf("only %0d lanes at %0.4f Gb/s had the unlocking comma's ten bits end in the next word", placements,
-           RATES[pass]));
-    end
-    enable_all_lanes(1'b0);
-    start_partition_lanes();
-    enable_all_lanes(1'b1);
-    wait_lock(16'hFFFF);
-    clocks(60);
-    for (int l = 0; l < 16; l++) set_term(l, 0, 32'd0, 32'd0, 32'd0);
-    set_stage(0, '0, 32'd0, 1, 0, 1'b0);
-    set_stage(1, '0, 32'd0, 1, 0, 1'b0);
-    expected.delete();
-    clear_events();
   endtask
 
   // --------------------------------------------------------------------------
