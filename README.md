@@ -7,18 +7,19 @@ sliding 32-bit field against value and mask terms, deskews the lanes of a link o
 an eight-stage ordered sequence engine that raises a time-stamped trigger, at 137.5 MHz. Four hardened
 lane-group partitions (`sdt_lane_group`) sit under the top (`sdt_top`), with nine SRAMs in all.
 
-![sdt_lane_group routed](runs/sdt_lane_group_routed.png) ![sdt_top after its detailed route](runs/sdt_top_run41_detail_route.png)
+![sdt_lane_group routed](runs/sdt_lane_group_routed.png) ![sdt_top after its detailed route](runs/sdt_top_run42_detail_route.png)
 
-The routed partition `sdt_lane_group` (run 42) and the top of run 41 after its detailed route, before its ECO, are
-shown above, cells coloured by unit; that database's placement density and routing usage map is in
-`runs/sdt_top_run41_heatmap.png`. Run 30's final top, before the repairs, is in `runs/sdt_top_routed.png` and
+The routed partition `sdt_lane_group` and the top after its detailed route, before its ECO, both of run 42,
+are shown above, cells coloured by unit; the top's placement density and routing usage map is in
+`runs/sdt_top_run42_heatmap.png`. Run 30's final top, before the repairs, is in `runs/sdt_top_routed.png` and
 `runs/sdt_top_heatmap.png`. Run 42 is built from main's RTL: the lane's lock and phase repairs with the
 phase loop's escape from the bit edges and the relock count after an unlocking group (commit 4026198),
 and the AXI4-Lite slave's repair (specification, section 9.1), with the constraints that time the scan
 ports in the shift mode. Its partition gives **SIGNOFF PASS** (record 3.56,
 `runs/sdt_lane_group_signoff.rpt`), with setup met by 0.574 ns and hold by 0.082 ns, and wrote the
-partition's rows of `runs/signoff.csv`. The top of run 42 is routed on that partition and had not
-reached its ECO at this stop; its outline, 5,361,733 um2, lies over the die-area goal of 5,300,000 um2
+partition's rows of `runs/signoff.csv`. The top of run 42 is routed on that partition without
+detailed-route or antenna violations, and on the flow's own extraction reads -0.495 ns of setup and
+-0.139 ns of hold before its ECO, which was in its first pass at this stop; its outline, 5,361,733 um2, lies over the die-area goal of 5,300,000 um2
 (signoff/pending). The top is not signed off on main's RTL, and its own checks were not run on it. Run
 41, the top on run 38's partition of the RTL before commit 4026198, is in its ECO (records 3.55 and
 3.56). The project's own checks do not all pass (listed under Open), so release 1.0 is not made.
@@ -38,18 +39,18 @@ The table lists each target of the specification with its measured figure.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run with `--record` (`runs/sdt_lane_group_signoff.rpt`) | run 42, RTL of commit 4026198, flow of commit c48db15, signed off at commit d08fc14 (record 3.56) |
-| Sign-off, top | SIGNOFF PASS | not run on main's RTL: run 42 had not reached its ECO at this stop. Run 30, the top before the repairs, gave SIGNOFF PASS (`runs/sdt_top_signoff.rpt`, record 3.47) | run 42 (record 3.56) |
+| Sign-off, top | SIGNOFF PASS | not run on main's RTL: run 42 was in its ECO at this stop. Run 30, the top before the repairs, gave SIGNOFF PASS (`runs/sdt_top_signoff.rpt`, record 3.47) | run 42 (record 3.56) |
 | Setup, slow corner, partition | 0 ns | +0.574 ns (sign-off, extracted, maximum RC) | run 42 |
 | Hold, fast corner, partition | 0 ns | +0.082 ns (sign-off, extracted, minimum RC) | run 42 |
-| Setup, slow corner, top | 0 ns | -0.864 ns (TNS -20.501 ns, 46 endpoints) on the flow's own extraction of the detailed route, before the ECO, on the bridge's decode from `access_address`; -0.261 ns on the global route's estimate. Run 30: +0.162 ns (sign-off) | run 41 after its detailed route (record 3.55) |
-| Hold, top | 0 ns | -0.050 ns on the flow's own extraction of the detailed route, before the ECO; -0.075 ns on the global route's estimate. Run 30: +0.085 ns (sign-off) | run 41 after its detailed route (record 3.55) |
-| Clock slew, top | at most 150 ps at the typical corner | not read by sign-off on run 41; the ECO's first pass found three leaf nets from 158.3 to 240.8 ps at the typical corner on its extraction and mended them on its estimate. Run 30: 144.4 ps (sign-off) | run 41 after its detailed route |
-| Port skew, top | within 500 ps of the mean at every corner | not read on run 41. Run 30: 0.423 ns (sign-off) | run 41 |
-| Flat timing across the hierarchy | met in both modes | not read on the repaired RTL. Run 30: functional setup -0.068 ns on a scan input path whose setup is now false in that mode (integration notes, section 3) | run 41 |
+| Setup, slow corner, top | 0 ns | -0.495 ns on the flow's own extraction of the detailed route, before the ECO; -0.055 ns (TNS -0.098 ns) on the global route's estimate. Run 41 on run 38's partition: -0.864 ns before its ECO. Run 30: +0.162 ns (sign-off) | run 42 after its detailed route (record 3.56) |
+| Hold, top | 0 ns | -0.139 ns on the flow's own extraction of the detailed route, before the ECO; -0.097 ns on the global route's estimate. Run 30: +0.085 ns (sign-off) | run 42 after its detailed route (record 3.56) |
+| Clock slew, top | at most 150 ps at the typical corner | not read by sign-off on runs 41 and 42. Run 30: 144.4 ps (sign-off) | run 42 |
+| Port skew, top | within 500 ps of the mean at every corner | not read on runs 41 and 42. Run 30: 0.423 ns (sign-off) | run 42 |
+| Flat timing across the hierarchy | met in both modes | top: not read on main's RTL; partition: met in both modes at both corners (run 42). Run 30: functional setup -0.068 ns on a scan input path whose setup is now false in that mode (integration notes, section 3) | run 42 |
 | Static IR drop, partition | 1.5% | 0.088% (sign-off) | run 42 |
-| Static IR drop, top | 1.5% | not read on run 41. Run 30: 0.190% (sign-off) | run 41 |
+| Static IR drop, top | 1.5% | not read on runs 41 and 42. Run 30: 0.190% (sign-off) | run 42 |
 | Partition cells | ceiling 34,000, about 17,000 planned | 21,275 synthesized, 24,996 routed with tree, repair and diodes | run 42 |
-| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,292 synthesized, which the sign-off size check holds to the ceiling, and 26,173 with tree, repair and diodes after the detailed route | run 41 |
+| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,292 synthesized, which the sign-off size check holds to the ceiling, and 25,959 with tree, repair and diodes after the detailed route | run 42 |
 | Utilization at sizing | 54% | partition 54%, 55.50% routed (run 42); top 54% at sizing, routed figure not read by `make measure` | runs 41 and 42 |
 | Die area | partition at most 1,060,000 um2, top at most 5,300,000 um2 | partition 1,055,480 um2 (1,168.32 by 903.42 um, run 42); top 5,361,733 um2 (1,392.00 by 3,851.82 um, run 42), over the goal (signoff/pending); run 41, on run 38's partition of 1,038,050 um2, 5,290,290 um2 | runs 41 and 42 |
 | Partition aspect ratio | 1.3 | 1.30 (core 1,163.52 by 895.86 um) | run 42 |
@@ -62,7 +63,7 @@ The table lists each target of the specification with its measured figure.
 | Mutants, partition | 85% and 70% | 100% (30 of 30) and 100% | sign-off of run 42 |
 | Coverage, top | 90% lines and branches | 99.84% lines, 99.57% branches | `signoff run signoff/sdt_top.toml --only lock,design,bench,coverage,mutants` on commit 97ce50b |
 | Mutants, top | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20) | the same run on commit 97ce50b |
-| Aclk to clk skew at the bridge | at most 150 ps | 0.644 ns on the flow's own extraction of run 41's detailed route, as the ECO reads it before its repairs (`u_axi_slave/request_data[4]` to `u_reg_bridge/cfg_wdata[4]`); 0.559 ns by `scripts/bridge_skew.tcl` on the global route's estimate. Run 30: 0.482 ns on the final database | run 41 (record 3.55) |
+| Aclk to clk skew at the bridge | at most 150 ps | 0.763 ns on the flow's own extraction of run 42's detailed route, as the ECO reads it before its repairs (`u_axi_slave/request_data[27]` to `u_reg_bridge/cfg_wdata[27]`); run 41: 0.644 ns. Run 30: 0.482 ns on the final database | run 42 (record 3.56) |
 | Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.4%, +1.5% and -0.3% and wire delay -6.9%, -0.3% and -2.9% at placement, tree and global route, 55.7% to 59.0% of nets within 15% in capacitance and 28.5% to 46.2% in wire delay (run 42); top: not read on runs 41 and 42; on run 30, before the repairs, capacitance -0.8%, +1.3% and -1.2% and wire delay -5.4%, -4.0% and -6.3%, at nominal RC | run 42 |
 
 ## Closed and open
