@@ -115,7 +115,7 @@ Open, each listed in `signoff/pending` with its figure:
 - Of the findings of the design review's section 2 on the changes after the freeze, A4 is open: the
   lane assertion's flag is still set in the pass action. That review found no RTL defect; the
   repairs above came from simulation against the specifications.
-- The bridge skew: 0.482 ns against 150 ps on run 30's final database, the top before the repairs, although sign-off's hold across the bridge is met, and 0.644 ns on run 41's extraction before its ECO. Two attempts on earlier runs failed: delay buffers at the bridge
+- The bridge skew: 0.482 ns against 150 ps on run 30's final database, the top before the repairs, although sign-off's hold across the bridge is met, and 0.763 ns on run 42's extraction before its ECO (run 41: 0.644 ns). Two attempts on earlier runs failed: delay buffers at the bridge
   broke setup by 1.028 ns (record 3.46), and moving the access gate to another tap took setup to -1.090 ns
   and hold to -0.621 ns (record 3.51), because the access registers launch the decode paths from
   `access_address`, which have to get shorter first.
