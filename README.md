@@ -98,10 +98,11 @@ Open, each listed in `signoff/pending` with its figure:
 
 - Release 1.0 is not made, because the project's own checks below do not all pass. The release bars
   were last run on run 13's partition and run 30's top (record 3.48) and not on runs 38 to 42.
-- The top of main's RTL is not signed off. Run 42's top was in its detailed route's antenna repair at
-  this stop; its ECO, fill, final stage, GDS, sign-off, `make measure` and `make flat` were not reached.
-  `make signoff` rebuilds the run. Run 41, the top on run 38's partition of the RTL before commit
-  4026198, was in its first ECO pass (record 3.56).
+- The top of main's RTL is not signed off. Run 42's top was in its first ECO pass at this stop, in
+  the reroute of the 333 nets that it touched (351 violations after 15 iterations); its later ECO
+  passes, fill, final stage, GDS, sign-off, `make measure` and `make flat` were not reached. `make
+  signoff` rebuilds the run. Run 41, the top on run 38's partition of the RTL before commit 4026198, was
+  in the antenna rounds of its first ECO pass, whose reroute had reached no violation (record 3.56).
 - The top's outline of run 42 is 5,361,733 um2 against the die-area goal of 5,300,000 um2, because the
   partition grew with the lane repairs and the column holds four of it (signoff/pending). The top's
   sizing rule does not reach the goal with any repair growth and channel height that the earlier runs
