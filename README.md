@@ -72,13 +72,13 @@ Closed: the specification (`doc/spec.rst`), the port and register contract (`doc
 design review table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`), RTL of every
 unit at full size with `N_TERMS` = 2, frozen at commit bd8d2f3 and changed since with the reasons of the
 specification's section 9.1 (read return by region, reset copies, event readout, deskew and sequencer
-decisions a cycle ahead, the lane assertion, the access copy, and the three repairs below), the
+decisions a cycle ahead, the lane assertion, the access copy, and the repairs below), the
 reference model, both testbenches, the four-state simulation (`scripts/xcheck.sh`), the scan shift
 simulation of both levels' final netlists in Verilator (`scripts/scan_shift.sh`; 4 of 4 chains on run
-38's partition, and 20 of 20 at the top on run 30's final netlist, before the repairs), the technology set-up with its RC table fitted to the extraction, constraints by
+42's partition, and 20 of 20 at the top on run 30's final netlist, before the repairs), the technology set-up with its RC table fitted to the extraction, constraints by
 mode, the hand-off views with a read-back check (`make handoff`, `runs/handoff_readback.rpt`, on run 13's
-partition and run 30's top, not repeated on runs 38 and 41), the partition from synthesis to GDS with
-its views and a passing sign-off run (run 38), the top's own RC table in the flow, the top's stages timed
+partition and run 30's top, not repeated on runs 38 to 42), the partition from synthesis to GDS with
+its views and a passing sign-off run (run 42), the top's own RC table in the flow, the top's stages timed
 at each corner's RC as sign-off reads it, the definition of the parasitic correlation (specification,
 section 10) with its causes measured at both levels, and the cell lists checked on every netlist that
 synthesis and the layout stages write (`make netlist-checks`).
