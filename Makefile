@@ -26,7 +26,7 @@ STAGES         := floorplan scan pdn global_place repair detail_place cts global
 .PHONY: all ci ci-flow tech checks reports early clean $(LEVELS) \
         $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage))) \
         sdt_lane_group-abstract sdt_lane_group-views \
-        handoff signoff measure flat scan-cut
+        handoff signoff measure flat scan-cut antenna antenna-cases
 
 all: $(LEVELS)
 
@@ -351,6 +351,41 @@ measure: $(foreach level,$(LEVELS),$(level)-gds)
 	 LEVEL=sdt_top STAGE=13_final $(OPENROAD) scripts/partition_loads.tcl || failed=1; \
 	 [ $$failed -eq 0 ]
 
+# Antenna ratios of each level's GDS, a diffusion counted only from the
+# metal that joins it, with the metal and gates inside the macros, which
+# the router's check_antennas does not see. The partition takes about
+# half an hour, the top several hours, on 4 threads each.
+ANTENNA_THREADS := 4
+antenna-%: %-gds
+	python3 scripts/antenna_strict.py --gds $(BUILD)/$*/final.gds --top $* \
+	  --out $(BUILD)/antenna_$* --threads $(ANTENNA_THREADS)
+
+antenna: $(addprefix antenna-,$(LEVELS))
+
+# The antenna check on small layouts: it fails a gate of 771, and one whose
+# diffusion only Metal3 joins, passes a ratio of 210 and a diffusion joined
+# on Metal1, and fails to run without a GDS
+ANTENNA_CASES  := $(BUILD)/antenna_cases
+antenna-cases:
+	@rm -rf $(ANTENNA_CASES) && mkdir -p $(ANTENNA_CASES)
+	@klayout -b -r tests/antenna/make_cases.py -rd out=$(abspath $(ANTENNA_CASES)) > $(ANTENNA_CASES)/make_cases.log 2>&1
+	@for case in over standing joined low missing; do \
+	   python3 scripts/antenna_strict.py --gds $(ANTENNA_CASES)/$$case.gds --top $$case \
+	     --out $(ANTENNA_CASES)/$$case --threads 2 > $(ANTENNA_CASES)/$$case.log 2>&1 \
+	     && echo "exit 0" >> $(ANTENNA_CASES)/$$case.log || echo "exit $$?" >> $(ANTENNA_CASES)/$$case.log; \
+	 done
+	@grep -q '^exit 1$$' $(ANTENNA_CASES)/over.log
+	@grep -q '^over *771.5 Metal2 ' $(ANTENNA_CASES)/over/antenna.rpt
+	@grep -q '^exit 0$$' $(ANTENNA_CASES)/standing.log
+	@grep -q '^standing *210.0 Metal2 ' $(ANTENNA_CASES)/standing/antenna.rpt
+	@grep -q '^exit 1$$' $(ANTENNA_CASES)/joined.log
+	@grep -q '^over *771.5 Metal2 ' $(ANTENNA_CASES)/joined/antenna.rpt
+	@grep -q '^exit 0$$' $(ANTENNA_CASES)/low.log
+	@grep -q '^gates over 200 up to 220: 0$$' $(ANTENNA_CASES)/low/antenna.rpt
+	@grep -q '^exit 2$$' $(ANTENNA_CASES)/missing.log
+	@grep -q 'ERROR: no GDS at' $(ANTENNA_CASES)/missing.log
+	@echo "antenna-cases: PASS: the antenna check fails a ratio of 771 and a diffusion joined only on Metal3, passes 210 and a diffusion joined on Metal1, and stops without a GDS"
+
 # Flat timing of the top with each partition linked from its own netlist
 # and parasitics, from the sign-off runs' views
 flat:
@@ -374,6 +409,7 @@ signoff: sdt_lane_group sdt_top
 	 bash scripts/scan_shift.sh sdt_lane_group $(BUILD)/sdt_lane_group/13_final.v || failed=1; \
 	 bash scripts/scan_shift.sh sdt_top $(BUILD)/sdt_top/13_final.v $(BUILD)/sdt_lane_group/13_final.v || failed=1; \
 	 bash scripts/xcheck.sh || failed=1; \
+	 $(MAKE) --no-print-directory antenna || failed=1; \
 	 [ $$failed -eq 0 ]
 
 # Scan shift of the top with chain 17 cut in a copy of its final netlist.

@@ -9,7 +9,7 @@ SIGNOFF_CI     := $(BUILD)/signoff_ci
 # Every step runs, and the summary counts the ones that failed
 ci:
 	@rm -rf $(BUILD)/ci_results && mkdir -p $(BUILD)/ci_results
-	@for step in ci-bench-sdt_lane_group ci-bench-sdt_top ci-xcheck ci-flow netlist-cases; do \
+	@for step in ci-bench-sdt_lane_group ci-bench-sdt_top ci-xcheck ci-flow netlist-cases antenna-cases; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    echo "$$step" >> $(BUILD)/ci_results/passed; \
