@@ -124,6 +124,7 @@ ECO_sdt_top        := 3
 # each reroute of run 41's top took over an hour, so that a pass that has
 # ended stands when a later one is stopped.
 ECO_SCRIPTS_sdt_top := flow/clock_slew.tcl flow/clock_match.tcl flow/clock_centre.tcl flow/port_paths.tcl
+ECO_SCRIPTS_sdt_lane_group := flow/port_paths.tcl
 ECO_FIRST_OUT_sdt_lane_group := 11_eco
 
 define eco_pass_rule
@@ -137,7 +138,7 @@ endef
 define eco_rule
 ifeq ($(ECO_$(1)),1)
 $(1)-eco: $(1)-detail_route
-	@$(STAMP) $(BUILD)/$(1)/eco.stamp flow/eco.tcl flow/extract.tcl \
+	@$(STAMP) $(BUILD)/$(1)/eco.stamp flow/eco.tcl flow/extract.tcl $(ECO_SCRIPTS_$(1)) \
 	  $(call COMMON_INPUTS,$(1)) \
 	  $(BUILD)/$(1)/11_detail_route.odb -- \
 	  bash -c 'LEVEL=$(1) STAGE=11_detail_route $(call LEVEL_OPENROAD,$(1)) -log $(BUILD)/$(1)/logs/extract.log flow/extract.tcl > /dev/null && \

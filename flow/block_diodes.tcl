@@ -11,31 +11,60 @@ proc place_diode {net x y} {
   [$diode findITerm A] connect $net
 }
 
-proc driver_distance {net x y} {
+# The net's driver, or "NULL" where it has none
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] found driver_x driver_y
-      return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    }
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
-  return 1e12
+  return NULL
+}
+
+proc driver_distance {net x y} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} { return 1e12 }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
 }
 
 # A diode beside each block input, and beside each gate that a block output
-# drives, then the diodes are legalized next to their pins. An input whose
-# driver stands within 50 um gets none: the west column's sample buffers
-# abut their partition pins, and the column has no room for 640 diodes.
-proc protect_block_pins {masters} {
+# drives, then the diodes are legalized next to their pins.
+#
+# Partition inputs whose driver stands within 50 um get none: the top's west
+# column's sample buffers abut their partition pins, and the column has no
+# room for 640 diodes.
+#
+# Every SRAM input gets one, wherever its driver stands. The SRAM's own wire
+# from its pin to its gates takes up to 41% of the ratio limit, and neither
+# its LEF's antenna values nor check_antennas follow that wire, so a stub on
+# Metal2 or Metal3 that joins the driver only through a higher layer breaks
+# the rule in the GDS while check_antennas passes. Only an SRAM input that a
+# tie cell within 50 um holds at a constant goes without: the tie cell's
+# diffusion sits at the pin.
+proc protect_block_pins {partition_masters sram_masters} {
   set ::block_diode_count 0
-  set short_net [expr {50 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $masters} { continue }
+  set block [ord::get_db_block]
+  set short_net [expr {50 * [$block getDbUnitsPerMicron]}]
+  set ties [read_list $::tech_dir/tie_cells.txt]
+  set tied 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    set is_sram [expr {$master_name in $sram_masters}]
+    if {!$is_sram && $master_name ni $partition_masters} { continue }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
       if {[$iterm isInputSignal]} {
         lassign [$iterm getAvgXY] found x y
-        if {[driver_distance $net $x $y] > $short_net} {
+        set distance [driver_distance $net $x $y]
+        if {$is_sram} {
+          set driver [net_driver $net]
+          if {$driver ne "NULL" && $distance <= $short_net
+              && [[[$driver getInst] getMaster] getName] in $ties} {
+            incr tied
+            continue
+          }
+          place_diode $net $x $y
+        } elseif {$distance > $short_net} {
           place_diode $net $x $y
         }
       } elseif {[$iterm isOutputSignal]} {
@@ -48,7 +77,7 @@ proc protect_block_pins {masters} {
       }
     }
   }
-  puts "antenna diodes at block pins: $::block_diode_count"
+  puts "antenna diodes at block pins: $::block_diode_count ($tied tied SRAM inputs without)"
   global_connect
   # Run 22's narrower strip left the north band full around the event SRAM
   # after hold repair, and the legalizer's default reach of 500 sites and

@@ -122,6 +122,11 @@ if {$level eq "sdt_top"} {
   unset_dont_use sg13g2_buf_1
   report_check_types -max_slew -max_capacitance -violators -digits 3
 } else {
+  # SRAM inputs near their slew limit get stronger drivers first, since
+  # the partition's diodes at the SRAM inputs add their load and branches
+  # (port_paths.tcl)
+  source flow/port_paths.tcl
+  puts "macro input drivers resized: [upsize_macro_input_drivers 0.10 16]"
   repair_timing -setup -setup_margin 0.15 -sequence "sizeup,swap,buffer"
   repair_hold $hold_margin(route)
 }

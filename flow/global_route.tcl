@@ -14,13 +14,13 @@ open_stage 8_cts
 # Hardened block pins
 # ============================================================================
 
-# The partition's abstract carries no antenna values, so the top's check
-# cannot see a long wire into or out of it. A diode beside each partition
-# input and beside each gate that a partition drives protects them.
-if {[llength $partitions] > 0} {
-  source flow/block_diodes.tcl
-  protect_block_pins $partitions
-}
+# Neither the partition's abstract nor the SRAMs' LEFs let the check see
+# the whole of a net that crosses a macro's edge: the abstract carries no
+# antenna values, and an SRAM's own wire to its gates is not in its LEF's.
+# A diode beside each macro input and beside each gate that a macro drives
+# protects them (block_diodes.tcl says which inputs go without).
+source flow/block_diodes.tcl
+protect_block_pins $partitions $srams
 
 # ============================================================================
 # Routing resources

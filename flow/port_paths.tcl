@@ -194,6 +194,49 @@ proc upsize_electrical_drivers {} {
   return $resized
 }
 
+# Drivers of macro inputs whose slew at the slow corner comes within a share
+# of the pin's limit are resized to the next drive, round by round, up to
+# max_drive. On partition run 43 one drive-1 buffer took the enables of both
+# history SRAMs, 620 um apart, and their diodes to 0.841 ns on the flow's
+# extraction against 0.595 ns; sign-off's maximum RC reads about 7% more.
+proc upsize_macro_input_drivers {share max_drive} {
+  set resized 0
+  for {set round 0} {$round < 4} {incr round} {
+    set text [sta::redirect_string_begin; report_check_types -max_slew -scenes slow -max_count 200 -verbose -digits 4; sta::redirect_string_end]
+    set found 0
+    set drivers [dict create]
+    foreach {all name limit slew} [regexp -all -inline -line {^Pin (\S+) [\^v] \(corner \S+\)\nmax slew\s+([0-9.]+)\nslew\s+([0-9.]+)$} $text] {
+      incr found
+      if {$limit - $slew > $share * $limit} { continue }
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} { continue }
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+      }
+      if {$driver eq ""} { error "$name: its net has no driving cell" }
+      dict set drivers [[$driver getInst] getName] [list $name $slew $limit]
+    }
+    if {$found == 0} { error "no pin read from the slow corner's slew report" }
+    set round_resized 0
+    dict for {inst_name pin} $drivers {
+      set inst [[ord::get_db_block] findInst $inst_name]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind drive] || 2 * $drive > $max_drive} {
+        puts [format "macro input slew: %s %s ns against %s ns, driver %s (%s) left as it is" {*}$pin $inst_name $master]
+        continue
+      }
+      set cell sg13g2_${kind}_[expr {2 * $drive}]
+      replace_cell [get_cells $inst_name] $cell
+      incr round_resized
+      puts [format "macro input slew: %s %s ns against %s ns, driver %s from %s to %s" {*}$pin $inst_name $master $cell]
+    }
+    incr resized $round_resized
+    if {$round_resized == 0} { break }
+  }
+  return $resized
+}
+
 # ============================================================================
 # Hold gates on setup paths
 # ============================================================================
