@@ -354,8 +354,8 @@ measure: $(foreach level,$(LEVELS),$(level)-gds)
 
 # Antenna ratios of each level's GDS, a diffusion counted only from the
 # metal that joins it, with the metal and gates inside the macros, which
-# the router's check_antennas does not see. The partition takes about
-# half an hour, the top several hours, on 4 threads each.
+# the router's check_antennas does not see. On run 43 the partition took
+# 5 minutes and the top 10, on 4 threads each.
 ANTENNA_THREADS := 4
 antenna-%: %-gds
 	python3 scripts/antenna_strict.py --gds $(BUILD)/$*/final.gds --top $* \

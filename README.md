@@ -9,6 +9,8 @@ lane-group partitions (`sdt_lane_group`) sit under the top (`sdt_top`), with nin
 
 ![sdt_lane_group routed](runs/sdt_lane_group_routed.png) ![sdt_top routed](runs/sdt_top_routed.png)
 
+Run 43 (record 3.58, flow of commit 3ed9a16) puts an antenna diode beside every SRAM input at both levels, after the project's own antenna check on the GDS (`make antenna`) found gates over the ratio limit inside the partition's SRAMs. Its partition gives **SIGNOFF PASS** and passes that check. Its top passes that check but misses setup by 1.073 ns, the port skew by 61 ps and the clock slew by 17.3 ps at sign-off, all in `signoff/pending`; the figures in the table are run 43's where it says so, and run 42's elsewhere. The pictures are still run 42's.
+
 The routed partition `sdt_lane_group` and the final top, both of run 42, are shown above, cells coloured
 by unit; the top's placement density and routing usage map is in `runs/sdt_top_heatmap.png`. Run 42 is
 built from main's RTL: the lane's lock and phase repairs with the phase loop's escape from the bit edges
@@ -35,14 +37,15 @@ The table lists each target of the specification with its measured figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run with `--record` (`runs/sdt_lane_group_signoff.rpt`) | run 42, RTL of commit 4026198, flow of commit c48db15, signed off at commit d08fc14 (record 3.56) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack, electrical and the die-area goal stand in `signoff/pending`, run with `--record` (`runs/sdt_top_signoff.rpt`). Run 30, the top before the repairs, gave SIGNOFF PASS | run 42, flow of commit d54b9c7 (record 3.57) |
-| Setup, slow corner, partition | 0 ns | +0.574 ns (sign-off, extracted, maximum RC) | run 42 |
-| Hold, fast corner, partition | 0 ns | +0.082 ns (sign-off, extracted, minimum RC) | run 42 |
-| Setup, slow corner, top | 0 ns | -0.051 ns at 10 endpoints, 0.335 ns in all (sign-off, extracted, maximum RC), all from `u_reg_bridge/access_address[5]` (signoff/pending); -0.197 ns on the flow's own extraction | run 42 (record 3.57) |
-| Hold, top | 0 ns | +0.079 ns (sign-off, fast corner, minimum RC) | run 42 (record 3.57) |
-| Clock slew, top | at most 150 ps at the typical corner | 149.3 ps (sign-off) | run 42 |
-| Port skew, top | within 500 ps of the mean at every corner | 0.437 ns (sign-off) | run 42 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run with `--record` (`runs/sdt_lane_group_signoff.rpt`) | run 43, flow of commit 3ed9a16 (record 3.58) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL as run, 26 checks pass; setup, clocks (port skew, clock slew) and the die-area goal now stand in `signoff/pending`, and electrical failed only on run 42's stale slew row, now removed (`runs/sdt_top_signoff.rpt`). Run 42 gave SIGNOFF OPEN | run 43, flow of commit 3ed9a16 (record 3.58) |
+| Setup, slow corner, partition | 0 ns | +0.503 ns (sign-off) | run 43 |
+| Hold, fast corner, partition | 0 ns | +0.068 ns (sign-off) | run 43 |
+| Setup, slow corner, top | 0 ns | -1.073 ns at 64 endpoints, 44.33 ns in all (sign-off), from `u_reg_bridge/access_address` to `lane_group_write`; -1.254 ns on the flow's own extraction. Run 42: -0.051 ns | run 43 (record 3.58) |
+| Hold, top | 0 ns | met at sign-off; -0.463 ns on the flow's own extraction. Run 42: +0.079 ns | run 43 (record 3.58) |
+| Clock slew, top | at most 150 ps at the typical corner | 167.3 ps at 4 pins (sign-off). Run 42: 149.3 ps | run 43 |
+| Port skew, top | within 500 ps of the mean at every corner | 0.561 ns (sign-off). Run 42: 0.437 ns | run 43 |
+| Antenna ratio on the GDS, a diffusion counted from its joining metal (`make antenna`) | 200, standing up to 220 | partition: none over 200; top: none over 220, 6 gates from 200.0 to 200.8. The partition of commit 88367e9: 4 gates over 220 (237.2 on Metal2) inside the history SRAMs | run 43 (record 3.58) |
 | Flat timing across the hierarchy | met in both modes | top: functional setup -0.196 ns at the slow corner on sign-off's failing path, met at the fast corner and in the shift mode; partition: met in both modes at both corners | run 42 (records 3.56 and 3.57) |
 | Static IR drop, partition | 1.5% | 0.088% (sign-off) | run 42 |
 | Static IR drop, top | 1.5% | 0.163% (sign-off) | run 42 |
@@ -92,6 +95,8 @@ The scan ports' setup paths are false in the functional mode, where `scan_en` is
 their budgets apply in the shift mode, with every hold check kept (integration notes, section 3).
 
 Open, each listed in `signoff/pending` with its figure:
+
+- Run 43's top (record 3.58) is further from sign-off than run 42's: its ECO's three passes took the flow's setup from -0.559 ns to -1.254 ns and hold to -0.463 ns, sign-off misses setup by 1.073 ns at 64 endpoints, the port skew (0.561 ns) and the clock slew (167.3 ps). Whether the event SRAM's new diodes, the new partition views or the reroutes' detours cause the worse global route (-0.534 ns against -0.153 ns) was not found. The rest of this list still gives run 42's figures unless it names run 43. Of the project's own checks on run 43's top, flat timing (-1.254 ns), the bridge skew (1.021 ns), correlation and stage margins fail; the pending rows for them still give run 42's figures.
 
 - Release 1.0 is not made, because the project's own checks below do not all pass. The release bars
   were last run on run 13's partition and run 30's top (record 3.48) and not on runs 38 to 42.
@@ -178,12 +183,14 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: benches, coverage and mutants of each level, the four-state simulation, the partition flow through placement with its checks and `signoff run --early` on both levels, and the cell check's bad cases |
+| `make ci` | the test command: benches, coverage and mutants of each level, the four-state simulation, the partition flow through placement with its checks and `signoff run --early` on both levels, the cell check's bad cases and the antenna check's cases |
 | `make all` | both levels from the kit set-up to GDS |
 | `make signoff` | every level rebuilt and signed off, with the project's own checks (hours, outside CI) |
 | `make handoff` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make early` | `signoff run --early` on each placed level |
 | `make measure` | utilization and channels, estimated against extracted parasitics, endpoint-group slack by stage and the bridge skew, on the routed levels |
+| `make antenna` | the antenna ratios of both levels' GDS with the metal and gates inside the macros, each diffusion counted only from the metal that joins it (`scripts/antenna_strict.py`) |
+| `make antenna-cases` | that check on four small layouts, which passes only when it fails a ratio of 771 and a diffusion joined only on Metal3, passes 210 and a diffusion joined on Metal1, and stops without a GDS |
 | `make flat` | flat timing of the top with each partition linked from its own netlist and parasitics |
 | `make netlist-checks` | the cell check on every netlist that synthesis and the layout stages wrote at both levels, failing on any that is missing |
 | `make netlist-cases` | the cell check on a netlist with don't-use cells, one with a cell that the kit lacks and a missing netlist, which passes only when the check fails on each |
