@@ -123,7 +123,7 @@ ECO_sdt_top        := 3
 # leaves the routing as it is. Each pass has a stamp of its own, because
 # each reroute of run 41's top took over an hour, so that a pass that has
 # ended stands when a later one is stopped.
-ECO_SCRIPTS_sdt_top := flow/clock_slew.tcl flow/clock_match.tcl flow/clock_centre.tcl flow/port_paths.tcl
+ECO_SCRIPTS_sdt_top := flow/clock_slew.tcl flow/clock_match.tcl flow/clock_centre.tcl flow/port_paths.tcl flow/legalize.tcl
 ECO_SCRIPTS_sdt_lane_group := flow/port_paths.tcl
 ECO_FIRST_OUT_sdt_lane_group := 11_eco
 

@@ -40,6 +40,15 @@ proc driver_distance {net x y} {
 # the rule in the GDS while check_antennas passes. Only an SRAM input that a
 # tie cell within 50 um holds at a constant goes without: the tie cell's
 # diffusion sits at the pin.
+#
+# The gates that an SRAM output drives get none at the top. The SRAM's LEF
+# gives each output the diffusion area of its driver on Metal2, so
+# check_antennas and the router's repair see those nets whole, as they see
+# a cell's. A diode beside each of the event SRAM's 64 read registers
+# lengthened their nets from the SRAM: on run 42's tree it took the read
+# path from -0.055 ns to -0.185 ns on the global route's estimate (runs
+# record 3.59). The partition keeps those diodes: its signed-off layout
+# has them, and removing them would lay it out again.
 proc protect_block_pins {partition_masters sram_masters} {
   set ::block_diode_count 0
   set block [ord::get_db_block]
@@ -67,7 +76,7 @@ proc protect_block_pins {partition_masters sram_masters} {
         } elseif {$distance > $short_net} {
           place_diode $net $x $y
         }
-      } elseif {[$iterm isOutputSignal]} {
+      } elseif {[$iterm isOutputSignal] && !($is_sram && $::level eq "sdt_top")} {
         foreach load [$net getITerms] {
           if {[$load isInputSignal] && [$load getInst] ne $inst} {
             lassign [$load getAvgXY] found x y

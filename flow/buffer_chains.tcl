@@ -6,7 +6,18 @@
 # leave the path failing on their delay (40 in series, 4.8 ns, on the top's
 # bridge read path). Every repair buffer that drives or is driven by another
 # one is removed, and the caller repairs again without new buffers.
+#
+# Chains are removed only where the repair left setup failing. A repair that
+# met setup keeps its buffers: on top run 43 the global-route stage's repair
+# took the event log's trigger counter from -0.485 ns to +0.183 ns with a
+# chain of five buffers, and their removal left -1.310 ns, which the repair
+# without buffers only took to -1.253 ns (runs record 3.59).
 proc remove_buffer_chains {} {
+  set worst [sta::worst_slack -max]
+  if {$worst >= 0.0} {
+    puts [format "repair buffers in chains: kept, setup met (%.3f ns)" $worst]
+    return 0
+  }
   set block [ord::get_db_block]
   set chained [dict create]
   foreach inst [$block getInsts] {

@@ -135,7 +135,18 @@ if {$level eq "sdt_top"} {
 # and its reroute started at 36,885 violations on 2,212 nets. New cells take
 # the free sites instead, so that fewer routed cells move.
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+# At the top only the new and resized cells move (legalize.tcl). Left
+# free, the legalizer shifted routed neighbours, clock buffers among them,
+# whose nets the pass then routed again: top run 43's second pass moved a
+# split buffer of the access clock by 11 um, and the reroute of its leaf
+# put 0.69 ns on the access address registers' clock (runs record 3.59).
+# The partition's ECO keeps the call of its signed-off database.
+if {$level eq "sdt_top"} {
+  source flow/legalize.tcl
+  legalize_changed $before
+} else {
+  detailed_placement
+}
 check_placement -verbose
 
 # Cells that legalization moved far, named, since a cell far from where a
