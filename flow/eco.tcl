@@ -108,7 +108,14 @@ if {$level eq "sdt_top"} {
   # partition's output pin, which sizing cannot strengthen, and sizing the
   # buffer at the net's far end only added load to that pin (record 3.46)
   set sequence [expr {$first_pass ? "sizeup" : "sizeup,buffer"}]
-  repair_timing -setup -setup_margin $setup_margin(route) -sequence $sequence
+  # A buffer move stops the repair where a net's routes from the last pass
+  # do not reach all its pins (RSZ-0074 on a trigger counter net in the
+  # third pass on top run 43's routed database, runs record 3.59); the pass
+  # then repairs by sizing alone.
+  if {[catch {repair_timing -setup -setup_margin $setup_margin(route) -sequence $sequence} message]} {
+    puts "setup repair by $sequence stopped: $message"
+    repair_timing -setup -setup_margin $setup_margin(route) -sequence sizeup
+  }
   # The endpoints that hold repair starts from, since the clock repairs
   # above move some registers' clocks
   report_checks -path_delay min -group_path_count 60 -endpoint_path_count 1 -format end -digits 3
