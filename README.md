@@ -9,19 +9,18 @@ lane-group partitions (`sdt_lane_group`) sit under the top (`sdt_top`), with nin
 
 ![sdt_lane_group routed](runs/sdt_lane_group_routed.png) ![sdt_top routed](runs/sdt_top_routed.png)
 
-Run 43 (record 3.58, flow of commit 3ed9a16) puts an antenna diode beside every SRAM input at both levels, after the project's own antenna check on the GDS (`make antenna`) found gates over the ratio limit inside the partition's SRAMs. Its partition gives **SIGNOFF PASS** and passes that check. Its top passes that check but misses setup by 1.073 ns, the port skew by 61 ps and the clock slew by 17.3 ps at sign-off, all in `signoff/pending`; the figures in the table are run 43's where it says so, and run 42's elsewhere. The pictures are still run 42's.
+The delivered layout is partition run 43 and top run 44 (runs record 3.59), from the RTL of commit
+4026198; the flow of commit 9ed742e builds both, and repeats partition run 43's databases byte for byte.
+The partition gives **SIGNOFF PASS** (`runs/sdt_lane_group_signoff.rpt`, setup +0.503 ns, hold +0.068
+ns). The top gives **SIGNOFF FAIL** (`runs/sdt_top_signoff.rpt`): setup misses by 0.500 ns at 10 of 8,970
+endpoints, all from `u_reg_bridge/access_address` through the strip's long nets, and the die-area goal
+stands in `signoff/pending`; the other 28 checks pass, among them the clocks (port skew 0.418 ns, clock
+slew 113.8 ps), hold (+0.077 ns), DRC, LVS and IR drop. The project's own antenna check on the GDS passes
+at both levels. Both sign-off runs wrote their rows of `runs/signoff.csv`. The top is not signed off and
+the project's own checks do not all pass (listed under Open), so release 1.0 is not made.
 
-The routed partition `sdt_lane_group` and the final top, both of run 42, are shown above, cells coloured
-by unit; the top's placement density and routing usage map is in `runs/sdt_top_heatmap.png`. Run 42 is
-built from main's RTL: the lane's lock and phase repairs with the phase loop's escape from the bit edges
-and the relock count after an unlocking group (commit 4026198), and the AXI4-Lite slave's repair
-(specification, section 9.1), with the constraints that time the scan ports in the shift mode. Its
-partition gives **SIGNOFF PASS** (record 3.56, `runs/sdt_lane_group_signoff.rpt`), with setup met by
-0.574 ns and hold by 0.082 ns. Its top, built by `make` with the flow of commit d54b9c7, gives **SIGNOFF
-OPEN** (record 3.57, `runs/sdt_top_signoff.rpt`): 27 checks pass, and three stand in `signoff/pending`,
-setup missed by 0.051 ns at 10 endpoints, one pin 54 ps over its slew limit, and the die-area goal. Both
-runs wrote their rows of `runs/signoff.csv`. The top is therefore not signed off, and the project's own
-checks do not all pass (listed under Open), so release 1.0 is not made.
+The pictures above are those two layouts, cells coloured by unit; the top's placement density and
+routing usage map is in `runs/sdt_top_heatmap.png`.
 
 The layout before these repairs, run 13's partition and run 30's top, gave SIGNOFF PASS at both levels
 and was rebuilt byte for byte by `make signoff` from commit a136f1b (record 3.49). Its RTL and
@@ -37,34 +36,34 @@ The table lists each target of the specification with its measured figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run with `--record` (`runs/sdt_lane_group_signoff.rpt`) | run 43, flow of commit 3ed9a16 (record 3.58) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL as run, 26 checks pass; setup, clocks (port skew, clock slew) and the die-area goal now stand in `signoff/pending`, and electrical failed only on run 42's stale slew row, now removed (`runs/sdt_top_signoff.rpt`). Run 42 gave SIGNOFF OPEN | run 43, flow of commit 3ed9a16 (record 3.58) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run with `--record` on commit 9ed742e (`runs/sdt_lane_group_signoff.rpt`) | run 43 (records 3.58 and 3.59) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass; `slack` fails and the die-area goal stands in `signoff/pending`, run with `--record` (`runs/sdt_top_signoff.rpt`) | run 44, flow of commit 9ed742e (record 3.59) |
 | Setup, slow corner, partition | 0 ns | +0.503 ns (sign-off) | run 43 |
 | Hold, fast corner, partition | 0 ns | +0.068 ns (sign-off) | run 43 |
-| Setup, slow corner, top | 0 ns | -1.073 ns at 64 endpoints, 44.33 ns in all (sign-off), from `u_reg_bridge/access_address` to `lane_group_write`; -1.254 ns on the flow's own extraction. Run 42: -0.051 ns | run 43 (record 3.58) |
-| Hold, top | 0 ns | met at sign-off; -0.463 ns on the flow's own extraction. Run 42: +0.079 ns | run 43 (record 3.58) |
-| Clock slew, top | at most 150 ps at the typical corner | 167.3 ps at 4 pins (sign-off). Run 42: 149.3 ps | run 43 |
-| Port skew, top | within 500 ps of the mean at every corner | 0.561 ns (sign-off). Run 42: 0.437 ns | run 43 |
-| Antenna ratio on the GDS, a diffusion counted from its joining metal (`make antenna`) | 200, standing up to 220 | partition: none over 200; top: none over 220, 6 gates from 200.0 to 200.8. The partition of commit 88367e9: 4 gates over 220 (237.2 on Metal2) inside the history SRAMs | run 43 (record 3.58) |
-| Flat timing across the hierarchy | met in both modes | top: functional setup -0.196 ns at the slow corner on sign-off's failing path, met at the fast corner and in the shift mode; partition: met in both modes at both corners | run 42 (records 3.56 and 3.57) |
-| Static IR drop, partition | 1.5% | 0.088% (sign-off) | run 42 |
-| Static IR drop, top | 1.5% | 0.163% (sign-off) | run 42 |
-| Partition cells | ceiling 34,000, about 17,000 planned | 21,275 synthesized, 24,996 routed with tree, repair and diodes | run 42 |
-| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,292 synthesized, which the sign-off size check holds to the ceiling, and 26,070 with tree, repair, ECO and diodes on the final database | run 42 |
-| Utilization at sizing | 54% | partition 54%, 55.50% routed (run 42); top 54% at sizing, 54.07% routed | run 42 |
-| Die area | partition at most 1,060,000 um2, top at most 5,300,000 um2 | partition 1,055,480 um2 (1,168.32 by 903.42 um, run 42); top 5,361,733 um2 (1,392.00 by 3,851.82 um, run 42), over the goal (signoff/pending); run 41, on run 38's partition of 1,038,050 um2, 5,290,290 um2 | runs 41 and 42 |
-| Partition aspect ratio | 1.3 | 1.30 (core 1,163.52 by 895.86 um) | run 42 |
-| Channels between partitions | at most 25 um | 20.16 um | runs 14 to 42 |
-| Global route overflow, top | 0 | 0 on runs 41 and 42 with 20% of Metal2 and Metal3 held back, where 30% gave 175 and 25% gave 9 on run 41; 495 in run 37, 27,844 in run 39 and 8,512 in run 40 (GRT-0116); 0 in runs 14 to 16, 19 to 21, 23, 24, 28, 29, 31 and 35 | runs 14 to 42 |
-| Symbol throughput | 100% | 100% at both levels | sign-off bench of run 42's partition; top bench of commit 97ce50b |
+| Setup, slow corner, top | 0 ns | -0.500 ns at 10 of 8,970 endpoints, 1.097 ns in all (sign-off), from `u_reg_bridge/access_address[11]` to the response gate's enable; -0.620 ns on the flow's own extraction | run 44 (record 3.59) |
+| Hold, top | 0 ns | +0.077 ns (sign-off); +0.052 ns on the flow's own extraction | run 44 |
+| Clock slew, top | at most 150 ps at the typical corner | 113.8 ps (sign-off) | run 44 |
+| Port skew, top | within 500 ps of the mean at every corner | 0.418 ns at the slow corner, `ts_out[47]`'s register (sign-off) | run 44 |
+| Antenna ratio on the GDS, a diffusion counted from its joining metal (`make antenna`) | 200, standing up to 220 | partition: none over 200 (run 43); top: none over 220, 2 gates at 200.7 (run 44). The partition of commit 88367e9: 4 gates over 220 (237.2 on Metal2) inside the history SRAMs | runs 43 and 44 (records 3.58 and 3.59) |
+| Flat timing across the hierarchy | met in both modes | top: functional setup -0.620 ns at the slow corner on sign-off's failing family, met at the fast corner and in the shift mode; partition: met in both modes at both corners | top run 44, partition run 43 |
+| Static IR drop, partition | 1.5% | 0.089% (sign-off) | run 43 |
+| Static IR drop, top | 1.5% | 0.156% (sign-off) | run 44 |
+| Partition cells | ceiling 34,000, about 17,000 planned | 21,275 synthesized, 25,104 routed with tree, repair and diodes | run 43 |
+| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,287 synthesized, which the sign-off size check holds to the ceiling, and 26,079 with tree, repair, ECO and diodes on the final database | run 44 |
+| Utilization at sizing | 54% | partition 54%, 55.55% routed (run 43); top 54% at sizing, 54.04% routed (run 44) | runs 43 and 44 |
+| Die area | partition at most 1,060,000 um2, top at most 5,300,000 um2 | partition 1,055,480 um2 (1,168.32 by 903.42 um); top 5,361,733 um2 (1,392.00 by 3,851.82 um), over the goal (signoff/pending); run 41, on run 38's partition of 1,038,050 um2, 5,290,290 um2 | runs 41 to 44 |
+| Partition aspect ratio | 1.3 | 1.30 (core 1,163.52 by 895.86 um) | runs 42 and 43 |
+| Channels between partitions | at most 25 um | 20.16 um | runs 14 to 44 |
+| Global route overflow, top | 0 | 0 on runs 41 to 44 with 20% of Metal2 and Metal3 held back, where 30% gave 175 and 25% gave 9 on run 41; 495 in run 37, 27,844 in run 39 and 8,512 in run 40 (GRT-0116); 0 in runs 14 to 16, 19 to 21, 23, 24, 28, 29, 31 and 35 | runs 14 to 44 |
+| Symbol throughput | 100% | 100% at both levels | sign-off benches of runs 43 and 44 |
 | Trigger latency beyond deskew | at most 18 cycles | 15 cycles, constant | top bench of commit 018468d and later |
 | Trigger latency spread | 0 | 0 | top bench of commit 018468d and later |
-| Coverage, partition | 90% lines and branches | 100% lines, 99.62% branches | sign-off of run 42 |
-| Mutants, partition | 85% and 70% | 100% (30 of 30) and 100% | sign-off of run 42 |
-| Coverage, top | 90% lines and branches | 99.84% lines, 99.57% branches | `signoff run signoff/sdt_top.toml --only lock,design,bench,coverage,mutants` on commit 97ce50b |
-| Mutants, top | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20) | the same run on commit 97ce50b |
-| Aclk to clk skew at the bridge | at most 150 ps | 0.742 ns on the final database (`u_axi_slave/request_data[16]` to `u_reg_bridge/cfg_wdata[16]`); 0.763 ns after the detailed route. Run 30: 0.482 ns | run 42 (record 3.57) |
-| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -2.4%, +1.5% and -0.3% and wire delay -6.9%, -0.3% and -2.9% at placement, tree and global route, 55.7% to 59.0% of nets within 15% in capacitance and 28.5% to 46.2% in wire delay (run 42); top: capacitance -1.5%, +1.1% and -3.5% and wire delay -9.7%, -7.3% and -11.1%, 71.3% to 74.1% of nets within 15% in capacitance and 21.6% to 27.0% in wire delay (run 42, record 3.57) | run 42 |
+| Coverage, partition | 90% lines and branches | 100% lines, 99.62% branches | sign-off of run 43 on commit 9ed742e |
+| Mutants, partition | 85% and 70% | 100% (30 of 30) and 100% | sign-off of run 43 on commit 9ed742e |
+| Coverage, top | 90% lines and branches | 99.84% lines, 99.57% branches | sign-off of run 44 |
+| Mutants, top | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20) | sign-off of run 44 |
+| Aclk to clk skew at the bridge | at most 150 ps | 0.697 ns on the final database (`u_axi_slave/request` to `u_reg_bridge/decode`); 0.701 ns before the ECO. Run 30: 0.482 ns | run 44 (record 3.59) |
+| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -1.9%, +1.7% and +0.3% and wire delay -4.7%, -0.1% and -1.7% at placement, tree and global route, 54.2% to 57.7% of nets within 15% in capacitance and 28.6% to 45.2% in wire delay (run 43); top: capacitance -1.4%, +1.1% and -3.3% and wire delay -6.1%, -4.7% and -11.0%, 71.5% to 74.5% of nets within 15% in capacitance and 22.3% to 28.7% in wire delay (run 44) | runs 43 and 44 |
 
 ## Closed and open
 
@@ -75,10 +74,10 @@ specification's section 9.1 (read return by region, reset copies, event readout,
 decisions a cycle ahead, the lane assertion, the access copy, and the repairs below), the
 reference model, both testbenches, the four-state simulation (`scripts/xcheck.sh`), the scan shift
 simulation of both levels' final netlists in Verilator (`scripts/scan_shift.sh`; 4 of 4 chains on run
-42's partition, and 20 of 20 at the top on run 42's final netlist), the technology set-up with its RC table fitted to the extraction, constraints by
+43's partition, and 20 of 20 at the top on run 44's final netlist), the technology set-up with its RC table fitted to the extraction, constraints by
 mode, the hand-off views with a read-back check (`make handoff`, `runs/handoff_readback.rpt`, on run 13's
-partition and run 30's top, not repeated on runs 38 to 42), the partition from synthesis to GDS with
-its views and a passing sign-off run (run 42), the top's own RC table in the flow, the top's stages timed
+partition and run 30's top, not repeated on runs 38 to 44), the partition from synthesis to GDS with
+its views and a passing sign-off run (run 43), the top's own RC table in the flow, the top's stages timed
 at each corner's RC as sign-off reads it, the definition of the parasitic correlation (specification,
 section 10) with its causes measured at both levels, and the cell lists checked on every netlist that
 synthesis and the layout stages write (`make netlist-checks`).
@@ -94,33 +93,35 @@ The RTL repairs, each with bench checks that fail on the RTL before it (records 
 The scan ports' setup paths are false in the functional mode, where `scan_en` is 0 by case analysis, and
 their budgets apply in the shift mode, with every hold check kept (integration notes, section 3).
 
-Open, each listed in `signoff/pending` with its figure:
+Open. The project's own checks that fail stand in `signoff/pending` with their figures; the top's setup
+miss does not, since it is not shown to be out of reach.
 
-- Run 43's top (record 3.58) is further from sign-off than run 42's: its ECO's three passes took the flow's setup from -0.559 ns to -1.254 ns and hold to -0.463 ns, sign-off misses setup by 1.073 ns at 64 endpoints, the port skew (0.561 ns) and the clock slew (167.3 ps). Whether the event SRAM's new diodes, the new partition views or the reroutes' detours cause the worse global route (-0.534 ns against -0.153 ns) was not found. The rest of this list still gives run 42's figures unless it names run 43. Of the project's own checks on run 43's top, flat timing (-1.254 ns), the bridge skew (1.021 ns), correlation and stage margins fail; the pending rows for them still give run 42's figures.
-
-- Release 1.0 is not made, because the project's own checks below do not all pass. The release bars
-  were last run on run 13's partition and run 30's top (record 3.48) and not on runs 38 to 42.
-- The top of main's RTL is not signed off: run 42 gives SIGNOFF OPEN (record 3.57). Setup misses by
-  0.051 ns at 10 endpoints, all from `u_reg_bridge/access_address[5]`, whose clock comes 0.90 ns after its
-  captures' behind the tree builder's leaf split `clock_split_9`, and `place9816/A` is 54 ps over its slew
-  limit on `ts_out[21]`'s net, which the third ECO pass rerouted at 2,712 um for 1,182 um of pin span. The
-  ECO's incremental global route gives rerouted strip nets guides that zigzag across the full strip, so
-  each reroute can lengthen a long net by half or more; a fourth ECO pass tried on the final database
-  mended the slew and took setup on the flow's extraction to -0.950 ns behind another detour, and is not
-  in the flow. Moving the register to a nearer leaf left hold at -0.248 ns.
-- The top's outline of run 42 is 5,361,733 um2 against the die-area goal of 5,300,000 um2, because the
-  partition grew with the lane repairs and the column holds four of it (signoff/pending). The top's
-  sizing rule does not reach the goal with any repair growth and channel height that the earlier runs
-  routed.
+- Release 1.0 is not made, because the top is not signed off and the project's own checks below do not
+  all pass. The release bars were last run on run 13's partition and run 30's top (record 3.48) and not
+  on runs 38 to 44.
+- The top is not signed off: run 44 misses setup by 0.500 ns at 10 endpoints, all from
+  `u_reg_bridge/access_address`: to the bridge's response gate (-0.500 ns), its acknowledge (-0.351 ns)
+  and lane-group write strobes (-0.048 ns and less), and flat timing fails by 0.620 ns on the same
+  family (record 3.59). Run 42, with the partition before its SRAM diodes, missed by 0.051 ns. The
+  global route meets setup on its estimate (+0.023 ns after the antenna stage), but the detailed route's
+  extraction reads -0.540 ns on the access address nets, 2 mm long in the strip, which the estimates
+  read short (wire delay -11.0% in the mean at the global route). The ECO's long-net repeaters on those
+  nets are rerouted through the strip along detours and cost 0.7 ns in its first pass (-1.225 ns; the
+  same pass without them on 4 threads, -0.516 ns and hold -0.315 ns); a fourth pass tried on run 44's final database put one more
+  repeater there and read -1.253 ns, and is not in the flow. The ECO's third pass stopped its buffer
+  moves on RSZ-0074 and repaired by sizing alone.
+- The top's outline is 5,361,733 um2 against the die-area goal of 5,300,000 um2, because the partition
+  grew with the lane repairs and the column holds four of it (signoff/pending). The top's sizing rule
+  does not reach the goal with any repair growth and channel height that the earlier runs routed.
 - Partition output pins still drive more than the 20 fF that the partition is closed with, through
-  drive-1 buffers inside the partition: 333 of the 392 connected pins on run 42's final database, up to 231.3 fF at
-  `u_lane_group2/scan_out[3]` (`scripts/partition_loads.tcl`, run by `make measure`). The ECO buffers only
-  the pins on paths near setup, and neither sign-off nor the flow's repairs see these loads, because the
-  partition's view carries no capacitance limit.
+  drive-1 buffers inside the partition: 357 of the 392 connected pins on run 44's final database, up to
+  329.1 fF at `u_lane_group1/scan_out[0]` (`scripts/partition_loads.tcl`, run by `make measure`). The
+  ECO buffers only the pins on paths near setup, and neither sign-off nor the flow's repairs see these
+  loads, because the partition's view carries no capacitance limit.
 - Of the findings of the design review's section 2 on the changes after the freeze, A4 is open: the
   lane assertion's flag is still set in the pass action. That review found no RTL defect; the
   repairs above came from simulation against the specifications.
-- The bridge skew: 0.742 ns against 150 ps on run 42's final database, although sign-off's hold across the bridge is met (run 30, before the repairs: 0.482 ns). Two attempts on earlier runs failed: delay buffers at the bridge
+- The bridge skew: 0.697 ns against 150 ps on run 44's final database, although sign-off's hold across the bridge is met (run 30, before the repairs: 0.482 ns). Two attempts on earlier runs failed: delay buffers at the bridge
   broke setup by 1.028 ns (record 3.46), and moving the access gate to another tap took setup to -1.090 ns
   and hold to -0.621 ns (record 3.51), because the access registers launch the decode paths from
   `access_address`, which have to get shorter first.
@@ -129,18 +130,23 @@ Open, each listed in `signoff/pending` with its figure:
   target on runs 40 and 41, since no tap within 800 um arrives early enough, and the ECO delays the
   entry registers' clock gate instead.
 - Correlation: no RC table reaches 95% of nets within 15% at either level, because coupling to the
-  neighbouring wires sets most of the spread (record 3.36, `runs/correlation_attempts.rpt`). Run 42's
-  wire-delay means miss at placement in the partition (-6.9%) and at every stage in the top (-9.7% to -11.1%).
-- Stage margins are still the starting values. Run 42's SRAM group loses 0.538 ns and its register file
-  0.381 ns from placement to extraction against 0.15 ns. Run 42's top has 39 group and stage pairs beyond their margins, worst the event SRAM group, 1.858 ns from the tree.
-- The partition's flow keeps nominal RC, as it did for run 13; run 42 was built so, and signs off at the
+  neighbouring wires sets most of the spread (record 3.36, `runs/correlation_attempts.rpt`). Top run 44's
+  wire-delay means miss at placement (-6.1%) and at the global route (-11.0%); partition run 43's meet 5%.
+- Stage margins are still the starting values. Partition run 43's SRAM group loses 0.594 ns and its
+  register file 0.440 ns from placement to extraction against 0.15 ns. Top run 44 has 31 group and stage
+  pairs beyond their margins, worst the timestamp gate, 3.356 ns from placement, and the register bridge,
+  0.931 ns from the tree.
+- The partition's flow keeps nominal RC, as it did for run 13; run 43 was built so, and signs off at the
   corners' RC.
 - The top's global route holds back 20% of Metal2 and Metal3 since run 41, against 30% before, after
   overflows beside `u_lane_group0` (records 3.53 and 3.54).
 - The global-route stage routes the top in full three times (after its repairs, after hold repair and
   after antenna repair), because the incremental route gave the repaired nets far worse routes. Why the
   incremental route does so is not known.
-- The ECO's reroutes lengthen long strip nets (records 3.47 and 3.57): the incremental global route's guides zigzag across the strip, whose vertical tracks its capacity model sees as used up.
+- The ECO's reroutes lengthen long strip nets (records 3.47, 3.57 and 3.59): the incremental global route's guides zigzag across the strip, whose vertical tracks its capacity model sees as used up. The top's ECO now legalizes only the cells that it adds or resizes, so that routed neighbours and clock buffers keep their wires.
+- The partition still puts a diode beside each gate that its SRAMs' outputs drive, which the top no
+  longer does (record 3.59): its signed-off layout has them, and removing them lays it out again. What
+  they cost the partition's SRAM read paths was not measured.
 - The detailed-route stage's antenna rounds still call the incremental global route without
   `-allow_congestion`, which the top's ECO now passes (record 3.57), so each round there also reroutes
   nets that it did not touch. Changing it reruns both levels' routed databases, so it waits for the next
