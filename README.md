@@ -102,14 +102,16 @@ miss does not, since it is not shown to be out of reach.
 - The top is not signed off: run 44 misses setup by 0.500 ns at 10 endpoints, all from
   `u_reg_bridge/access_address`: to the bridge's response gate (-0.500 ns), its acknowledge (-0.351 ns)
   and lane-group write strobes (-0.048 ns and less), and flat timing fails by 0.620 ns on the same
-  family (record 3.59). Run 42, with the partition before its SRAM diodes, missed by 0.051 ns. The
-  global route meets setup on its estimate (+0.023 ns after the antenna stage), but the detailed route's
-  extraction reads -0.540 ns on the access address nets, 2 mm long in the strip, which the estimates
-  read short (wire delay -11.0% in the mean at the global route). The ECO's long-net repeaters on those
-  nets are rerouted through the strip along detours and cost 0.7 ns in its first pass (-1.225 ns; the
-  same pass without them on 4 threads, -0.516 ns and hold -0.315 ns); a fourth pass tried on run 44's final database put one more
-  repeater there and read -1.253 ns, and is not in the flow. The ECO's third pass stopped its buffer
-  moves on RSZ-0074 and repaired by sizing alone.
+  family (record 3.59). Run 42, with the partition before its SRAM diodes, missed by 0.051 ns. 13 of the
+  17 access address registers stand at y = 3,633 to 3,776 um, north of the access gate (3,171 um);
+  `place9562`, the buffer behind `access_address[2]` at y = 3,695 um, drives 640 fF to loads at y =
+  1,714 to 2,591 um. The global route meets setup on its estimate (+0.023 ns after the antenna stage),
+  but the detailed route's extraction reads -0.540 ns on those nets, which the estimates read short
+  (wire delay -11.0% in the mean at the global route). The ECO's long-net repeaters on those nets are
+  rerouted through the strip along detours and cost 0.7 ns in its first pass (-1.225 ns; the same pass
+  without them on 4 threads, -0.516 ns and hold -0.315 ns); a fourth pass tried on run 44's final
+  database put one more repeater there and read -1.253 ns, and is not in the flow. The ECO's third pass
+  stopped its buffer moves on RSZ-0074 and repaired by sizing alone.
 - The top's outline is 5,361,733 um2 against the die-area goal of 5,300,000 um2, because the partition
   grew with the lane repairs and the column holds four of it (signoff/pending). The top's sizing rule
   does not reach the goal with any repair growth and channel height that the earlier runs routed.
