@@ -92,9 +92,11 @@ if {$level eq "sdt_top"} {
   # extraction leaves it hold to spare (port_paths.tcl)
   source flow/clock_centre.tcl
   puts "hold gates removed from setup paths: [remove_hold_gates 0.10 {slow typ fast}]"
-  # A net of a path that misses setup, or of a pin over its slew limit,
-  # that spans more than 1 mm gets a repeater halfway (port_paths.tcl)
-  puts "long net repeaters for setup: [repeat_long_nets 1000 sg13g2_buf_8 [setup_miss_loads]]"
+  # A net of a pin over its slew limit that spans more than 1 mm gets a
+  # repeater halfway (port_paths.tcl). Nets of paths that miss setup get
+  # none: their reroutes detour through the strip, and on top run 44's
+  # routed database the first pass read -1.225 ns with them and -0.516 ns
+  # without (runs record 3.59); setup_miss_loads stays for such a trial.
   puts "long net repeaters for slew: [repeat_long_nets 1000 sg13g2_buf_8 [electrical_violators]]"
   # A partition output pin on a path within 0.15 ns of setup that drives
   # more than the partition's 20 fF gets a buffer beside it (port_paths.tcl);
