@@ -38,21 +38,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-# Each net's pins, with each cell's identity, place and orientation, so
-# that a net whose pins changed on cells that kept their names and places
-# is routed again too
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [$inst getId] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
-}
 
 # Both levels route their ECO incrementally in this session
 global_route -start_incremental
@@ -86,18 +71,6 @@ if {$level eq "sdt_top" && $first_pass} {
   report_worst_slack -max -digits 3
 }
 
-# A reroute can move a port register's clock, and the first pass checks
-# them before its own: on top run 45 the first pass routed the net into
-# the clock slew buffer of six ts_out registers at 477 fF, where run 44's
-# had 367 fF, and sign-off read ts_out[47] 0.636 ns after the mean (runs
-# record 3.59). The later passes check the port registers again on the
-# extraction of the last pass.
-if {$level eq "sdt_top" && !$first_pass} {
-  source flow/clock_slew.tcl
-  lassign [repair_port_register_clocks 0.5 0.46 0.25 200 8] over moved
-  puts "port register clocks: $over registers over 0.46 ns from their mean, $moved moved"
-}
-
 # Sign-off's extraction gave the partition's reset recovery path 0.13 ns
 # less than this one in run 13, so setup is repaired to that margin here.
 # Besides its clock repairs, the top's ECO only resizes for setup and adds
@@ -119,11 +92,9 @@ if {$level eq "sdt_top"} {
   # extraction leaves it hold to spare (port_paths.tcl)
   source flow/clock_centre.tcl
   puts "hold gates removed from setup paths: [remove_hold_gates 0.10 {slow typ fast}]"
-  # A net of a pin over its slew limit that spans more than 1 mm gets a
-  # repeater halfway (port_paths.tcl). Nets of paths that miss setup get
-  # none: their reroutes detour through the strip, and on top run 44's
-  # routed database the first pass read -1.225 ns with them and -0.516 ns
-  # without (runs record 3.59); setup_miss_loads stays for such a trial.
+  # A net of a path that misses setup, or of a pin over its slew limit,
+  # that spans more than 1 mm gets a repeater halfway (port_paths.tcl)
+  puts "long net repeaters for setup: [repeat_long_nets 1000 sg13g2_buf_8 [setup_miss_loads]]"
   puts "long net repeaters for slew: [repeat_long_nets 1000 sg13g2_buf_8 [electrical_violators]]"
   # A partition output pin on a path within 0.15 ns of setup that drives
   # more than the partition's 20 fF gets a buffer beside it (port_paths.tcl);
@@ -220,21 +191,6 @@ if {[info exists ::clock_slew_nets]} {
     if {$net ne "NULL"} { dict set touched $name $net }
   }
 }
-# So does a repair that reconnects pins and then stops: on top run 45 the
-# third pass's buffer move stopped with RSZ-0074, the pass found no cell
-# moved or resized and routed no net, and sign-off found 18 bridge nets
-# open, among them nets whose pins the pass had swapped (runs record 3.59)
-set reconnected 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} { continue }
-  set name [$net getName]
-  if {[dict exists $touched $name]} { continue }
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-    incr reconnected
-  }
-}
-puts "ECO nets whose pins changed on unmoved cells: $reconnected"
 puts "ECO nets with new or moved pins: [dict size $touched]"
 dict for {name net} $touched {
   set wire [$net getWire]
