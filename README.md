@@ -111,7 +111,11 @@ miss does not, since it is not shown to be out of reach.
   rerouted through the strip along detours and cost 0.7 ns in its first pass (-1.225 ns; the same pass
   without them on 4 threads, -0.516 ns and hold -0.315 ns); a fourth pass tried on run 44's final
   database put one more repeater there and read -1.253 ns, and is not in the flow. The ECO's third pass
-  stopped its buffer moves on RSZ-0074 and repaired by sizing alone.
+  stopped its buffer moves on RSZ-0074 and repaired by sizing alone. Two ECO trials from run 44's routed
+  database are not in the flow (record 3.59): without setup repeaters (commit ae00321, run 45) sign-off
+  met setup but found 18 open bridge nets, left by the third pass's stopped buffer move, and a port skew
+  of 0.636 ns; with those nets rerouted and the port registers checked in the later passes (commit
+  a3e516b, run 46) it read -0.084 ns and a port skew of 0.662 ns.
 - The top's outline is 5,361,733 um2 against the die-area goal of 5,300,000 um2, because the partition
   grew with the lane repairs and the column holds four of it (signoff/pending). The top's sizing rule
   does not reach the goal with any repair growth and channel height that the earlier runs routed.
