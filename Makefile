@@ -125,11 +125,13 @@ ECO_sdt_top        := 3
 # ended stands when a later one is stopped.
 ECO_SCRIPTS_sdt_top := flow/clock_slew.tcl flow/clock_match.tcl flow/clock_centre.tcl flow/port_paths.tcl flow/legalize.tcl
 ECO_SCRIPTS_sdt_lane_group := flow/port_paths.tcl
+# The later passes' port register clock repair is theirs alone
+ECO_LATER_SCRIPTS_sdt_top := flow/port_clocks.tcl
 ECO_FIRST_OUT_sdt_lane_group := 11_eco
 
 define eco_pass_rule
 $(1)-$(2): $(1)-$(3)
-	@$(STAMP) $(BUILD)/$(1)/$(2).stamp flow/eco.tcl flow/extract.tcl $(ECO_SCRIPTS_$(1)) \
+	@$(STAMP) $(BUILD)/$(1)/$(2).stamp flow/eco.tcl flow/extract.tcl $(ECO_SCRIPTS_$(1)) $(6) \
 	  $(call COMMON_INPUTS,$(1)) $(BUILD)/$(1)/$(4).odb -- \
 	  bash -c 'LEVEL=$(1) STAGE=$(4) $(call LEVEL_OPENROAD,$(1)) -log $(BUILD)/$(1)/logs/extract_$(4).log flow/extract.tcl > /dev/null && \
 	           LEVEL=$(1) ECO_IN=$(4) ECO_OUT=$(5) $(call LEVEL_OPENROAD,$(1)) -log $(BUILD)/$(1)/logs/$(2).log flow/eco.tcl > /dev/null'
@@ -146,8 +148,8 @@ $(1)-eco: $(1)-detail_route
 	           $(call ECO_PASS2_$(1),$(1))'
 else ifeq ($(ECO_$(1)),3)
 $$(eval $$(call eco_pass_rule,$(1),eco_first,detail_route-cells,11_detail_route,11_eco_first))
-$$(eval $$(call eco_pass_rule,$(1),eco_second,eco_first,11_eco_first,11_eco_second))
-$$(eval $$(call eco_pass_rule,$(1),eco,eco_second,11_eco_second,11_eco))
+$$(eval $$(call eco_pass_rule,$(1),eco_second,eco_first,11_eco_first,11_eco_second,$(ECO_LATER_SCRIPTS_$(1))))
+$$(eval $$(call eco_pass_rule,$(1),eco,eco_second,11_eco_second,11_eco,$(ECO_LATER_SCRIPTS_$(1))))
 else
 $(1)-eco: $(1)-detail_route
 	@$(STAMP) $(BUILD)/$(1)/eco.stamp $(BUILD)/$(1)/11_detail_route.odb -- \

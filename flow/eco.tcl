@@ -29,6 +29,17 @@ if {$level eq "sdt_top"} {
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 
+# The later passes measure the port registers' clocks on the last pass's
+# extraction, as sign-off does, and route and measure each move before the
+# repairs below (port_clocks.tcl)
+if {$level eq "sdt_top" && !$first_pass} {
+  source flow/clock_slew.tcl
+  source flow/port_clocks.tcl
+  repair_routed_port_clocks $eco_out
+  report_worst_slack -min -digits 3
+  report_worst_slack -max -digits 3
+}
+
 # ============================================================================
 # Setup and hold repair
 # ============================================================================
@@ -37,6 +48,21 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+# Each net's pins, with each cell's identity, place and orientation, so
+# that a net whose pins changed on cells that kept their names and places
+# is routed again too
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [$inst getId] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
 }
 
 # Both levels route their ECO incrementally in this session
@@ -92,9 +118,11 @@ if {$level eq "sdt_top"} {
   # extraction leaves it hold to spare (port_paths.tcl)
   source flow/clock_centre.tcl
   puts "hold gates removed from setup paths: [remove_hold_gates 0.10 {slow typ fast}]"
-  # A net of a path that misses setup, or of a pin over its slew limit,
-  # that spans more than 1 mm gets a repeater halfway (port_paths.tcl)
-  puts "long net repeaters for setup: [repeat_long_nets 1000 sg13g2_buf_8 [setup_miss_loads]]"
+  # A net of a pin over its slew limit that spans more than 1 mm gets a
+  # repeater halfway (port_paths.tcl). Nets of paths that miss setup get
+  # none: their reroutes detour through the strip, and on top run 44's
+  # routed database the first pass read -1.225 ns with them and -0.516 ns
+  # without (runs record 3.59); setup_miss_loads stays for such a trial.
   puts "long net repeaters for slew: [repeat_long_nets 1000 sg13g2_buf_8 [electrical_violators]]"
   # A partition output pin on a path within 0.15 ns of setup that drives
   # more than the partition's 20 fF gets a buffer beside it (port_paths.tcl);
@@ -191,6 +219,21 @@ if {[info exists ::clock_slew_nets]} {
     if {$net ne "NULL"} { dict set touched $name $net }
   }
 }
+# So does a repair that reconnects pins and then stops: on top run 45 the
+# third pass's buffer move stopped with RSZ-0074, the pass found no cell
+# moved or resized and routed no net, and sign-off found 18 bridge nets
+# open, among them nets whose pins the pass had swapped (runs record 3.59)
+set reconnected 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set name [$net getName]
+  if {[dict exists $touched $name]} { continue }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+    incr reconnected
+  }
+}
+puts "ECO nets whose pins changed on unmoved cells: $reconnected"
 puts "ECO nets with new or moved pins: [dict size $touched]"
 dict for {name net} $touched {
   set wire [$net getWire]
