@@ -184,7 +184,7 @@ proc plan_port_clock_moves {offsets act land reach max_loads allowance drivers} 
       }
       if {$best ne ""} {
         lassign $best other worst distance
-        lappend moves [list $input $input_net $other $worst]
+        lappend moves [list $input [$input_net getName] [$other getName] $worst]
         puts [format "port register clock: %s, %d port registers up to %+.3f ns, driver %s moved from %s to %s (%.0f um), estimate %+.3f ns" \
           $net_name [llength $on_net] [lindex [dict get $offsets [lindex $names 0]] 0] [[$driver getInst] getName] \
           [$input_net getName] [$other getName] [expr {$distance / double($dbu)}] $worst]
@@ -215,12 +215,57 @@ proc plan_port_clock_moves {offsets act land reach max_loads allowance drivers} 
         continue
       }
       lassign $best other estimate distance
-      lappend moves [list $iterm $net $other $estimate]
+      lappend moves [list $iterm [$net getName] [$other getName] $estimate]
       puts [format "port register clock: %s %+.3f ns moved from %s to %s (%.0f um), estimate %+.3f ns" \
         $name $offset $net_name [$other getName] [expr {$distance / double($dbu)}] $estimate]
     }
   }
   return $moves
+}
+
+# A clock net that a move leaves without loads loses its wire and its
+# driver's output, and goes, since the router stops on a pin that no guide
+# reaches (DRT-0222 on clknet_3_6_1_ts_clk once the ts_out registers' slew
+# buffer moved off it); its driver stays, unloaded, so that the net above it
+# keeps its route. An undone move brings the net back.
+set ::port_clock_emptied [dict create]
+proc empty_nets {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { continue }
+    set loads 0
+    foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+    if {$loads > 0} { continue }
+    set driver [clock_net_driver $net]
+    if {$driver eq ""} { error "clock net $name has neither driver nor loads" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    $driver disconnect
+    odb::dbNet_destroy $net
+    dict set ::port_clock_emptied $name $driver
+    puts "port register clock: $name left without loads, removed; [[$driver getInst] getName] left unloaded"
+  }
+}
+proc clock_net_named {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { return $net }
+  if {![dict exists $::port_clock_emptied $name]} { error "no clock net $name" }
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [dict get $::port_clock_emptied $name] connect $net
+  dict unset ::port_clock_emptied $name
+  return $net
+}
+proc existing_nets {names} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { lappend nets $net }
+  }
+  return $nets
 }
 
 # Moved nets lose their wires and are routed again in the session, and the
@@ -272,15 +317,15 @@ proc repair_routed_port_clocks {stage {act 0.45} {land 0.35}} {
     if {$over == 0} { break }
     set moves [plan_port_clock_moves $offsets $act $land $reach $max_loads $allowance $drivers]
     if {[llength $moves] == 0} { break }
-    set nets [dict create]
+    set names {}
     foreach move $moves {
       lassign $move iterm from to estimate
       $iterm disconnect
-      $iterm connect $to
-      dict set nets [$from getName] $from
-      dict set nets [$to getName] $to
+      $iterm connect [clock_net_named $to]
+      lappend names $from $to
     }
-    route_and_extract [dict values $nets] ${stage}_clocks
+    empty_nets $names
+    route_and_extract [existing_nets $names] ${stage}_clocks
     rebase_port_budgets
     set before $offsets
     set offsets [port_clock_offsets]
@@ -318,16 +363,16 @@ proc repair_routed_port_clocks {stage {act 0.45} {land 0.35}} {
     }
     incr kept [expr {[llength $moves] - [llength $undo]}]
     if {[llength $undo] > 0} {
-      set nets [dict create]
+      set names {}
       foreach move $undo {
         lassign $move iterm from to estimate
         $iterm disconnect
-        $iterm connect $from
-        dict set nets [$from getName] $from
-        dict set nets [$to getName] $to
-        puts "port register clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back on [$from getName]"
+        $iterm connect [clock_net_named $from]
+        lappend names $from $to
+        puts "port register clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back on $from"
       }
-      route_and_extract [dict values $nets] ${stage}_clocks
+      empty_nets $names
+      route_and_extract [existing_nets $names] ${stage}_clocks
       rebase_port_budgets
       set offsets [port_clock_offsets]
       # A round undone whole is tried again with register moves alone,
