@@ -16,16 +16,16 @@ sdt_lane_group,wire_length_um,1.01026e+06
 sdt_top,bench_symbol_throughput_pct,100
 sdt_top,bench_trigger_latency_cycles,15
 sdt_top,bench_trigger_latency_spread_cycles,0
-sdt_top,cell_area_um2,468872
+sdt_top,cell_area_um2,468233
 sdt_top,core_area_um2,5.33276e+06
 sdt_top,die_area_um2,5.36173e+06
 sdt_top,excepted_endpoints,8278
 sdt_top,exceptions,10
-sdt_top,hold_slack_ns,0.077076
+sdt_top,hold_slack_ns,0.074958
 sdt_top,max_delays_ns,61.8181
 sdt_top,period_ns,7.2727
-sdt_top,power_mw,206.69
-sdt_top,setup_slack_ns,-0.500143
+sdt_top,power_mw,206.692
+sdt_top,setup_slack_ns,-0.084726
 sdt_top,synth_cells,17287
 sdt_top,timed_endpoints,25332
-sdt_top,wire_length_um,2.62282e+06
+sdt_top,wire_length_um,2.61505e+06

@@ -9,15 +9,17 @@ lane-group partitions (`sdt_lane_group`) sit under the top (`sdt_top`), with nin
 
 ![sdt_lane_group routed](runs/sdt_lane_group_routed.png) ![sdt_top routed](runs/sdt_top_routed.png)
 
-The delivered layout is partition run 43 and top run 44 (runs record 3.59), from the RTL of commit
-4026198; the flow of commit 9ed742e builds both, and repeats partition run 43's databases byte for byte.
-The partition gives **SIGNOFF PASS** (`runs/sdt_lane_group_signoff.rpt`, setup +0.503 ns, hold +0.068
-ns). The top gives **SIGNOFF FAIL** (`runs/sdt_top_signoff.rpt`): setup misses by 0.500 ns at 10 of 8,970
-endpoints, all from `u_reg_bridge/access_address` through the strip's long nets, and the die-area goal
-stands in `signoff/pending`; the other 28 checks pass, among them the clocks (port skew 0.418 ns, clock
-slew 113.8 ps), hold (+0.077 ns), DRC, LVS and IR drop. The project's own antenna check on the GDS passes
+The delivered layout is partition run 43 and top run 47 (runs record 3.60), from the RTL of commit
+4026198; the flow of commit 7d46e5e builds both, and repeats partition run 43's databases and top run 44's
+up to its detailed route. Top run 47 is the ECO of that commit on run 44's routed database. The partition
+gives **SIGNOFF PASS** (`runs/sdt_lane_group_signoff.rpt`, setup +0.503 ns, hold +0.068 ns). The top gives
+**SIGNOFF FAIL** (`runs/sdt_top_signoff.rpt`): setup misses by 0.085 ns at 12 of 8,970 endpoints,
+all from `u_reg_bridge/access_address[2]` to lane-group write strobes, and the die-area goal stands in
+`signoff/pending`; the other 28 checks pass, among them the clocks (port skew 0.315 ns, clock
+slew 113.9 ps), hold (+0.075 ns), DRC, LVS and IR drop. The project's own antenna check on the GDS passes
 at both levels. Both sign-off runs wrote their rows of `runs/signoff.csv`. The top is not signed off and
-the project's own checks do not all pass (listed under Open), so release 1.0 is not made.
+the project's own checks do not all pass (listed under Open), so release 1.0 is not made. The last
+layout before it, top run 44 (flow of commit 9ed742e), missed setup by 0.500 ns.
 
 The pictures above are those two layouts, cells coloured by unit; the top's placement density and
 routing usage map is in `runs/sdt_top_heatmap.png`.
@@ -36,34 +38,34 @@ The table lists each target of the specification with its measured figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run with `--record` on commit 9ed742e (`runs/sdt_lane_group_signoff.rpt`) | run 43 (records 3.58 and 3.59) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass; `slack` fails and the die-area goal stands in `signoff/pending`, run with `--record` (`runs/sdt_top_signoff.rpt`) | run 44, flow of commit 9ed742e (record 3.59) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks, run with `--record` on commit 7d46e5e (`runs/sdt_lane_group_signoff.rpt`) | run 43 (records 3.58 to 3.60) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass; `slack` fails and the die-area goal stands in `signoff/pending`, run with `--record` (`runs/sdt_top_signoff.rpt`) | run 47, flow of commit 7d46e5e (record 3.60) |
 | Setup, slow corner, partition | 0 ns | +0.503 ns (sign-off) | run 43 |
 | Hold, fast corner, partition | 0 ns | +0.068 ns (sign-off) | run 43 |
-| Setup, slow corner, top | 0 ns | -0.500 ns at 10 of 8,970 endpoints, 1.097 ns in all (sign-off), from `u_reg_bridge/access_address[11]` to the response gate's enable; -0.620 ns on the flow's own extraction | run 44 (record 3.59) |
-| Hold, top | 0 ns | +0.077 ns (sign-off); +0.052 ns on the flow's own extraction | run 44 |
-| Clock slew, top | at most 150 ps at the typical corner | 113.8 ps (sign-off) | run 44 |
-| Port skew, top | within 500 ps of the mean at every corner | 0.418 ns at the slow corner, `ts_out[47]`'s register (sign-off) | run 44 |
-| Antenna ratio on the GDS, a diffusion counted from its joining metal (`make antenna`) | 200, standing up to 220 | partition: none over 200 (run 43); top: none over 220, 2 gates at 200.7 (run 44). The partition of commit 88367e9: 4 gates over 220 (237.2 on Metal2) inside the history SRAMs | runs 43 and 44 (records 3.58 and 3.59) |
-| Flat timing across the hierarchy | met in both modes | top: functional setup -0.620 ns at the slow corner on sign-off's failing family, met at the fast corner and in the shift mode; partition: met in both modes at both corners | top run 44, partition run 43 |
+| Setup, slow corner, top | 0 ns | -0.085 ns at 12 of 8,970 endpoints, 0.671 ns in all (sign-off), from `u_reg_bridge/access_address[2]` to `lane_group_write[4]`; -0.241 ns on the flow's own extraction. Run 44: -0.500 ns | run 47 (record 3.60) |
+| Hold, top | 0 ns | +0.075 ns (sign-off); +0.052 ns on the flow's own extraction | run 47 |
+| Clock slew, top | at most 150 ps at the typical corner | 113.9 ps (sign-off) | run 47 |
+| Port skew, top | within 500 ps of the mean at every corner | 0.315 ns at the slow corner, `ts_out[4]`'s register, 0.315 ns early (sign-off); the ECO's own measure read -0.316 ns after its second pass | run 47 |
+| Antenna ratio on the GDS, a diffusion counted from its joining metal (`make antenna`) | 200, standing up to 220 | partition: none over 200 (run 43); top: none over 220, 2 gates at 200.7 (run 47). The partition of commit 88367e9: 4 gates over 220 (237.2 on Metal2) inside the history SRAMs | runs 43 and 47 (records 3.58 and 3.60) |
+| Flat timing across the hierarchy | met in both modes | top: functional setup -0.241 ns at the slow corner at `u_reg_bridge/lane_group_write[4]`, sign-off's failing family, met at the fast corner and in the shift mode (run 44: -0.620 ns, run 42: -0.196 ns); partition: met in both modes at both corners | top run 47, partition run 43 |
 | Static IR drop, partition | 1.5% | 0.089% (sign-off) | run 43 |
-| Static IR drop, top | 1.5% | 0.156% (sign-off) | run 44 |
+| Static IR drop, top | 1.5% | 0.156% (sign-off) | run 47 |
 | Partition cells | ceiling 34,000, about 17,000 planned | 21,275 synthesized, 25,104 routed with tree, repair and diodes | run 43 |
-| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,287 synthesized, which the sign-off size check holds to the ceiling, and 26,079 with tree, repair, ECO and diodes on the final database | run 44 |
-| Utilization at sizing | 54% | partition 54%, 55.55% routed (run 43); top 54% at sizing, 54.04% routed (run 44) | runs 43 and 44 |
+| Top cells (own logic) | ceiling 26,000, about 13,000 planned | 17,287 synthesized, which the sign-off size check holds to the ceiling, and 26,064 with tree, repair, ECO and diodes on the final database | run 47 |
+| Utilization at sizing | 54% | partition 54%, 55.55% routed (run 43); top 54% at sizing, 53.97% routed (run 47) | runs 43 and 47 |
 | Die area | partition at most 1,060,000 um2, top at most 5,300,000 um2 | partition 1,055,480 um2 (1,168.32 by 903.42 um); top 5,361,733 um2 (1,392.00 by 3,851.82 um), over the goal (signoff/pending); run 41, on run 38's partition of 1,038,050 um2, 5,290,290 um2 | runs 41 to 44 |
 | Partition aspect ratio | 1.3 | 1.30 (core 1,163.52 by 895.86 um) | runs 42 and 43 |
 | Channels between partitions | at most 25 um | 20.16 um | runs 14 to 44 |
 | Global route overflow, top | 0 | 0 on runs 41 to 44 with 20% of Metal2 and Metal3 held back, where 30% gave 175 and 25% gave 9 on run 41; 495 in run 37, 27,844 in run 39 and 8,512 in run 40 (GRT-0116); 0 in runs 14 to 16, 19 to 21, 23, 24, 28, 29, 31 and 35 | runs 14 to 44 |
-| Symbol throughput | 100% | 100% at both levels | sign-off benches of runs 43 and 44 |
+| Symbol throughput | 100% | 100% at both levels | sign-off benches of runs 43 and 47 |
 | Trigger latency beyond deskew | at most 18 cycles | 15 cycles, constant | top bench of commit 018468d and later |
 | Trigger latency spread | 0 | 0 | top bench of commit 018468d and later |
-| Coverage, partition | 90% lines and branches | 100% lines, 99.62% branches | sign-off of run 43 on commit 9ed742e |
-| Mutants, partition | 85% and 70% | 100% (30 of 30) and 100% | sign-off of run 43 on commit 9ed742e |
-| Coverage, top | 90% lines and branches | 99.84% lines, 99.57% branches | sign-off of run 44 |
-| Mutants, top | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20) | sign-off of run 44 |
-| Aclk to clk skew at the bridge | at most 150 ps | 0.697 ns on the final database (`u_axi_slave/request` to `u_reg_bridge/decode`); 0.701 ns before the ECO. Run 30: 0.482 ns | run 44 (record 3.59) |
-| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -1.9%, +1.7% and +0.3% and wire delay -4.7%, -0.1% and -1.7% at placement, tree and global route, 54.2% to 57.7% of nets within 15% in capacitance and 28.6% to 45.2% in wire delay (run 43); top: capacitance -1.4%, +1.1% and -3.3% and wire delay -6.1%, -4.7% and -11.0%, 71.5% to 74.5% of nets within 15% in capacitance and 22.3% to 28.7% in wire delay (run 44) | runs 43 and 44 |
+| Coverage, partition | 90% lines and branches | 100% lines, 99.62% branches | sign-off of run 43 on commit 7d46e5e |
+| Mutants, partition | 85% and 70% | 100% (30 of 30) and 100% | sign-off of run 43 on commit 7d46e5e |
+| Coverage, top | 90% lines and branches | 99.84% lines, 99.57% branches | sign-off of run 47 |
+| Mutants, top | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20) | sign-off of run 47 |
+| Aclk to clk skew at the bridge | at most 150 ps | 0.700 ns on the final database (`u_axi_slave/request` to `u_reg_bridge/decode`); 0.701 ns before the ECO. Run 44: 0.697 ns; run 30: 0.482 ns | run 47 (record 3.60) |
+| Estimated against extracted parasitics | 5% mean, 95% of nets within 15% | partition: mean capacitance -1.9%, +1.7% and +0.3% and wire delay -4.7%, -0.1% and -1.7% at placement, tree and global route, 54.2% to 57.7% of nets within 15% in capacitance and 28.6% to 45.2% in wire delay (run 43); top: capacitance -1.3%, +1.2% and -3.3% and wire delay -5.9%, -4.6% and -10.8%, 71.6% to 74.6% of nets within 15% in capacitance and 22.1% to 28.5% in wire delay (run 47) | runs 43 and 47 |
 
 ## Closed and open
 
@@ -74,9 +76,9 @@ specification's section 9.1 (read return by region, reset copies, event readout,
 decisions a cycle ahead, the lane assertion, the access copy, and the repairs below), the
 reference model, both testbenches, the four-state simulation (`scripts/xcheck.sh`), the scan shift
 simulation of both levels' final netlists in Verilator (`scripts/scan_shift.sh`; 4 of 4 chains on run
-43's partition, and 20 of 20 at the top on run 44's final netlist), the technology set-up with its RC table fitted to the extraction, constraints by
+43's partition, and 20 of 20 at the top on run 47's final netlist), the technology set-up with its RC table fitted to the extraction, constraints by
 mode, the hand-off views with a read-back check (`make handoff`, `runs/handoff_readback.rpt`, on run 13's
-partition and run 30's top, not repeated on runs 38 to 44), the partition from synthesis to GDS with
+partition and run 30's top, not repeated on runs 38 to 47), the partition from synthesis to GDS with
 its views and a passing sign-off run (run 43), the top's own RC table in the flow, the top's stages timed
 at each corner's RC as sign-off reads it, the definition of the parasitic correlation (specification,
 section 10) with its causes measured at both levels, and the cell lists checked on every netlist that
@@ -98,36 +100,36 @@ miss does not, since it is not shown to be out of reach.
 
 - Release 1.0 is not made, because the top is not signed off and the project's own checks below do not
   all pass. The release bars were last run on run 13's partition and run 30's top (record 3.48) and not
-  on runs 38 to 44.
-- The top is not signed off: run 44 misses setup by 0.500 ns at 10 endpoints, all from
-  `u_reg_bridge/access_address`: to the bridge's response gate (-0.500 ns), its acknowledge (-0.351 ns)
-  and lane-group write strobes (-0.048 ns and less), and flat timing fails by 0.620 ns on the same
-  family (record 3.59). Run 42, with the partition before its SRAM diodes, missed by 0.051 ns. 13 of the
-  17 access address registers stand at y = 3,633 to 3,776 um, north of the access gate (3,171 um);
-  `place9562`, the buffer behind `access_address[2]` at y = 3,695 um, drives 640 fF to loads at y =
-  1,714 to 2,591 um. The global route meets setup on its estimate (+0.023 ns after the antenna stage),
-  but the detailed route's extraction reads -0.540 ns on those nets, which the estimates read short
-  (wire delay -11.0% in the mean at the global route). The ECO's long-net repeaters on those nets are
-  rerouted through the strip along detours and cost 0.7 ns in its first pass (-1.225 ns; the same pass
-  without them on 4 threads, -0.516 ns and hold -0.315 ns); a fourth pass tried on run 44's final
-  database put one more repeater there and read -1.253 ns, and is not in the flow. The ECO's third pass
-  stopped its buffer moves on RSZ-0074 and repaired by sizing alone. Two ECO trials from run 44's routed
-  database are not in the flow (record 3.59): without setup repeaters (commit ae00321, run 45) sign-off
-  met setup but found 18 open bridge nets, left by the third pass's stopped buffer move, and a port skew
-  of 0.636 ns; with those nets rerouted and the port registers checked in the later passes (commit
-  a3e516b, run 46) it read -0.084 ns and a port skew of 0.662 ns.
+  on runs 38 to 47.
+- The top is not signed off: run 47 misses setup by 0.085 ns at 12 endpoints (0.671 ns in all), all from
+  `u_reg_bridge/access_address[2]` to lane-group write strobes, worst `lane_group_write[4]`, and flat timing fails on the same family by 0.241 ns (record 3.60). Run 42, with
+  the partition before its SRAM diodes, missed by 0.051 ns, and run 44 by 0.500 ns. The registers stand at
+  the north because the global-placement stage's move of the access address registers to their loads
+  (`place_at_loads`) finds each Q net's only load to be the placer's own repair buffer beside the
+  register, so it moves nothing; a trial that counted loads through those buffers was worse after the
+  tree and at the global route and was not carried further. The global route meets setup on its
+  estimate (+0.023 ns after the antenna stage), and the detailed route's extraction reads -0.540 ns: on
+  `u_reg_bridge/net9561`, the 1.98 mm net of `place9562` behind `access_address[2]`, the extraction has
+  about 3.5 times the estimate's resistance (3,429 ohm) and 1.3 times its capacitance, and the far load
+  takes 1.139 ns against 0.631 ns. That cause acts in the placement and global-route stages, which this
+  round did not change. The ECO of commit 7d46e5e leaves out the long-net repeaters on setup paths
+  (commit ae00321), routes every net whose pins changed (commit a3e516b), and in its later passes
+  measures the port registers' clocks as sign-off does and routes and measures each move (record 3.60);
+  its third pass still stops its buffer moves on RSZ-0074 and repairs by sizing alone. The ECO trials of
+  runs 45 and 46 run with `make` at commits ae00321 and a3e516b, and run 44's ECO at commit 9ed742e, each
+  on the same routed database.
 - The top's outline is 5,361,733 um2 against the die-area goal of 5,300,000 um2, because the partition
   grew with the lane repairs and the column holds four of it (signoff/pending). The top's sizing rule
   does not reach the goal with any repair growth and channel height that the earlier runs routed.
 - Partition output pins still drive more than the 20 fF that the partition is closed with, through
-  drive-1 buffers inside the partition: 357 of the 392 connected pins on run 44's final database, up to
-  329.1 fF at `u_lane_group1/scan_out[0]` (`scripts/partition_loads.tcl`, run by `make measure`). The
+  drive-1 buffers inside the partition: 356 of the 392 connected pins on run 47's final database, up to
+  222.6 fF at `u_lane_group0/lane_lock[3]` (`scripts/partition_loads.tcl`, run by `make measure`). The
   ECO buffers only the pins on paths near setup, and neither sign-off nor the flow's repairs see these
   loads, because the partition's view carries no capacitance limit.
 - Of the findings of the design review's section 2 on the changes after the freeze, A4 is open: the
   lane assertion's flag is still set in the pass action. That review found no RTL defect; the
   repairs above came from simulation against the specifications.
-- The bridge skew: 0.697 ns against 150 ps on run 44's final database, although sign-off's hold across the bridge is met (run 30, before the repairs: 0.482 ns). Two attempts on earlier runs failed: delay buffers at the bridge
+- The bridge skew: 0.700 ns against 150 ps on run 47's final database, although sign-off's hold across the bridge is met (run 30, before the repairs: 0.482 ns). Two attempts on earlier runs failed: delay buffers at the bridge
   broke setup by 1.028 ns (record 3.46), and moving the access gate to another tap took setup to -1.090 ns
   and hold to -0.621 ns (record 3.51), because the access registers launch the decode paths from
   `access_address`, which have to get shorter first.
@@ -136,12 +138,12 @@ miss does not, since it is not shown to be out of reach.
   target on runs 40 and 41, since no tap within 800 um arrives early enough, and the ECO delays the
   entry registers' clock gate instead.
 - Correlation: no RC table reaches 95% of nets within 15% at either level, because coupling to the
-  neighbouring wires sets most of the spread (record 3.36, `runs/correlation_attempts.rpt`). Top run 44's
-  wire-delay means miss at placement (-6.1%) and at the global route (-11.0%); partition run 43's meet 5%.
+  neighbouring wires sets most of the spread (record 3.36, `runs/correlation_attempts.rpt`). Top run 47's
+  wire-delay means miss at placement (-5.9%) and at the global route (-10.8%); partition run 43's meet 5%.
 - Stage margins are still the starting values. Partition run 43's SRAM group loses 0.594 ns and its
-  register file 0.440 ns from placement to extraction against 0.15 ns. Top run 44 has 31 group and stage
-  pairs beyond their margins, worst the timestamp gate, 3.356 ns from placement, and the register bridge,
-  0.931 ns from the tree.
+  register file 0.440 ns from placement to extraction against 0.15 ns. Top run 47 has 32 group and stage
+  pairs beyond their margins, worst the timestamp gate, 3.341 ns from placement, and the register bridge,
+  0.551 ns from the tree.
 - The partition's flow keeps nominal RC, as it did for run 13; run 43 was built so, and signs off at the
   corners' RC.
 - The top's global route holds back 20% of Metal2 and Metal3 since run 41, against 30% before, after
